@@ -1,0 +1,572 @@
+Kiln-HJP interface
+==================
+
+The engine takes probe tuples on one AXI4-Stream input, reads buckets of a
+chained hash table through two AXI4 read ports and returns one result for
+every matching slot on one AXI4-Stream output. Configuration and counters are
+reached over a register ring on ``clk_ring``. Test access is through the TAP
+on ``tck`` and the scan ports.
+
+Everything below is what can be seen at the pins of ``hjp_engine`` and, for
+integration of the hardened partition, at the pins of ``hjp_slice``. A number
+that verification needs is given here once.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reset
+     - Minimum reset length
+   * - ``clk_core``
+     - 1.0 ns (10 ns in scan shift)
+     - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+   * - ``clk_ring``
+     - 4.0 ns (10 ns in scan shift)
+     - ``rst_ring_n``
+     - 8 ``clk_ring`` cycles
+   * - ``tck``
+     - 20 ns
+     - ``trst_n``
+     - 20 ns, with or without ``tck`` edges
+
+The three clocks are asynchronous to each other. Each reset is active low,
+asserted asynchronously and released synchronously inside the engine. The
+minimum lengths cover the reset synchronizer, the opening of every clock gate
+and the four-phase handshakes between the clocks. Resets may be applied in any
+order and any overlap.
+
+While ``rst_core_n`` is low, ``s_axis_probe_tready``, ``m_axis_result_tvalid``,
+``m_axi_mem*_arvalid`` and ``m_axi_mem*_rready`` are low from the moment the
+reset is asserted, and no transfer is accepted. While ``rst_ring_n`` is low,
+``ring_out_valid`` is low and ``ring_in_*`` is ignored.
+
+What each reset does alone:
+
+- ``rst_core_n`` clears every probe in flight, the scoreboards, the result
+  FIFOs, the counters and the configuration registers (to the reset values
+  below). It is also ARESETn of both memory ports and both streams: the memory
+  network and the stream partners are reset with it, and no read may be
+  outstanding after it. The filter contents are kept. A ring access that is
+  waiting for the core when the reset comes is carried out after the reset
+  ends, on the reset values.
+- ``rst_ring_n`` clears the ring nodes and drops every packet on the ring. It
+  never changes a configuration register or a counter. A write that is being
+  handed to the core when the reset comes is applied whole or not at all.
+- ``trst_n`` puts the TAP into Test-Logic-Reset with IDCODE in the
+  instruction register at once, without a ``tck`` edge. A memory BIST run
+  stops within 4 ``clk_core`` cycles and frees the memories.
+
+Probe input
+-----------
+
+AXI4-Stream slave on ``clk_core``. A beat carries two tuples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Meaning
+   * - ``s_axis_probe_tvalid``
+     - 1
+     - beat valid
+   * - ``s_axis_probe_tready``
+     - 1
+     - beat accepted when both are high
+   * - ``s_axis_probe_tdata``
+     - 256
+     - lane 0 key [63:0], lane 0 row ID [127:64], lane 1 key [191:128],
+       lane 1 row ID [255:192]
+   * - ``s_axis_probe_tuser``
+     - 3
+     - [0] lane 0 valid, [1] lane 1 valid, [2] build beat
+
+A beat with no valid lane is accepted and dropped. In a build beat each valid
+lane's key is inserted into the filter, and the row IDs are not used. An insert
+is complete before the next beat is looked up, so every probe accepted after a
+build beat sees its keys. ``tready`` is low while a build beat or a filter
+clear is in progress, and during a memory BIST run.
+
+Result output
+-------------
+
+AXI4-Stream master on ``clk_core``. A beat carries one or two results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Meaning
+   * - ``m_axis_result_tvalid``
+     - 1
+     - beat valid
+   * - ``m_axis_result_tready``
+     - 1
+     - beat taken when both are high
+   * - ``m_axis_result_tdata``
+     - 256
+     - lane 0 row ID [63:0], lane 0 payload [127:64], lane 1 row ID [191:128],
+       lane 1 payload [255:192]
+   * - ``m_axis_result_tuser``
+     - 2
+     - [0] lane 0 valid, [1] lane 1 valid
+
+Lane 1 is valid only when lane 0 is. The order of results is free, within a
+probe and between probes. Every result is given exactly once.
+
+Hash and filter
+---------------
+
+Each key is hashed with CRC-32C (reflected polynomial 0x82F63B78, initial
+value 0xFFFFFFFF, final XOR 0xFFFFFFFF) over its eight bytes, key[7:0] first.
+For the key 0x0706050403020100 the hash is 0x8A2CBC3B, as the reference model
+computes (the check value of CRC-32C over the ASCII string "123456789" is
+0xE3069283). The hash bits are used as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Hash bits
+   * - slice (steering value)
+     - [1:0]
+   * - bucket index, before the slice's mask
+     - [25:2]
+   * - filter block
+     - [31:24]
+   * - filter bit positions in the block
+     - [7:0], [15:8], [23:16]
+
+The filter holds 256 blocks of 256 bits. A probe passes when all three of its
+bits are set in its block, or when ``CTRL.bypass`` is 1. A probe that fails
+the filter is dropped without a result. An insert sets the three bits.
+
+A filter clear is started by a write of 1 to ``CMD.clear`` of the top node. It
+zeroes every block. From the cycle that the core takes the command until the
+last block is written, ``s_axis_probe_tready`` is low. Probes accepted before
+that cycle see the old filter and probes accepted after it see the cleared
+one. A clear takes 256 ``clk_core`` cycles after the probes ahead of it have
+left the filter. ``CMD.clear`` reads 1 while a clear is in progress.
+
+After power-up the filter contents are unknown. ``CTRL.bypass`` resets to 1,
+so an engine that is not configured passes every probe. The contents are also
+unknown after a memory BIST run.
+
+Hash table and buckets
+----------------------
+
+Slice k serves the probes whose hash bits [1:0] equal k, with its own table.
+A probe's first bucket address is
+
+    ``TABLE_BASE + ((hash[25:2] & BUCKET_MASK) * 64)``
+
+taken to 40 bits. A read is one beat of 64 bytes: ARLEN 0, ARSIZE 6 and ARBURST
+INCR, which are the AXI4 defaults and have no pins. A bucket is one R beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - R data bits
+     - Field
+   * - [128i+63 : 128i]
+     - key of slot i (i = 0, 1, 2)
+   * - [128i+127 : 128i+64]
+     - payload of slot i
+   * - [384+i]
+     - slot i valid
+   * - [447:387]
+     - not used
+   * - [511:448]
+     - next-bucket address; bits [39:6] are used, and zero ends the chain
+
+A slot matches when its valid bit is set and its key equals the probe's key.
+Each match gives one result (probe row ID, slot payload). Every matching slot
+of every bucket of the chain gives a result, also when a key appears in
+several slots.
+
+A probe reads at most ``CHAIN_LIMIT`` buckets. If the last bucket it may read
+has a non-zero next address, the probe ends after that bucket's results and
+``CHAIN_ERRORS`` counts one. A bucket whose RRESP is not OKAY gives no result,
+ends its probe and counts in ``RESP_ERRORS``. Results of the probe's earlier
+buckets stand.
+
+Memory ports
+------------
+
+Two AXI4 read masters on ``clk_core``, ``m_axi_mem0_*`` for slices 0 and 1 and
+``m_axi_mem1_*`` for slices 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Direction
+     - Meaning
+   * - ``arvalid``, ``arready``
+     - 1, 1
+     - out, in
+     - address handshake
+   * - ``araddr``
+     - 40
+     - out
+     - bucket byte address, 64-byte aligned
+   * - ``arid``
+     - 7
+     - out
+     - [6] slice of the pair (0 for slice 0 or 2), [5:0] scoreboard entry
+   * - ``rvalid``, ``rready``
+     - 1, 1
+     - in, out
+     - data handshake
+   * - ``rid``
+     - 7
+     - in
+     - as ``arid``
+   * - ``rdata``
+     - 512
+     - in
+     - bucket
+   * - ``rresp``
+     - 2
+     - in
+     - OKAY is 0; any other value is an error
+
+``rready`` is high whenever ``rst_core_n`` is high. Reads may return in any
+order. The engine has at most 64 reads outstanding for each slice and never
+two with the same ID. An R beat whose ID has no read outstanding is outside
+the protocol and its outcome is not specified. A port issues at most one read
+a cycle, and alternates between its two slices while both have one waiting.
+
+Throughput
+----------
+
+With ``arready`` high and R beats returned 128 cycles after their AR
+handshake, the engine sustains close to two probes a cycle when the probes are
+spread evenly over the four slices and each has one bucket. Each slice holds an
+entry from the cycle that its read is issued until the cycle that its bucket's
+key is read, which is 3 cycles longer than the memory latency, so the rate is
+4 x 64 / 131 = 1.95 probes a cycle. At a memory latency of 125 cycles the
+entry is held 128 cycles and the rate is 2.0.
+
+A bucket that arrives at an empty compare stage with three free FIFO places
+has all of its results in the result FIFO within 6 cycles of its arrival at
+the slice. The FIFO takes one result a cycle, so a bucket with three matches
+behind another one waits for the write port.
+
+Replay
+------
+
+A slice never stalls an R beat. A bucket is taken only when three places can
+be reserved in both the result FIFO and the match queue, counting places
+reserved by buckets still in compare. Otherwise the bucket is dropped,
+``REPLAYS`` counts one and the entry reads the same address again later. A
+replayed bucket gives its results once, when it is taken. A read of the next
+bucket of a chain, or of a replayed bucket, is issued before a new probe.
+
+Register ring
+-------------
+
+A packet moves one node a ``clk_ring`` cycle. The nodes are, in ring order,
+the top (node 0) and slices 0 to 3 (nodes 1 to 4). ``ring_in_*`` and
+``ring_out_*`` have the same fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``valid``
+     - 1
+     - packet present in this cycle
+   * - ``write``
+     - 1
+     - 1 write, 0 read
+   * - ``ack``
+     - 1
+     - set by the node that carried out the access
+   * - ``hops``
+     - 3
+     - nodes to pass before the target
+   * - ``addr``
+     - 6
+     - register address in the target node
+   * - ``data``
+     - 32
+     - write data, or read data once ``ack`` is set
+
+A node passes a packet with ``ack`` set unchanged, and one with ``hops`` not
+zero with ``hops`` decreased by one. A packet with ``ack`` clear and ``hops``
+zero is taken: the node hands the access to ``clk_core`` through a four-phase
+request and acknowledge, and then sends the packet on with ``ack`` set and,
+for a read, the register's value in ``data``. A packet that reaches
+``ring_out`` with ``ack`` clear named no node.
+
+The ring master keeps one packet in flight. A node that holds a packet drops
+every other packet that reaches it until it has sent its own. A write is
+applied in the core before its packet leaves the node, and a read returns the
+value at one ``clk_core`` edge. A write to a read-only or unused address, and
+a read of an unused one, are acknowledged and do nothing; such a read returns
+0. Counters are 32 bits, count up from 0 after ``rst_core_n`` and wrap.
+
+Top node (node 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x484A0001
+     - engine identification
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x00000001
+     - [0] bypass: every probe passes the filter
+   * - 0x02
+     - ``CMD``
+     - RW
+     - 0
+     - [0] clear: write 1 to clear the filter; reads 1 while clearing
+   * - 0x08
+     - ``PROBES_IN``
+     - RO
+     - 0
+     - probe tuples accepted
+   * - 0x09
+     - ``BUILD_IN``
+     - RO
+     - 0
+     - build tuples accepted
+   * - 0x0A
+     - ``FILTER_PASS``
+     - RO
+     - 0
+     - probes that passed the filter
+   * - 0x0B
+     - ``RESULTS_OUT``
+     - RO
+     - 0
+     - results sent on the result output
+
+Slice node (nodes 1 to 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x484A0002
+     - slice identification
+   * - 0x01
+     - ``TABLE_BASE_LO``
+     - RW
+     - 0
+     - table base bits [31:6]; bits [5:0] read 0
+   * - 0x02
+     - ``TABLE_BASE_HI``
+     - RW
+     - 0
+     - table base bits [39:32] in [7:0]
+   * - 0x03
+     - ``BUCKET_MASK``
+     - RW
+     - 0x00FFFFFF
+     - [23:0] mask on hash bits [25:2]
+   * - 0x04
+     - ``CHAIN_LIMIT``
+     - RW
+     - 16
+     - [7:0] buckets a probe may read; 0 means 256
+   * - 0x08
+     - ``PROBES``
+     - RO
+     - 0
+     - probes taken from the top
+   * - 0x09
+     - ``BUCKETS``
+     - RO
+     - 0
+     - buckets taken, replays not counted
+   * - 0x0A
+     - ``RESULTS``
+     - RO
+     - 0
+     - results written to the result FIFO
+   * - 0x0B
+     - ``REPLAYS``
+     - RO
+     - 0
+     - buckets dropped for replay
+   * - 0x0C
+     - ``CHAIN_ERRORS``
+     - RO
+     - 0
+     - probes ended by the chain limit
+   * - 0x0D
+     - ``RESP_ERRORS``
+     - RO
+     - 0
+     - probes ended by an error response
+   * - 0x0E
+     - ``BUSY``
+     - RO
+     - 0
+     - [6:0] scoreboard entries busy now
+
+A configuration write takes effect for probes accepted at the input after its
+packet has left the ring. Probes accepted before the packet entered the ring
+use the old value. A change of ``TABLE_BASE``, ``BUCKET_MASK`` or
+``CHAIN_LIMIT`` while probes are in flight is allowed, and each probe then uses
+either value for each of its buckets.
+
+TAP
+---
+
+IEEE 1149.1 port on ``tck``: ``tms``, ``tdi``, ``tdo`` and ``trst_n``. The
+instruction register is 4 bits and holds IDCODE after Test-Logic-Reset. ``tdo``
+is driven at all times, with the last bit shifted out while no register is
+shifting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0x1
+     - IDCODE
+     - 32 bits, 0x04A50001
+   * - 0x8
+     - MBIST
+     - 10 bits: [4:0] done, [9:5] fail
+   * - 0xF and every other code
+     - BYPASS
+     - 1 bit
+
+While MBIST is the current instruction the five memory BIST controllers run,
+one at the top for the filter macros and one in each slice for its five
+macros. Bit 0 of ``done`` and ``fail`` is the top's and bit k+1 is slice k's.
+Each controller runs March C- over its macros at ``clk_core`` and then sets
+done, and fail if any read differed. The status is captured in Capture-DR and
+bit 0 is shifted out first. Leaving the instruction, or ``trst_n``, stops the
+controllers and clears their status. A run takes less than 20,000
+``clk_core`` cycles. During a run the probe input accepts nothing. After a
+run, ``rst_core_n`` must be applied and the filter cleared before traffic.
+
+Scan
+----
+
+``scan_en`` and ``test_mode`` are low in functional use. With both high, the
+flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``, clocked by
+``clk_core`` and ``clk_ring`` at 100 MHz, with every clock gate open. Chains 0
+to 3 are in the top and chains 4+3k to 6+3k in slice k. TAP flops and reset
+synchronizers are on no chain. ``scan_out`` is 0 in functional use.
+
+Slice ports
+-----------
+
+The hardened slice has these pins. All but the ring's are on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Bits
+     - Direction
+     - Meaning
+   * - ``clk_core``, ``rst_core_n``, ``clk_ring``, ``rst_ring_n``
+     - 1 each
+     - in
+     - clocks and raw resets; the slice has its own synchronizers
+   * - ``wake``
+     - 1
+     - in
+     - the top holds a probe for this slice
+   * - ``probe_valid``
+     - 2
+     - in
+     - lane valid for this slice
+   * - ``probe_ready``
+     - 1
+     - out
+     - room for two tuples; independent of ``probe_valid``
+   * - ``probe_key``, ``probe_row``
+     - 128 each
+     - in
+     - lane 1 in [127:64], lane 0 in [63:0]
+   * - ``probe_hash``
+     - 64
+     - in
+     - lane 1 in [63:32], lane 0 in [31:0]
+   * - ``ar_valid``, ``ar_ready``
+     - 1, 1
+     - out, in
+     - read request
+   * - ``ar_addr``
+     - 40
+     - out
+     - bucket address
+   * - ``ar_id``
+     - 6
+     - out
+     - entry
+   * - ``r_valid``
+     - 1
+     - in
+     - bucket present; never stalled
+   * - ``r_id``, ``r_resp``, ``r_data``
+     - 6, 2, 512
+     - in
+     - as the memory port
+   * - ``res_valid``, ``res_ready``
+     - 1, 1
+     - out, in
+     - result handshake
+   * - ``res_row``, ``res_payload``
+     - 64 each
+     - out
+     - result
+   * - ``mbist_run``
+     - 1
+     - in
+     - BIST level, already in ``clk_core``
+   * - ``mbist_done``, ``mbist_fail``
+     - 1, 1
+     - out
+     - BIST status, in ``clk_core``
+   * - ``ring_in_*``, ``ring_out_*``
+     - 44 each
+     - in, out
+     - ring, on ``clk_ring``
+   * - ``scan_in``, ``scan_out``
+     - 3 each
+     - in, out
+     - the slice's chains
+   * - ``scan_en``, ``test_mode``
+     - 1 each
+     - in
+     - test controls
+
+A lane is taken when its ``probe_valid`` bit and ``probe_ready`` are high in
+one cycle. The top raises a slice's ``probe_valid`` bits only when every slice
+that the beat addresses is ready.
