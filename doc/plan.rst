@@ -1,0 +1,344 @@
+Kiln-HJP implementation plan
+============================
+
+Kiln-HJP is the hash-join probe engine of an analytics accelerator that
+carries eight of them. It takes probe tuples (64-bit key, 64-bit row ID) two
+per beat, hashes each key with CRC-32C, tests the hash against a blocked Bloom
+filter of the build keys and steers the survivors by hash bits to one of four
+probe slices. A slice turns the hash into a bucket address, holds the probe in
+a 64-entry completion scoreboard while its 64-byte bucket is read from HBM,
+follows the bucket chain and compares the keys. Matches go to a result FIFO,
+and the top merges them two per beat onto the result stream.
+
+The engine is built in ASAP7 at 1.0 GHz as four copies of one hardened slice
+under a top level. What is seen at the pins, the formats and the register map
+are specified in the Kiln-HJP interface document. This note derives the
+structure, the sizes, the clocking, the floorplan and the budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Signal layers
+     - Supply layers
+     - Cells, plan estimate
+   * - engine
+     - ``hjp_engine``
+     - 1
+     - M1 to M7
+     - M1 to M9
+     - 17,000 own
+   * - slice
+     - ``hjp_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - M1 to M6
+     - M1 to M6
+     - 26,000 each
+
+Slice k takes the probes whose steering value (hash bits [1:0]) is k. Slices
+0 and 1 share memory port 0, slices 2 and 3 share memory port 1. The slice is
+tested where it stands, by the engine's testbench, as ``dut.u_slice0``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - mbist
+     - Clocks
+   * - ``clk_core``
+     - 1.0 ns
+     - 10 ns
+     - 1.0 ns
+     - datapath, scoreboards, filter, memory BIST
+   * - ``clk_ring``
+     - 4.0 ns
+     - 10 ns
+     - 4.0 ns
+     - ring nodes and their shadow registers
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+     - 20 ns
+     - TAP controller and its data registers
+
+The clocks are asynchronous to each other. Setup is signed off at SS (0.63 V,
+100 C) and hold at SS and FF, with 5% OCV, 30 ps setup and 10 ps hold
+uncertainty on every clock.
+
+Each clock has an active-low reset that is asserted asynchronously and
+released through a two-stage reset synchronizer in each partition. The
+synchronizer flops are the only flops with an asynchronous clear, except the
+TAP state and instruction registers, which IEEE 1149.1 requires to clear on
+``trst_n`` without a ``tck`` edge. All of them stay off the scan chains. Every
+other register is reset synchronously, because no ASAP7 scan flop has a reset
+pin and the scan mux must come ahead of the reset. Every register keeps the
+priority scan shift over synchronous reset over load enable, as in Test des
+circuits intégrés VLSI (A. Greiner), section "Test des circuits séquentiels :
+le scan-path", page "Registre habillé". There are no internal tri-state
+buses.
+
+The minimum reset lengths follow from what each reset must clear:
+
+- ``rst_core_n``, 16 ``clk_core`` cycles. Two cycles release the
+  synchronizer, one opens each slice root gate (the root enable register is
+  held set during reset, so the synchronous reset reaches every flop), and the
+  deepest pipeline to be flushed is the filter's read-modify-write. Sixteen
+  cycles leave margin over the 7 that this needs.
+- ``rst_ring_n``, 8 ``clk_ring`` cycles (32 ns). The request of a four-phase
+  handshake falls at the first ``clk_ring`` edge of the reset. It reaches the
+  core through two ``clk_core`` stages, the core drops its acknowledge, and
+  that must be back through the two ``clk_ring`` stages before the ring side
+  may raise a new request. This is at most 2 + 3 ns + 2 ring cycles, under 5
+  ring cycles.
+- ``trst_n``, 20 ns. It clears the TAP at once. The MBIST level that it
+  removes reaches the controllers through two ``clk_core`` stages, so a run
+  stops within 4 ``clk_core`` cycles.
+
+``rst_core_n`` is also ARESETn of both memory ports and both streams. The
+memory network and the stream partners are reset with it, so no read is
+outstanding across a core reset. The integration notes say so, and the
+testbench's memory model drops its queued reads on this reset. What each
+reset alone does is given in the interface document, section "Clocks and
+resets".
+
+Modes:
+
+- func: ``scan_en`` and ``test_mode`` low.
+- shift: ``scan_en`` and ``test_mode`` high. Every clock gate is open through
+  its test enable, and ``clk_core`` and ``clk_ring`` shift at 100 MHz.
+- mbist: the BIST controllers run every macro at ``clk_core``. The TAP starts
+  them and reads their status. The constraints are those of func.
+
+Units
+-----
+
+Top level, in pipeline order:
+
+#. probe_in: a skid buffer at the pins.
+#. hash: CRC-32C of each lane's key, one stage of XOR trees.
+#. filter: 256 blocks of 256 bits, three bit tests per key in one block.
+   Copy A serves lane 0 and copy B lane 1, so both lanes test in one cycle.
+   A copy is two 256x128 macros read at the same address. An insert writes
+   both copies by read-modify-write and holds the input until written. A clear
+   holds the input until its last address is written. The filter takes only
+   the two hashes and returns a pass bit per lane, while the tuples wait in a
+   delay line.
+#. steer: a broadcast probe bus into each slice with both lanes, a valid bit
+   per lane for that slice, and the hashes. A wake flop per slice is set while
+   the top holds a probe for it.
+#. mem_port0, mem_port1: a round-robin AR arbiter between the two slices of a
+   port and routing of R beats by RID[6]. Both directions are registered at
+   the pins, and the arbiter inserts no idle cycle while a slice has a
+   request.
+#. result_merge: packs up to two results per beat from the four slices.
+#. ring node, TAP, top BIST controller, reset synchronizers and clock gates.
+
+Slice, in pipeline order:
+
+#. probe_queue: takes up to two tuples a cycle and releases one.
+#. bucket_addr: table base plus the masked bucket index times 64.
+#. scoreboard: a 64-entry busy bitmap. It picks a free entry and marks it
+   busy in the cycle that the AR is issued, and can pick an entry in the
+   cycle that it is released. An entry is released in the cycle that its last
+   bucket's key and row ID are read.
+#. issue: at most one AR a cycle. A re-issue (the next bucket of a chain, or a
+   replay) wins over a new probe.
+#. compare: an R beat reads the entry's key and row ID in its arrival cycle,
+   compares the key with the three slots one cycle later and passes the
+   matches to the match queue.
+#. chain: a non-zero next address is written into the entry and queued for
+   re-issue. A chain longer than ``CHAIN_LIMIT`` ends its probe with an error
+   count.
+#. replay: an R beat is never stalled. A bucket is taken only if it can
+   reserve three places in both the result FIFO and the match queue, counting
+   buckets still in compare. Otherwise it is dropped and re-issued.
+#. result_fifo: 128 results in two 128x64 macros, one write and one read a
+   cycle.
+#. ring node, counters, slice BIST controller and the slice's root clock
+   gate.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Read by
+     - Written by
+   * - entry key
+     - fakeregfile_64x64
+     - 1 per slice
+     - compare
+     - allocation
+   * - entry row ID
+     - fakeregfile_64x64
+     - 1 per slice
+     - compare
+     - allocation
+   * - entry bucket address
+     - fakeregfile_64x64
+     - 1 per slice
+     - re-issue
+     - allocation, chain
+   * - result FIFO, row ID and payload halves
+     - fakeregfile_128x64
+     - 2 per slice
+     - FIFO read
+     - FIFO write
+   * - filter, copies A and B, low and high halves
+     - fakeram_256x128
+     - 4 at the top
+     - lookup, insert
+     - insert, clear
+
+A 1R1W macro returns unknown data when a read and a write meet on one address
+at one edge, and our simulation models do the same. The allocation write of
+the key and row ID is therefore registered and done one cycle after the pick,
+so it never meets the read of the same entry in its release cycle. The
+bucket-address macro has two writers. When allocation and a chain update meet
+in one cycle, the chain update wins and the allocation waits a cycle.
+
+Every macro sits behind a wrapper that holds its BIST mux, and its enables
+are low on every cycle without an access. The kit ships simulation models
+with other ports than the macros, so the project has its own. The macros'
+Liberty is typical only, so every figure that rests on it is an estimate.
+
+Throughput and sizing
+---------------------
+
+Each slice takes a quarter of two probes a cycle, 0.5 a cycle. By Little's
+law an entry can be held for 64 / 0.5 = 128 cycles. Every cycle of the
+engine's own pipeline between allocation and release comes out of that. The
+engine's share is the AR pin register, the R pin register and the slice's AR
+output register, 3 cycles. At 128 cycles between the AR and R handshakes at
+the pins an entry is held 131 cycles, and the engine sustains
+4 x 64 / 131 = 1.95 probes a cycle. The design keeps its share at this
+minimum (allocation at issue, release at the key read, reuse in the release
+cycle), and the shortfall against 2.0 stands in the pending list with this
+cause. At 125 cycles of memory latency the round trip is 128 cycles and the
+rate is 2.0.
+
+The depth stays at 64, because the 128-cycle target needs all of it. If a
+slice comes out off its cell estimate, the estimate is corrected here.
+
+At full rate each memory port carries one read a cycle, its whole R
+bandwidth, so the arbiter and the R routing add no bubble. The result output
+carries two results a beat, the rate of probes with one match each. Each
+filter copy does one lookup a cycle for its lane.
+
+Power
+-----
+
+The IR-drop limit is 3% per rail at 1.25 times full-load power, which is 2.4%
+at full load because static drop scales with current. The drops of the two
+levels add, so the limit is split as 2.0% for the top and 0.4% for a slice.
+For IR analysis a 1R1W macro draws 1.5 mW and a 256x128 macro 4 mW.
+
+A slice carries M1 and M2 rails and straps up to M6, with its supply pins on
+M6. The top adds straps on M7, M8 and M9 and joins the slices at M6. Supply
+enters from bumps on a 50 um pitch over the whole block, VDD and VSS
+alternating, and these are given to sign-off as the power sources.
+
+Clock gating
+------------
+
+Every clock gate is an integrated clock gate behind a wrapper, with its test
+enable tied to ``test_mode``. The wide registers of each pipeline stage are
+gated by the stage's load condition, or'ed with its reset so that the
+synchronous reset reaches them. Each slice has a root gate enabled from a
+register on the ungated clock. The register is set by the top's wake, by the
+core reset (and held set throughout it), by a ring handshake, by a BIST run
+and by ``test_mode``. It clears only when the slice is empty: no entry busy,
+no valid item in any stage from probe_queue to the result output register, no
+re-issue queued and no pending write. The synchronizers and the wake logic
+are on the ungated branch. At least 92% of flops sit behind a gate.
+
+Crossings
+---------
+
+The ring writes configuration through shadow registers on ``clk_ring``. A
+four-phase request and acknowledge crosses through synchronizers, and the core
+acts on a rising request only. The request carries the register address, so
+the core copies only the register named, and a read returns the core's own
+register through the same handshake. The shadow registers are not cleared by
+``rst_ring_n``, so a ring reset never changes a value that the core may be
+copying. MBIST runs while a level decoded from the TAP's instruction register
+is high, synchronized into ``clk_core``, so ``trst_n`` aborts a run and frees
+the macros. Its status comes back through synchronizers and is held while
+read. Resets cross only through reset synchronizers. There are no other
+crossings.
+
+Test
+----
+
+- Scan: muxed-D scan flops in 16 chains at the engine's ports, 4 in the top
+  and 3 in each slice on the slice's own scan ports. A chain that changes
+  clock has a lockup latch, and no chain ends on a synchronizer's first
+  stage.
+- MBIST: a March C- controller in each partition for its own macros.
+- TAP: IEEE 1149.1 with IDCODE, BYPASS and MBIST.
+
+Floorplan
+---------
+
+The outline is about 1.6:1, width to height. A horizontal spine runs the full
+width between the two rows of slices, and the channel between the two slices
+of a row is 8 um at most. The spine is as tall as a filter macro (84 um) plus
+its halos, about 94 um, because the macros cannot be turned by 90 degrees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+   * - ``u_slice0``
+     - north-west
+     - R0
+   * - ``u_slice2``
+     - north-east
+     - MY
+   * - ``u_slice1``
+     - south-west
+     - MX
+   * - ``u_slice3``
+     - south-east
+     - R180
+
+All slice pins are on the slice's edge that faces the spine, with the
+memory-port pins toward the centre channel. Over a slice the top routes only
+on M7, which runs north to south. The memory-port buses come down over the
+north slices on M7, and all east-west wiring of the top stays in the spine and
+the channels.
+
+Engine pins:
+
+- West: probe input, result output and scan, at the spine's west end.
+- North: ``m_axi_mem0_*`` over the east half of ``u_slice0``,
+  ``m_axi_mem1_*`` over the west half of ``u_slice2``, and ``clk_core`` and
+  ``rst_core_n`` at the centre channel.
+- South: ring, TAP, ``clk_ring`` and ``rst_ring_n`` at the centre channel.
+
+The spine holds, from west to east, the input and output registers and
+hashing, then the steering, the result merge and the two memory ports at the
+centre under their pins, and the four filter macros at the east end. Only the
+hashes go east and a pass bit per lane comes back. The ``clk_core`` tree root
+sits at the spine's centre and feeds the four slice clock pins at equal
+distance.
+
+The first estimate of the slice, before synthesis, was 3,400 um2 of cells
+(26,000 cells at 0.13 um2) and 1,260 um2 of macros, so about 8,300 um2 of core
+at 56%, or 156 by 53 um, and an engine of about 320 by 200 um.
