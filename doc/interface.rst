@@ -255,9 +255,9 @@ key is read, which is 3 cycles longer than the memory latency, so the rate is
 4 x 64 / 131 = 1.95 probes a cycle. At a memory latency of 125 cycles the
 entry is held 128 cycles and the rate is 2.0.
 
-A bucket that arrives at an empty compare stage with three free FIFO places
-has all of its results in the result FIFO within 6 cycles of its arrival at
-the slice. The FIFO takes one result a cycle, so a bucket with three matches
+A bucket that arrives with no other bucket in compare, an empty match queue
+and three free FIFO places has all of its results in the result FIFO within
+6 cycles of its arrival at the slice. The FIFO takes one result a cycle, so a bucket with three matches
 behind another one waits for the write port.
 
 Replay
@@ -406,7 +406,8 @@ Slice node (nodes 1 to 4):
      - ``BUCKETS``
      - RO
      - 0
-     - buckets taken, replays not counted
+     - buckets taken, including those with an error response; replays not
+       counted
    * - 0x0A
      - ``RESULTS``
      - RO
@@ -569,4 +570,5 @@ The hardened slice has these pins. All but the ring's are on ``clk_core``.
 
 A lane is taken when its ``probe_valid`` bit and ``probe_ready`` are high in
 one cycle. The top raises a slice's ``probe_valid`` bits only when every slice
-that the beat addresses is ready.
+that the beat addresses is ready. An idle slice holds ``probe_ready`` low
+until the cycle after ``wake`` rises, because its root clock gate is closed.
