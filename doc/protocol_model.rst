@@ -2,7 +2,7 @@ Scoreboard protocol models
 ==========================
 
 The scoreboard and its memory-port protocol decide whether every probe gets
-its results once, so we model-checked them in Murphi before the slice RTL.
+its results once, so we model-checked them in Murphi.
 There are two models in ``model/``:
 
 - ``scoreboard_protocol.m`` is the message model. Two slices share one memory
@@ -274,3 +274,17 @@ reference model and reads the slice's counters at the end.
   ``m_axis_result_tready`` high, return R beats for slice 0 on consecutive
   cycles, each bucket with exactly one match, for at least three beats and
   then for a long run. ``REPLAYS`` must stay 0.
+
+Differences from the RTL
+------------------------
+
+The slice RTL settles the two writers of the bucket-address macro otherwise
+than the pipeline model. The model stops new picks while a chained bucket is
+in the key-read stage. The RTL keeps the allocation's address write pending
+while chain updates take the write port, holds new allocations until it is
+written, and drops it when a chain update for the same entry overtakes it
+(that entry then already has a newer address). The model does not cover this
+rule, so it rests on the bench runs with chains at full rate. The RTL also
+makes the chain decision one cycle after arrival and writes the chain update
+two cycles after arrival, one cycle later than the model's timing table.
+
