@@ -148,10 +148,10 @@ bits are set in its block, or when ``CTRL.bypass`` is 1. A probe that fails
 the filter is dropped without a result. An insert sets the three bits.
 
 A filter clear is started by a write of 1 to ``CMD.clear`` of the top node. It
-zeroes every block. From the cycle that the core takes the command until the
-last block is written, ``s_axis_probe_tready`` is low. Probes accepted before
-that cycle see the old filter and probes accepted after it see the cleared
-one. A clear takes 256 ``clk_core`` cycles after the probes ahead of it have
+zeroes every block. From the cycle after the core takes the command until the
+last block is written, ``s_axis_probe_tready`` is low. Probes accepted up to
+and including the cycle that the core takes the command see the old filter,
+and probes accepted after it see the cleared one. A clear takes 256 ``clk_core`` cycles after the probes ahead of it have
 left the filter. ``CMD.clear`` reads 1 while a clear is in progress.
 
 After power-up the filter contents are unknown. ``CTRL.bypass`` resets to 1,
@@ -471,8 +471,9 @@ Each controller runs March C- over its macros at ``clk_core`` and then sets
 done, and fail if any read differed. The status is captured in Capture-DR and
 bit 0 is shifted out first. Leaving the instruction, or ``trst_n``, stops the
 controllers and clears their status. A run takes less than 20,000
-``clk_core`` cycles. During a run the probe input accepts nothing. After a
-run, ``rst_core_n`` must be applied and the filter cleared before traffic.
+``clk_core`` cycles. From the start of a run until the next ``rst_core_n`` the probe input
+accepts nothing. After a run, ``rst_core_n`` must be applied and the filter
+cleared before traffic.
 
 Scan
 ----
@@ -569,6 +570,8 @@ The hardened slice has these pins. All but the ring's are on ``clk_core``.
      - test controls
 
 A lane is taken when its ``probe_valid`` bit and ``probe_ready`` are high in
-one cycle. The top raises a slice's ``probe_valid`` bits only when every slice
-that the beat addresses is ready. An idle slice holds ``probe_ready`` low
+one cycle. The top raises the ``probe_valid`` bits of a beat only when every
+slice that the beat addresses showed ready in the cycle before, and holds each
+slice's bits until that slice takes them, so the slices of one beat may take
+their lanes in different cycles. An idle slice holds ``probe_ready`` low
 until the cycle after ``wake`` rises, because its root clock gate is closed.
