@@ -1,0 +1,12 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(STAGE_ODB)
+
+# The constraints leave out the port driving cell for timing views.
+set ::timing_views 1
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -corner $::env(CORNERS) -library_name hjp_slice_$::env(CORNERS) $::env(VIEW_LIB)

@@ -1,0 +1,3 @@
+source $::env(FLOW_DIR)/common/scan.tcl
+
+swap_scan_flops scan_en
