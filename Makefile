@@ -1,0 +1,80 @@
+# SOURCES
+SLICE_RTL := rtl/common/hjp_pkg.sv \
+             $(filter-out rtl/common/hjp_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+             $(sort $(wildcard rtl/slice/*.sv))
+ENGINE_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/engine/*.sv))
+
+SLICE_SDC := constraints/hjp_slice/flow.sdc
+ENGINE_SDC := constraints/hjp_engine/flow.sdc
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# Slow-corner views. Synthesis maps to LVT and RVT, and SLVT is added only
+# where timing needs it. Checks of later netlists read every flavour, since
+# the layout's repair may use any.
+slow_libs = $(foreach vt,$(1), \
+              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+SLOW_VTS := LVT RVT
+SLOW_LIBS := $(call slow_libs,$(SLOW_VTS))
+CHECK_LIBS := $(call slow_libs,LVT RVT SLVT)
+VT_TAG_LVT := L
+VT_TAG_RVT := R
+VT_TAG_SLVT := SL
+CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+             $(foreach vt,$(SLOW_VTS),$(LEF_DIR)/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
+
+SLICE_MACROS := fakeregfile_64x64 fakeregfile_128x64
+ENGINE_MACROS := fakeram_256x128
+
+# Thin and odd-drive cells stay out as in the platform. Scan flops come in
+# with scan insertion, and DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+
+# OUTPUTS
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+SLICE_NETLIST := $(SYNTH_DIR)/hjp_slice/hjp_slice.v
+ENGINE_NETLIST := $(SYNTH_DIR)/hjp_engine/hjp_engine.v
+
+.PHONY: all synth eq early check-lock ci
+all: synth
+
+include tools/tools.mk
+-include flow/slice.mk
+-include flow/engine.mk
+
+synth: synth-slice synth-engine
+
+eq: eq-slice eq-engine
+
+# SIGN-OFF CHECKS
+check-lock:
+	signoff run signoff/hjp_slice.toml --only lock --out $(BUILD)/signoff/lock/hjp_slice
+	signoff run signoff/hjp_engine.toml --only lock --out $(BUILD)/signoff/lock/hjp_engine
+
+early: $(SLICE_NETLIST) $(ENGINE_NETLIST)
+	signoff run signoff/hjp_slice.toml --early $(SLICE_NETLIST) --out $(BUILD)/signoff/early/hjp_slice
+	signoff run signoff/hjp_engine.toml --early $(ENGINE_NETLIST) --out $(BUILD)/signoff/early/hjp_engine
+
+# CONTINUOUS INTEGRATION
+# The slice flow runs through placement. Its netlist, with the chains
+# stitched, is proved equal to the RTL, and its placed DEF carries the
+# slice's early check. The engine is not placed here.
+SLICE_PLACED_DEF ?= build/hjp_slice/place/hjp_slice.def
+SLICE_PLACED_NETLIST ?= build/hjp_slice/place/hjp_slice.v
+
+ci:
+	signoff run signoff/hjp_engine.toml --only lock,design,bench --out $(BUILD)/signoff/ci/hjp_engine
+	signoff run signoff/hjp_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci/hjp_slice
+	$(MAKE) slice-place
+	$(MAKE) eq-slice-flow SLICE_FLOW_NETLIST=$(SLICE_PLACED_NETLIST)
+	signoff run signoff/hjp_slice.toml --early $(SLICE_PLACED_DEF) --out $(BUILD)/signoff/ci/hjp_slice_early
+	$(MAKE) synth-engine
+	signoff run signoff/hjp_engine.toml --early $(ENGINE_NETLIST) --out $(BUILD)/signoff/ci/hjp_engine_early

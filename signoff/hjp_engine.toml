@@ -1,0 +1,126 @@
+include = "signoff/hjp_engine.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/synth/hjp_engine/hjp_engine.v"
+def = "build/hjp_engine/final/hjp_engine.def"
+gds = "build/hjp_engine/final/hjp_engine.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hjp_engine/flow.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hjp_engine/flow.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hjp_engine/flow.sdc"]
+
+# MACROS
+[[macro]]
+name = "hjp_slice"
+lef = "build/hjp_slice/views/hjp_slice.lef"
+gds = "build/hjp_slice/final/hjp_slice.gds"
+lib = { slow = "build/hjp_slice/views/hjp_slice_slow.lib", typical = "build/hjp_slice/views/hjp_slice_typical.lib", fast = "build/hjp_slice/views/hjp_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+reason = "raw resets, released through the top's reset synchronizers and the slices' own"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 clears the TAP controller and instruction at once, without a tck edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_node.request*", "u_regs.u_node.ack_core*"]
+reason = "four-phase request and acknowledge between the top ring node and the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_node.shadow_*", "u_regs.u_node.snapshot*"]
+reason = "access and snapshot words held while the synchronized handshake is up"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_q*"]
+reason = "MBIST run level decoded from the TAP instruction, synchronized into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done*", "u_mbist.fail*", "slice_bist_done*", "slice_bist_fail*"]
+reason = "BIST status levels, held while the TAP captures them through its synchronizer"
+
+# POWER
+# Bumps on a 50 um pitch over the whole block, VDD and VSS alternating, as
+# [layer, x, y] on the top straps. The coordinates come from the engine's
+# power grid script.
+[power]
+sources.VDD = []
+sources.VSS = []
+
+# PORT BUDGETS
+# The specification gives the interface budgets in func and mbist. In shift
+# the same budgets stand against the 10 ns clocks, and the scan ports get
+# theirs.
+[[timing.port]]
+name = ["s_axis_probe_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["m_axis_result_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["m_axi_mem0_*", "m_axi_mem1_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]

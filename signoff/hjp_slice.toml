@@ -1,0 +1,120 @@
+include = "signoff/hjp_slice.limits.toml"
+design = "designs/hjp_slice.json"
+
+[files]
+synth = "build/synth/hjp_slice/hjp_slice.v"
+def = "build/hjp_slice/final/hjp_slice.def"
+gds = "build/hjp_slice/final/hjp_slice.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hjp_slice/flow.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hjp_slice/flow.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hjp_slice/flow.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+reason = "raw resets from the top, released through the slice's own reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.request*", "u_node.ack_core*"]
+reason = "four-phase request and acknowledge between the ring node and the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.shadow_*", "u_node.snapshot*"]
+reason = "access and snapshot words held while the synchronized handshake is up"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["probe_hash", "r_data"]
+reason = "only the bucket index bits of each hash and the used bucket fields are read"
+
+# PORT BUDGETS
+# The slice's own budgets toward the top, in every mode. Every entry names
+# the modes, so that it comes after none of the locked clock entries.
+[[timing.port]]
+name = ["wake", "probe_valid*", "probe_key*", "probe_row*", "probe_hash*", "ar_ready", "res_ready"]
+modes = ["func", "shift", "mbist"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["probe_ready"]
+modes = ["func", "shift", "mbist"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["ar_valid", "ar_addr*", "ar_id*"]
+modes = ["func", "shift", "mbist"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["r_valid", "r_id*", "r_resp*", "r_data*"]
+modes = ["func", "shift", "mbist"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["res_valid", "res_row*", "res_payload*"]
+modes = ["func", "shift", "mbist"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["mbist_run"]
+modes = ["func", "shift", "mbist"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["mbist_done", "mbist_fail"]
+modes = ["func", "shift", "mbist"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func", "shift", "mbist"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift", "mbist"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
