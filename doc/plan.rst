@@ -26,19 +26,31 @@ Levels
      - Instances
      - Signal layers
      - Supply layers
-     - Cells, plan estimate
+     - Cells, first estimate
+     - Cells, first synthesis
    * - engine
      - ``hjp_engine``
      - 1
      - M1 to M7
      - M1 to M9
      - 17,000 own
+     - 22,935 own
    * - slice
      - ``hjp_slice``
      - ``u_slice0`` to ``u_slice3``
      - M1 to M6
      - M1 to M6
      - 26,000 each
+     - 19,031 each
+
+The first synthesis (``make synth-slice`` and ``make synth-engine`` at the
+slow corner, macros not counted) corrects the estimates. The slice came out
+27% under its estimate: its flops (4,825) are mostly the probe queue, the
+match queue and the compare registers, and the scoreboard's own logic is
+small. The top came out 35% over, because every pin interface is registered
+with a skid buffer and the tuples wait in a five-entry delay line while the
+filter is read (5,959 flops). The unique total, 41,966 cells, is within 3%
+of the first 43,000. Scan flops and repair add to both levels in layout.
 
 Slice k takes the probes whose steering value (hash bits [1:0]) is k. Slices
 0 and 1 share memory port 0, slices 2 and 3 share memory port 1. The slice is
@@ -290,6 +302,97 @@ Test
   stage.
 - MBIST: a March C- controller in each partition for its own macros.
 - TAP: IEEE 1149.1 with IDCODE, BYPASS and MBIST.
+
+Budgets at the slice boundary
+-----------------------------
+
+A path between the top and a slice is split between the two partitions. The
+slice's SDC gives each of its ports the budget below, as an input or output
+delay counted from the mean clock arrival. The slice's share is what is left
+of the 970 ps that a ``clk_core`` path has after the 30 ps setup uncertainty
+(3,970 ps on ``clk_ring``). The top's share covers its register and the wire
+across the spine, and the far-end share is the logic behind the top's
+register on the other side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Way
+     - Budget (ps)
+     - Slice share (ps)
+     - Top share (ps)
+     - Far-end share (ps)
+   * - ``wake``, ``probe_valid``, ``probe_key``, ``probe_row``,
+       ``probe_hash``
+     - in
+     - 600
+     - 370
+     - 330
+     - 270
+   * - ``probe_ready``
+     - out
+     - 700
+     - 270
+     - 330
+     - 370
+   * - ``ar_valid``, ``ar_addr``, ``ar_id``
+     - out
+     - 650
+     - 320
+     - 280
+     - 370
+   * - ``ar_ready``
+     - in
+     - 600
+     - 370
+     - 280
+     - 320
+   * - ``r_valid``, ``r_id``, ``r_resp``, ``r_data``
+     - in
+     - 450
+     - 520
+     - 450
+     - 0
+   * - ``res_valid``, ``res_row``, ``res_payload``
+     - out
+     - 600
+     - 370
+     - 230
+     - 370
+   * - ``res_ready``
+     - in
+     - 600
+     - 370
+     - 230
+     - 370
+   * - ``mbist_run``
+     - in
+     - 500
+     - 470
+     - 500
+     - 0
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 500
+     - 470
+     - 500
+     - 0
+   * - ``ring_in_*``, ``ring_out_*`` (4,000 ps period)
+     - in, out
+     - 2,400
+     - 1,570
+     - 830
+     - 1,570
+   * - ``scan_in``, ``scan_out`` in shift (10,000 ps period)
+     - in, out
+     - 5,000
+     - 4,970
+     - 1,000
+     - 4,000
+
+The R beat leaves the slice the most, because the chain, release and
+reservation decisions are made in its arrival cycle.
 
 Floorplan
 ---------
