@@ -1,3 +1,15 @@
 run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 slice_place_1,2026-12-22,hjp_slice,placed and repaired,-100.8,-301.7,13.2,not run,not run,4689,slice_place_1.rst
 slice_place_2,2026-12-22,hjp_slice,placed and repaired,-100.8,-301.7,13.2,not run,not run,4689,slice_place_1.rst
+engine_e1a,2026-12-22,hjp_engine,placed (test netlist),not timed,not timed,not timed,33898,not run,not timed,engine_e1_pins.rst
+engine_e1b,2026-12-22,hjp_engine,placed (test netlist),not timed,not timed,not timed,9,not run,not timed,engine_e1_pins.rst
+engine_e2,2026-12-22,hjp_engine,placed,22.8,0.0,16.5,4,not run,not recorded,engine_e2_floorplan.rst
+engine_e3,2026-12-22,hjp_engine,placed,20.1,0.0,16.3,5,not run,3755.5,engine_e3_straps.rst
+engine_e4,2026-12-22,hjp_engine,placed,-20.8,-20.8,3.5,4,not run,3831.5,engine_e4_place.rst
+engine_e5,2026-12-22,hjp_engine,placed,-725.9,-30863.4,14.4,7,not run,4682.5,engine_e5_slice_views.rst
+engine_e6,2026-12-22,hjp_engine,placed,-950.2,-11268.5,16.8,12841,not run,4824.6,engine_e6_filter_region.rst
+engine_e7,2026-12-22,hjp_engine,placed,-273.8,-2538.0,2.8,27795,not run,4982.2,engine_e6_filter_region.rst
+engine_e8,2026-12-22,hjp_engine,placed,-423.7,-5963.8,1.7,28200,not run,5227.5,engine_e6_filter_region.rst
+engine_e9,2026-12-22,hjp_engine,placed,-249.7,-3843.1,5.7,28878,not run,4994.5,engine_e6_filter_region.rst
+engine_e10,2026-12-22,hjp_engine,placed,-292.9,-15554.7,1.6,49763,not run,5081.4,engine_e6_filter_region.rst
+engine_e12,2026-12-22,hjp_engine,placed,-162.8,-3163.5,5.6,5,not run,4732.0,engine_e5_slice_views.rst

@@ -1,0 +1,131 @@
+ENGINE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ENGINE_FLOW_DIR := $(ENGINE_ROOT)/flow/hjp_engine
+ENGINE_WORK ?= $(ENGINE_ROOT)/build/hjp_engine
+ENGINE_VARIANT ?= base
+
+# INPUTS
+ENGINE_NETLIST ?= $(ENGINE_ROOT)/build/synth/hjp_engine/hjp_engine.v
+ENGINE_SDC ?= $(ENGINE_ROOT)/constraints/hjp_engine/flow.sdc
+ENGINE_SLICE_LEF ?= $(ENGINE_ROOT)/build/hjp_slice/views/hjp_slice.lef
+ENGINE_SLICE_LIB_SLOW ?= $(ENGINE_ROOT)/build/hjp_slice/views/hjp_slice_slow.lib
+ENGINE_SLICE_LIB_FAST ?= $(ENGINE_ROOT)/build/hjp_slice/views/hjp_slice_fast.lib
+ENGINE_THREADS ?= 4
+
+ENGINE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+ENGINE_FP_DIR = $(ENGINE_WORK)/floorplan
+ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/hjp_engine/$(ENGINE_VARIANT)
+ENGINE_REPORTS = $(ENGINE_WORK)/reports/asap7/hjp_engine/$(ENGINE_VARIANT)
+ENGINE_STAMPS = $(ENGINE_WORK)/stamps/$(ENGINE_VARIANT)
+
+# The place-and-route executable comes from the tool settings.
+ENGINE_PNR = $(or $(PNR_EXE),$(error PNR_EXE is not set, see tools/))
+
+ENGINE_ORFS = env -u MAKEFLAGS -u MFLAGS QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ENGINE_FLOW_DIR)/config.mk \
+  WORK_HOME=$(ENGINE_WORK) FLOW_VARIANT=$(ENGINE_VARIANT) \
+  OPENROAD_EXE=$(ENGINE_PNR) NUM_CORES=$(ENGINE_THREADS) \
+  ENGINE_NETLIST=$(abspath $(ENGINE_NETLIST)) ENGINE_SDC=$(abspath $(ENGINE_SDC)) \
+  ENGINE_SLICE_LEF=$(abspath $(ENGINE_SLICE_LEF)) \
+  ENGINE_SLICE_LIB_SLOW=$(abspath $(ENGINE_SLICE_LIB_SLOW)) ENGINE_SLICE_LIB_FAST=$(abspath $(ENGINE_SLICE_LIB_FAST)) \
+  ENGINE_FLOORPLAN_MK=$(ENGINE_FP_DIR)/floorplan.mk ENGINE_FLOORPLAN_TCL=$(ENGINE_FP_DIR)/floorplan.tcl \
+  'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+  -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
+
+# A stage runs again when the hash of its inputs changes, never by file dates,
+# because a fresh checkout makes every source look newer than build/. A stage
+# hashes the stamp of the stage before it, so a change runs on downstream. The
+# first stage also hashes the version of the place-and-route tool.
+ENGINE_FLOORPLAN_INPUTS = $(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_SLICE_LEF) \
+  $(ENGINE_SLICE_LIB_SLOW) $(ENGINE_SLICE_LIB_FAST) \
+  $(ENGINE_FLOW_DIR)/floorplan.py $(ENGINE_FLOW_DIR)/config.mk $(ENGINE_FLOW_DIR)/macros.tcl \
+  $(ENGINE_FLOW_DIR)/tapcell.tcl $(ENGINE_FLOW_DIR)/pdn.tcl $(ENGINE_FLOW_DIR)/post_pdn.tcl \
+  $(ENGINE_FLOW_DIR)/pins.tcl $(ENGINE_FLOW_DIR)/blockages.tcl $(ENGINE_FLOW_DIR)/fastroute.tcl \
+  $(ENGINE_FLOW_DIR)/write_def.tcl $(ENGINE_ROOT)/flow/engine.mk
+ENGINE_PICTURE_INPUTS = $(ENGINE_FLOW_DIR)/picture.tcl
+ENGINE_REPORT_INPUTS = $(ENGINE_FLOW_DIR)/report_timing.tcl
+ENGINE_IR_INPUTS = $(ENGINE_FLOW_DIR)/bumps.py $(ENGINE_FLOW_DIR)/ir.tcl
+
+# $(1) stage, $(2) stage before it, $(3) input files, $(4) result that must
+# exist, $(5) settings
+define engine_fresh
+	@mkdir -p $(ENGINE_STAMPS)
+	@for file in $(3); do test -f $$file || { echo "engine: missing $$file"; exit 1; }; done
+	@{ $(if $(2),cat $(ENGINE_STAMPS)/$(2),$(ENGINE_PNR) -version); echo '$(5)'; cat /dev/null $(3); } \
+	  | sha256sum | cut -d' ' -f1 > $(ENGINE_STAMPS)/$(1).new
+	@if cmp -s $(ENGINE_STAMPS)/$(1).new $(ENGINE_STAMPS)/$(1) && [ -f $(4) ]; then \
+	  echo "engine $(1): inputs unchanged"; rm $(ENGINE_STAMPS)/$(1).new; else rm -f $(ENGINE_STAMPS)/$(1); fi
+endef
+
+# $(1) stage
+define engine_done
+	@if [ -f $(ENGINE_STAMPS)/$(1).new ]; then mv $(ENGINE_STAMPS)/$(1).new $(ENGINE_STAMPS)/$(1); fi
+endef
+
+# $(1) stage
+engine_stale = test -f $(ENGINE_STAMPS)/$(1).new
+
+# IR estimate: full load times 1.25. A slice is taken at 25 mW until its own
+# power run exists, a filter macro at the requirement's 4 mW.
+ENGINE_IR_SCALE ?= 1.25
+ENGINE_IR_SLICE_MW ?= 25
+ENGINE_IR_RAM_MW ?= 4
+ENGINE_IR_ACTIVITY ?= 0.2
+ENGINE_IR_VOLTS ?= 0.7
+
+.PHONY: engine-floorplan engine-place engine-ir engine-clean
+
+# FLOORPLAN
+engine-floorplan:
+	$(call engine_fresh,floorplan,,$(ENGINE_FLOORPLAN_INPUTS),$(ENGINE_RESULTS)/2_floorplan.def)
+	@if $(call engine_stale,floorplan); then \
+	  mkdir -p $(ENGINE_FP_DIR) $(ENGINE_RESULTS) && \
+	  python3 $(ENGINE_FLOW_DIR)/floorplan.py --slice-lef $(ENGINE_SLICE_LEF) \
+	    --ram-lef $(ENGINE_PLATFORM)/lef/fakeram_256x128.lef \
+	    --tech-lef $(ENGINE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    --cell-lef $(ENGINE_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	    --tracks $(ENGINE_PLATFORM)/openRoad/make_tracks.tcl \
+	    --netlist $(ENGINE_NETLIST) --out $(ENGINE_FP_DIR) && \
+	  cp $(ENGINE_NETLIST) $(ENGINE_RESULTS)/1_2_yosys.v && \
+	  cp $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc && \
+	  $(ENGINE_ORFS) do-1_synth do-floorplan && \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_FLOW_DIR)/write_def.tcl ENGINE_STAGE=2_floorplan \
+	    RUN_LOG_NAME_STEM=2_write_def; fi
+	$(call engine_done,floorplan)
+	$(call engine_fresh,floorplan_picture,floorplan,$(ENGINE_PICTURE_INPUTS),$(ENGINE_REPORTS)/engine_floorplan.png)
+	@if $(call engine_stale,floorplan_picture); then \
+	  $(ENGINE_ORFS) run 'OPENROAD_EXE=openroad -gui' RUN_SCRIPT=$(ENGINE_FLOW_DIR)/picture.tcl \
+	    RUN_LOG_NAME_STEM=2_picture ENGINE_PICTURE_DEF=$(ENGINE_RESULTS)/2_floorplan.def \
+	    'ENGINE_PICTURE_PNG=$(ENGINE_REPORTS)/engine_floorplan.png 2400' ENGINE_PICTURE_POWER=1; fi
+	$(call engine_done,floorplan_picture)
+
+# PLACEMENT
+engine-place: engine-floorplan
+	$(call engine_fresh,place,floorplan,,$(ENGINE_RESULTS)/3_place.def)
+	@if $(call engine_stale,place); then \
+	  $(ENGINE_ORFS) do-place && \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_FLOW_DIR)/write_def.tcl ENGINE_STAGE=3_place \
+	    RUN_LOG_NAME_STEM=3_write_def; fi
+	$(call engine_done,place)
+	$(call engine_fresh,place_report,place,$(ENGINE_REPORT_INPUTS) $(ENGINE_PICTURE_INPUTS),$(ENGINE_REPORTS)/engine_place_timing.rpt)
+	@if $(call engine_stale,place_report); then \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_FLOW_DIR)/report_timing.tcl RUN_LOG_NAME_STEM=3_engine_report && \
+	  $(ENGINE_ORFS) run 'OPENROAD_EXE=openroad -gui' RUN_SCRIPT=$(ENGINE_FLOW_DIR)/picture.tcl \
+	    RUN_LOG_NAME_STEM=3_picture ENGINE_PICTURE_DEF=$(ENGINE_RESULTS)/3_place.def \
+	    'ENGINE_PICTURE_PNG=$(ENGINE_REPORTS)/engine_place.png 2400 $(ENGINE_REPORTS)/engine_place_small.png 1000' \
+	    ENGINE_PICTURE_POWER=0; fi
+	$(call engine_done,place_report)
+
+# IR DROP ESTIMATE
+engine-ir: engine-place
+	$(call engine_fresh,ir,place,$(ENGINE_IR_INPUTS),$(ENGINE_REPORTS)/engine_ir_VSS.csv,$(ENGINE_IR_SCALE) $(ENGINE_IR_SLICE_MW) $(ENGINE_IR_RAM_MW) $(ENGINE_IR_ACTIVITY) $(ENGINE_IR_VOLTS))
+	@if $(call engine_stale,ir); then \
+	  python3 $(ENGINE_FLOW_DIR)/bumps.py --def $(ENGINE_RESULTS)/2_floorplan.def \
+	    --volts $(ENGINE_IR_VOLTS) --out $(ENGINE_WORK)/bumps && \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_FLOW_DIR)/ir.tcl RUN_LOG_NAME_STEM=3_engine_ir \
+	    ENGINE_BUMPS=$(ENGINE_WORK)/bumps ENGINE_IR_SCALE=$(ENGINE_IR_SCALE) \
+	    ENGINE_IR_SLICE_MW=$(ENGINE_IR_SLICE_MW) ENGINE_IR_RAM_MW=$(ENGINE_IR_RAM_MW) \
+	    ENGINE_IR_ACTIVITY=$(ENGINE_IR_ACTIVITY); fi
+	$(call engine_done,ir)
+
+engine-clean:
+	rm -rf $(ENGINE_WORK)

@@ -1,0 +1,46 @@
+export DESIGN_NAME = hjp_engine
+export DESIGN_NICKNAME = hjp_engine
+export PLATFORM = asap7
+
+ENGINE_FLOW := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# INPUTS
+export SYNTH_NETLIST_FILES = $(ENGINE_NETLIST)
+export SDC_FILE = $(ENGINE_SDC)
+export ASAP7_USE_VT ?= RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+
+RAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(RAM_LEF) $(ENGINE_SLICE_LEF)
+export ADDITIONAL_LIBS = $(RAM_LIB) $(ENGINE_SLICE_LIB_SLOW)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIB) $(ENGINE_SLICE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIB) $(ENGINE_SLICE_LIB_FAST)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# FLOORPLAN
+include $(ENGINE_FLOORPLAN_MK)
+export ENGINE_FLOORPLAN_TCL
+export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)macros.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(ENGINE_FLOW)tapcell.tcl
+export PDN_TCL = $(ENGINE_FLOW)pdn.tcl
+export POST_PDN_TCL = $(ENGINE_FLOW)post_pdn.tcl
+
+# PINS
+export IO_PLACER_H = M4
+export IO_PLACER_V = M7
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(ENGINE_FLOW)fastroute.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1

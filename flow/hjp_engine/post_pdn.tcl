@@ -1,0 +1,3 @@
+set engine_flow [file dirname [info script]]
+source $engine_flow/pins.tcl
+source $engine_flow/blockages.tcl
