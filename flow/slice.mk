@@ -3,12 +3,16 @@ SLICE_NETLIST ?= build/synth/hjp_slice/hjp_slice.v
 SLICE_SDC := constraints/hjp_slice/flow.sdc
 SLICE_CONFIG := $(abspath flow/hjp_slice/config.mk)
 SLICE_RESULTS := $(SLICE_BUILD)/orfs/results/asap7/hjp_slice/base
+SLICE_LOGS := $(SLICE_BUILD)/orfs/logs/asap7/hjp_slice/base
 SLICE_THREADS ?= 4
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # The platform overwrites DONT_USE_CELLS, so the flop without a scan twin is
 # barred here.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# A stage that runs again removes the marks of every stage after it.
+SLICE_LATER_DONE = $(foreach stage,place cts grt route final views,$(SLICE_BUILD)/$(stage).done)
 
 SLICE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) \
@@ -33,19 +37,39 @@ endef
 SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG) flow/slice.mk \
   flow/hjp_slice/floorplan.py flow/hjp_slice/io_place.tcl flow/hjp_slice/macro_place.tcl \
   flow/hjp_slice/pdn.tcl flow/hjp_slice/post_floorplan.tcl \
-  flow/common/floorplan_util.tcl flow/common/scan.tcl flow/common/write_stage.tcl
+  flow/hjp_slice/layer_rc.tcl flow/common/floorplan_util.tcl flow/common/scan.tcl \
+  flow/common/write_stage.tcl
 SLICE_PLACE_INPUTS := $(SLICE_BUILD)/stamps/floorplan.hash flow/hjp_slice/post_gp_skip_io.tcl \
-  flow/common/report_timing.tcl flow/common/picture.tcl flow/common/png_palette.py
-SLICE_VIEW_INPUTS := $(SLICE_BUILD)/stamps/place.hash flow/common/write_views.tcl
+  flow/common/report_timing.tcl flow/common/parasitics.tcl flow/common/picture.tcl \
+  flow/common/png_palette.py
+SLICE_CTS_INPUTS := $(SLICE_BUILD)/stamps/place.hash \
+  flow/hjp_slice/pre_cts.tcl flow/hjp_slice/post_cts.tcl flow/common/clock_tree.tcl \
+  flow/common/report_clock.tcl
+SLICE_GRT_INPUTS := $(SLICE_BUILD)/stamps/cts.hash
+SLICE_ROUTE_INPUTS := $(SLICE_BUILD)/stamps/grt.hash
+SLICE_FINAL_INPUTS := $(SLICE_BUILD)/stamps/route.hash
+SLICE_VIEW_INPUTS := $(SLICE_BUILD)/stamps/final.hash flow/common/write_views.tcl
 
-.PHONY: slice-floorplan slice-place slice-abstract FORCE
+.PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract FORCE
 slice-floorplan: $(SLICE_BUILD)/floorplan.done
 slice-place: $(SLICE_BUILD)/place.done
+slice-cts: $(SLICE_BUILD)/cts.done
+slice-grt: $(SLICE_BUILD)/grt.done
+slice-route: $(SLICE_BUILD)/route.done
 slice-abstract: $(SLICE_BUILD)/views.done
+slice-final: $(SLICE_BUILD)/final.done $(SLICE_BUILD)/views.done
 
 $(SLICE_BUILD)/stamps/floorplan.hash: $(SLICE_FLOORPLAN_INPUTS) FORCE
 	$(slice_stamp)
 $(SLICE_BUILD)/stamps/place.hash: $(SLICE_PLACE_INPUTS) FORCE
+	$(slice_stamp)
+$(SLICE_BUILD)/stamps/cts.hash: $(SLICE_CTS_INPUTS) FORCE
+	$(slice_stamp)
+$(SLICE_BUILD)/stamps/grt.hash: $(SLICE_GRT_INPUTS) FORCE
+	$(slice_stamp)
+$(SLICE_BUILD)/stamps/route.hash: $(SLICE_ROUTE_INPUTS) FORCE
+	$(slice_stamp)
+$(SLICE_BUILD)/stamps/final.hash: $(SLICE_FINAL_INPUTS) FORCE
 	$(slice_stamp)
 $(SLICE_BUILD)/stamps/views.hash: $(SLICE_VIEW_INPUTS) FORCE
 	$(slice_stamp)
@@ -55,7 +79,7 @@ $(SLICE_BUILD)/stamps/views.hash: $(SLICE_VIEW_INPUTS) FORCE
 # swap. The first LEF goes to the top as soon as outline and pins exist.
 $(SLICE_BUILD)/floorplan.done: $(SLICE_BUILD)/stamps/floorplan.hash
 	@test -n "$(PNR_EXE)" || { echo "slice: PNR_EXE is not set"; exit 1; }
-	rm -rf $(SLICE_BUILD)/orfs $(SLICE_BUILD)/floorplan $(SLICE_BUILD)/place.done $(SLICE_BUILD)/views.done
+	rm -rf $(SLICE_BUILD)/orfs $(SLICE_BUILD)/floorplan $(SLICE_LATER_DONE)
 	mkdir -p $(SLICE_BUILD)/floorplan $(SLICE_RESULTS) $(SLICE_BUILD)/views
 	python3 flow/hjp_slice/floorplan.py --netlist $(SLICE_NETLIST) --top hjp_slice \
 	  --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
@@ -73,7 +97,7 @@ $(SLICE_BUILD)/floorplan.done: $(SLICE_BUILD)/stamps/floorplan.hash
 # Stitching happens on a first placement inside the flow's first step; timing
 # repair follows detailed placement.
 $(SLICE_BUILD)/place.done: $(SLICE_BUILD)/stamps/place.hash $(SLICE_BUILD)/floorplan.done
-	rm -f $(SLICE_BUILD)/views.done
+	rm -f $(filter-out $(SLICE_BUILD)/place.done,$(SLICE_LATER_DONE))
 	mkdir -p $(SLICE_BUILD)/place
 	$(SLICE_ORFS) do-place do-3_6_place_repair_timing
 	cp $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_RESULTS)/3_place.odb
@@ -93,17 +117,91 @@ $(SLICE_BUILD)/place.done: $(SLICE_BUILD)/stamps/place.hash $(SLICE_BUILD)/floor
 	python3 flow/common/png_palette.py $(SLICE_BUILD)/place/hjp_slice_rgb.png $(SLICE_BUILD)/place/hjp_slice_small.png
 	cp $< $@
 
-# ABSTRACT VIEWS
-# One session for each corner, so that each view has its own corner's delays.
-$(SLICE_BUILD)/views.done: $(SLICE_BUILD)/stamps/views.hash $(SLICE_BUILD)/place.done
-	mkdir -p $(SLICE_BUILD)/views
-	STAGE_ODB=$(SLICE_RESULTS)/3_place.odb STAGE_LEF=$(SLICE_BUILD)/views/hjp_slice.lef \
-	  $(call slice_run,flow/common/write_stage.tcl,abstract_lef)
-	for corner in slow fast; do \
-	  STAGE_ODB=$(SLICE_RESULTS)/3_place.odb VIEW_SDC=$(abspath $(SLICE_SDC)) \
-	    VIEW_LIB=$(SLICE_BUILD)/views/hjp_slice_$$corner.lib \
-	    $(call slice_run,flow/common/write_views.tcl,abstract_$$corner) CORNERS=$$corner || exit 1; \
+# CLOCK TREE
+# The regfile clocks come off before the tree and go back on the register
+# tree after it. Timing is repaired in the hook, against the constraints read
+# again.
+$(SLICE_BUILD)/cts.done: $(SLICE_BUILD)/stamps/cts.hash $(SLICE_BUILD)/place.done
+	rm -f $(filter-out $(SLICE_BUILD)/place.done $(SLICE_BUILD)/cts.done,$(SLICE_LATER_DONE))
+	mkdir -p $(SLICE_BUILD)/cts
+	$(SLICE_ORFS) do-cts
+	STAGE_ODB=$(SLICE_RESULTS)/4_cts.odb STAGE_DEF=$(SLICE_BUILD)/cts/hjp_slice.def \
+	  $(call slice_run,flow/common/write_stage.tcl,cts_views)
+	STAGE_ODB=$(SLICE_RESULTS)/4_cts.odb STAGE_SDC=$(abspath $(SLICE_SDC)) STAGE_TREE=1 \
+	  $(call slice_run,flow/common/report_timing.tcl,cts_timing) > $(SLICE_BUILD)/cts/timing.rpt
+	for corner in slow typical fast; do \
+	  STAGE_ODB=$(SLICE_RESULTS)/4_cts.odb STAGE_SDC=$(abspath $(SLICE_SDC)) \
+	    $(call slice_run,flow/common/report_clock.tcl,cts_clock_$$corner) CORNERS=$$corner \
+	    > $(SLICE_BUILD)/cts/clock_$$corner.rpt || exit 1; \
 	done
+	cp $< $@
+
+# GLOBAL ROUTE
+# The router stops on overflow. Detailed routing starts from here only once
+# the report shows timing nearly met.
+$(SLICE_BUILD)/grt.done: $(SLICE_BUILD)/stamps/grt.hash $(SLICE_BUILD)/cts.done
+	rm -f $(SLICE_BUILD)/route.done $(SLICE_BUILD)/final.done $(SLICE_BUILD)/views.done
+	mkdir -p $(SLICE_BUILD)/grt
+	$(SLICE_ORFS) do-5_1_grt
+	STAGE_ODB=$(SLICE_RESULTS)/5_1_grt.odb STAGE_DEF=$(SLICE_BUILD)/grt/hjp_slice.def \
+	  $(call slice_run,flow/common/write_stage.tcl,grt_views)
+	cp $(SLICE_LOGS)/5_1_grt.log $(SLICE_BUILD)/grt/
+	cp $< $@
+
+# DETAILED ROUTE AND FILL
+$(SLICE_BUILD)/route.done: $(SLICE_BUILD)/stamps/route.hash $(SLICE_BUILD)/grt.done
+	rm -f $(SLICE_BUILD)/final.done $(SLICE_BUILD)/views.done
+	mkdir -p $(SLICE_BUILD)/route
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	STAGE_ODB=$(SLICE_RESULTS)/5_route.odb STAGE_DEF=$(SLICE_BUILD)/route/hjp_slice.def \
+	  $(call slice_run,flow/common/write_stage.tcl,route_views)
+	STAGE_ODB=$(SLICE_RESULTS)/5_route.odb STAGE_SDC=$(abspath $(SLICE_SDC)) STAGE_TREE=1 \
+	  STAGE_EXTRACT=$(SLICE_BUILD)/route/hjp_slice.spef \
+	  $(call slice_run,flow/common/report_timing.tcl,route_timing) > $(SLICE_BUILD)/route/timing.rpt
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_BUILD)/route/hjp_slice.def PICTURE_ROUTES=1 \
+	  PICTURE=$(SLICE_BUILD)/route/hjp_slice_rgb.png PICTURE_RESOLUTION=0.27 \
+	  $(SLICE_MAKE) OPENROAD_EXE=openroad run RUN_SCRIPT=$(abspath flow/common/picture.tcl) \
+	  RUN_LOG_NAME_STEM=route_picture_small
+	python3 flow/common/png_palette.py $(SLICE_BUILD)/route/hjp_slice_rgb.png $(SLICE_BUILD)/route/hjp_slice_small.png
+	cp $< $@
+
+# FINAL LAYOUT
+# The GDS is streamed from the flow's results folder, because the KLayout
+# technology finds its LEFs relative to the DEF.
+$(SLICE_BUILD)/final.done: $(SLICE_BUILD)/stamps/final.hash $(SLICE_BUILD)/route.done
+	rm -f $(SLICE_BUILD)/views.done
+	mkdir -p $(SLICE_BUILD)/final
+	$(SLICE_ORFS) do-finish do-gds
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_BUILD)/final/hjp_slice.def
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_BUILD)/final/hjp_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/final/hjp_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_BUILD)/final/hjp_slice.spef
+	STAGE_ODB=$(SLICE_RESULTS)/6_final.odb STAGE_SDC=$(abspath $(SLICE_SDC)) STAGE_TREE=1 \
+	  STAGE_SPEF=$(SLICE_BUILD)/final/hjp_slice.spef \
+	  $(call slice_run,flow/common/report_timing.tcl,final_timing) > $(SLICE_BUILD)/final/timing.rpt
+	for corner in slow typical fast; do \
+	  STAGE_ODB=$(SLICE_RESULTS)/6_final.odb STAGE_SDC=$(abspath $(SLICE_SDC)) \
+	    STAGE_SPEF=$(SLICE_BUILD)/final/hjp_slice.spef \
+	    $(call slice_run,flow/common/report_clock.tcl,final_clock_$$corner) CORNERS=$$corner \
+	    > $(SLICE_BUILD)/final/clock_$$corner.rpt || exit 1; \
+	done
+	cp $< $@
+
+# HAND-OFF VIEWS
+# One session for each corner, so that each view has its own corner's
+# delays. The kit has one set of extraction rules, so the three SPEF files
+# hold the same extraction.
+$(SLICE_BUILD)/views.done: $(SLICE_BUILD)/stamps/views.hash $(SLICE_BUILD)/final.done
+	mkdir -p $(SLICE_BUILD)/views
+	STAGE_ODB=$(SLICE_RESULTS)/6_final.odb STAGE_LEF=$(SLICE_BUILD)/views/hjp_slice.lef \
+	  $(call slice_run,flow/common/write_stage.tcl,abstract_lef)
+	for corner in slow typical fast; do \
+	  STAGE_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=$(abspath $(SLICE_SDC)) STAGE_TREE=1 \
+	    STAGE_SPEF=$(SLICE_BUILD)/final/hjp_slice.spef VIEW_LIB=$(SLICE_BUILD)/views/hjp_slice_$$corner.lib \
+	    $(call slice_run,flow/common/write_views.tcl,abstract_$$corner) CORNERS=$$corner || exit 1; \
+	  cp $(SLICE_BUILD)/final/hjp_slice.spef $(SLICE_BUILD)/views/hjp_slice_$$corner.spef; \
+	done
+	cp $(SLICE_BUILD)/final/hjp_slice.v $(SLICE_BUILD)/final/hjp_slice.gds $(SLICE_BUILD)/views/
 	cp $< $@
 
 FORCE:

@@ -13,3 +13,11 @@ engine_e8,2026-12-22,hjp_engine,placed,-423.7,-5963.8,1.7,28200,not run,5227.5,e
 engine_e9,2026-12-22,hjp_engine,placed,-249.7,-3843.1,5.7,28878,not run,4994.5,engine_e6_filter_region.rst
 engine_e10,2026-12-22,hjp_engine,placed,-292.9,-15554.7,1.6,49763,not run,5081.4,engine_e6_filter_region.rst
 engine_e12,2026-12-22,hjp_engine,placed,-162.8,-3163.5,5.6,5,not run,4732.0,engine_e5_slice_views.rst
+slice_cts_1,2026-12-22,hjp_slice,clock tree (RVT tree),-165.0,-8588.3,-221.1,not run,not run,5229,slice_route_1.rst
+slice_cts_2,2026-12-22,hjp_slice,clock tree (ring chain in one step),-92.5,-7241.6,-380.5,not run,not run,5231,slice_route_1.rst
+slice_cts_3,2026-12-22,hjp_slice,clock tree (own macro drivers),-100.1,-9502.5,5.6,not run,not run,5064,slice_route_1.rst
+slice_cts_4,2026-12-22,hjp_slice,clock tree (macro drivers moved up),-118.9,-24952.1,6.6,not run,not run,4980,slice_route_1.rst
+slice_cts_5,2026-12-22,hjp_slice,clock tree (LVT tree),-202.1,-29680.1,-50.0,not run,not run,5060,slice_route_1.rst
+slice_route_1,2026-12-22,hjp_slice,routed with GDS and views,17.8,0.0,-30.0,7,0,5039,slice_route_1.rst
+slice_route_2,2026-12-22,hjp_slice,routed,8.4,0.0,-4.7,8,0,5068,slice_route_2.rst
+slice_route_3,2026-12-22,hjp_slice,routed with GDS and views,10.5,0.0,-8.3,4,0,5094,slice_route_2.rst

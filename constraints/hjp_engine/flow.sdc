@@ -100,6 +100,12 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 if {$sdc_mode eq "flow"} {
   set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
 }
+# In the flow, scan_en also reaches the clk_ring flops under the 1 ns bound
+# between the clocks. It only switches in shift, where both clocks run at
+# 10 ns, so only its hold is kept here.
+if {$sdc_mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_ring]
+}
 
 # RESETS
 # The raw resets are asynchronous and go only to reset synchronizers and the

@@ -1,9 +1,18 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(STAGE_ODB)
+
+# Behind the tree the port budgets count from the mean clock arrival.
+if {[info exists ::env(STAGE_TREE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(STAGE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(STAGE_TREE)]} {
+  set_propagated_clock [all_clocks]
+}
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FLOW_DIR)/common/parasitics.tcl
+stage_parasitics
 
 # SUMMARY
 report_worst_slack -max -digits 1

@@ -23,6 +23,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # FLOORPLAN
 include $(FLOORPLAN_MK)
@@ -30,7 +31,9 @@ export FOOTPRINT_TCL = $(SLICE_DIR)/io_place.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
-export MACRO_CHANNEL_LOGIC_UM = 4.0
+# The channels also carry every net into the regfile pins. At 4 um the
+# router was one track short on seven gcell edges in them.
+export MACRO_CHANNEL_LOGIC_UM = 5.0
 export PDN_TCL = $(SLICE_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_DIR)/post_floorplan.tcl
 export MIN_ROUTING_LAYER = M2
@@ -42,3 +45,27 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# Timing is repaired in POST_CTS_TCL, after the constraints are read again
+# against the built tree. The tree builder spends skew on setup unless it is
+# bounded, and port registers must stay within 30 ps of the mean arrival.
+# Every port path and every clock gate's enable loses a share of the tree's
+# insertion delay, so the tree is built of LVT buffers alone, and the macro
+# drivers and the ring delay chain are of the same family.
+export LAYER_PARASITICS_FILE = $(SLICE_DIR)/layer_rc.tcl
+export PRE_CTS_TCL = $(SLICE_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(SLICE_DIR)/post_cts.tcl
+export SLICE_SDC_FILE = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                     BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -max_skew 50 -buf_list "$(CTS_BUFFERS)"
+export MACRO_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export RING_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# Hold inside a block reads a few ps worse in flat timing of the top than
+# alone, so the slice keeps 10 ps in hand.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_CLK_ROUTING_LAYER = M4

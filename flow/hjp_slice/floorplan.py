@@ -9,7 +9,7 @@ from pathlib import Path
 # PLAN FIGURES
 UTILIZATION = 0.56          # cells, taps and macros over the core
 SCAN_FLOP_SWAP = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
-REPAIR_GROWTH = 0.16        # middle of the 8 to 24% that ASAP7 scan netlists grew up to routing
+REPAIR_GROWTH = 0.163       # scan netlist to routed slice, clock tree and hold buffers included
 ENGINE_ASPECT = 1.6         # engine width over height
 SPINE_HEIGHT_UM = 94.0      # filter macro (84 um) and its halos
 CHANNEL_UM = 8.0            # between the two slices of a row
@@ -165,9 +165,15 @@ def derive(counts, masters, site):
                 high = die_height
         height = die_height - 2 * MARGIN_Y_UM
         width = core_area / height
+        # A free row has an end cap at each end and a tap every second
+        # distance. A macro adds two end caps in every row it cuts and takes
+        # the taps over its own width.
         rows = height / site[1]
-        taps_per_row = 2 + width / (2.0 * TAP_DISTANCE_UM)
-        tap_area = rows * taps_per_row * tap["width"] * tap["height"]
+        taps = rows * (2 + width / (2.0 * TAP_DISTANCE_UM))
+        for macro in macros.values():
+            cut_rows = macro["height"] / site[1]
+            taps += macro["count"] * cut_rows * (2 - macro["width"] / (2.0 * TAP_DISTANCE_UM))
+        tap_area = taps * tap["width"] * tap["height"]
 
     core_width = snap_up(width, SITE_GRID_X)
     core_height = snap_up(height, ROW_PAIR_Y)
