@@ -47,8 +47,8 @@ ENGINE_NETLIST := $(SYNTH_DIR)/hjp_engine/hjp_engine.v
 all: synth
 
 include tools/tools.mk
--include flow/slice.mk
--include flow/engine.mk
+include flow/slice.mk
+include flow/engine.mk
 
 synth: synth-slice synth-engine
 
@@ -70,11 +70,21 @@ early: $(SLICE_NETLIST) $(ENGINE_NETLIST)
 SLICE_PLACED_DEF ?= build/hjp_slice/place/hjp_slice.def
 SLICE_PLACED_NETLIST ?= build/hjp_slice/place/hjp_slice.v
 
+# Mutants join the engine's function checks once the bench passes.
+ENGINE_FUNCTION_CHECKS ?= lock,design,bench
+
 ci:
-	signoff run signoff/hjp_engine.toml --only lock,design,bench --out $(BUILD)/signoff/ci/hjp_engine
-	signoff run signoff/hjp_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci/hjp_slice
-	$(MAKE) slice-place
-	$(MAKE) eq-slice-flow SLICE_FLOW_NETLIST=$(SLICE_PLACED_NETLIST)
-	signoff run signoff/hjp_slice.toml --early $(SLICE_PLACED_DEF) --out $(BUILD)/signoff/ci/hjp_slice_early
-	$(MAKE) synth-engine
-	signoff run signoff/hjp_engine.toml --early $(ENGINE_NETLIST) --out $(BUILD)/signoff/ci/hjp_engine_early
+	ENGINE_FUNCTION_CHECKS=$(ENGINE_FUNCTION_CHECKS) \
+	SLICE_PLACED_DEF=$(SLICE_PLACED_DEF) \
+	SLICE_PLACED_NETLIST=$(SLICE_PLACED_NETLIST) \
+	ENGINE_NETLIST=$(ENGINE_NETLIST) \
+	bash scripts/ci_steps.sh
+
+# MODELS
+# The Murphi models run outside CI and need the rumur package.
+.PHONY: model test-model
+model:
+	sh model/run_models.sh $(BUILD)/model
+
+test-model:
+	python3 -m pytest -q tests/test_model.py
