@@ -6,6 +6,10 @@ EQCHECK ?= eqcheck
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_TOOL ?= $(PNR_EXE)
 
+# Four-state simulator for the project's own netlist checks. The checks fill
+# in the file list and the top module.
+FOUR_STATE_SIM ?= poppy sim -nospecify --seed 1 -f {files} --top {top}
+
 # SETTINGS
 TOOL_THREADS ?= 4
 SYNTH_EFFORT ?= high
