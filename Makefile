@@ -49,6 +49,7 @@ all: synth
 include tools/tools.mk
 include flow/slice.mk
 include flow/engine.mk
+include flow/checks.mk
 
 synth: synth-slice synth-engine
 

@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import shlex
+from pathlib import Path
+
+from check_common import Failure, bench_verdict, cut_cell_models, main_guard, need, netlist_cells, run
+
+
+def body(results):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--simulator", required=True,
+                        help="four-state simulator command, with {files} and {top} in its place")
+    parser.add_argument("--stage", required=True, help="name of the netlists' stage, for the output")
+    parser.add_argument("--netlist", action="append", required=True)
+    parser.add_argument("--model", action="append", default=[])
+    parser.add_argument("--bench", action="append", required=True)
+    parser.add_argument("--bench-top", required=True)
+    parser.add_argument("--include", action="append", default=[])
+    parser.add_argument("--run", action="append", required=True, help="plusargs of one bench run")
+    parser.add_argument("--kit-verilog", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+
+    if "{files}" not in args.simulator or "{top}" not in args.simulator:
+        raise Failure("the simulator command needs {files} and {top}; it is set in the tools' make include")
+    for path in args.netlist + args.model + args.bench:
+        need(path)
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    cut_cell_models(netlist_cells(args.netlist), args.kit_verilog, work / "cells.v")
+    sources = [work / "cells.v"] + args.model + args.netlist + args.bench
+    file_list = work / "files.f"
+    file_list.write_text("".join(f"+incdir+{Path(path).resolve()}\n" for path in args.include) +
+                         "".join(f"{Path(path).resolve()}\n" for path in sources))
+
+    # The bench reads its data from the project's root, so it runs there.
+    for number, plusargs in enumerate(args.run):
+        name = plusargs.replace("+", "").replace(" ", ",")
+        command = shlex.split(args.simulator.format(files=file_list, top=args.bench_top)) + plusargs.split()
+        status, log, seconds = run(command, work / f"run_{number}.log", args.timeout)
+        passed, failures = bench_verdict(log)
+        errors = re.findall(r"^(?:ERROR|%Error).*$", log, re.M)
+        for line in (failures + errors)[:5]:
+            results.note(f"{name}: {line}")
+        status_line = re.search(r"^MBIST status done ([01]+) fail ([01]+) after about (\d+) cycles", log, re.M)
+        if status_line:
+            results.figure(f"{name.replace('test=', '').replace(',', '_')}_done", status_line.group(1))
+            results.figure(f"{name.replace('test=', '').replace(',', '_')}_fail", status_line.group(2))
+            results.figure(f"{name.replace('test=', '').replace(',', '_')}_cycles", int(status_line.group(3)))
+        else:
+            results.fail(f"{name}: no MBIST status in the log")
+        results.check(status == 0 and passed and not errors,
+                      f"{name} on the {args.stage} netlists: {'BENCH PASS' if passed else 'no BENCH PASS'}, "
+                      f"exit {status}, {len(errors)} errors, {seconds:.0f} s")
+
+
+if __name__ == "__main__":
+    main_guard("check_bist", body)

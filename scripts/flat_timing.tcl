@@ -1,0 +1,35 @@
+# LIBRARIES AND NETLISTS
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+# PARASITICS
+# The top's SPEF first, then each copy of the block with its own path.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $::env(FLAT_BLOCK_INSTANCES) {
+  read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
+}
+report_parasitic_annotation
+
+# CONSTRAINTS
+# The tree is built in both levels, so the port budgets count from the mean
+# arrival over every register of the flat design.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# RESULTS
+report_units
+report_checks -path_delay max -group_path_count 5 -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+puts "FLAT setup"
+report_worst_slack -max -digits 2
+report_tns -digits 2
+puts "FLAT hold"
+report_worst_slack -min -digits 2
+puts "FLAT end"
+exit
