@@ -46,9 +46,10 @@ SLICE_CTS_INPUTS := $(SLICE_BUILD)/stamps/place.hash \
   flow/hjp_slice/pre_cts.tcl flow/hjp_slice/post_cts.tcl flow/common/clock_tree.tcl \
   flow/common/report_clock.tcl
 SLICE_GRT_INPUTS := $(SLICE_BUILD)/stamps/cts.hash
-SLICE_ROUTE_INPUTS := $(SLICE_BUILD)/stamps/grt.hash
-SLICE_FINAL_INPUTS := $(SLICE_BUILD)/stamps/route.hash
-SLICE_VIEW_INPUTS := $(SLICE_BUILD)/stamps/final.hash flow/common/write_views.tcl
+SLICE_ROUTE_INPUTS := $(SLICE_BUILD)/stamps/grt.hash flow/hjp_slice/post_route.tcl
+SLICE_FINAL_INPUTS := $(SLICE_BUILD)/stamps/route.hash flow/common/check_pin_cover.py
+SLICE_VIEW_INPUTS := $(SLICE_BUILD)/stamps/final.hash flow/common/write_views.tcl \
+  flow/common/write_stage.tcl
 
 .PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract FORCE
 slice-floorplan: $(SLICE_BUILD)/floorplan.done
@@ -167,7 +168,8 @@ $(SLICE_BUILD)/route.done: $(SLICE_BUILD)/stamps/route.hash $(SLICE_BUILD)/grt.d
 
 # FINAL LAYOUT
 # The GDS is streamed from the flow's results folder, because the KLayout
-# technology finds its LEFs relative to the DEF.
+# technology finds its LEFs relative to the DEF. Every pin must lie on
+# metal of its layer, since the top's wires may end anywhere on it.
 $(SLICE_BUILD)/final.done: $(SLICE_BUILD)/stamps/final.hash $(SLICE_BUILD)/route.done
 	rm -f $(SLICE_BUILD)/views.done
 	mkdir -p $(SLICE_BUILD)/final
@@ -176,6 +178,8 @@ $(SLICE_BUILD)/final.done: $(SLICE_BUILD)/stamps/final.hash $(SLICE_BUILD)/route
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_BUILD)/final/hjp_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/final/hjp_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_BUILD)/final/hjp_slice.spef
+	python3 flow/common/check_pin_cover.py --gds $(SLICE_BUILD)/final/hjp_slice.gds \
+	  --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	STAGE_ODB=$(SLICE_RESULTS)/6_final.odb STAGE_SDC=$(abspath $(SLICE_SDC)) STAGE_TREE=1 \
 	  STAGE_SPEF=$(SLICE_BUILD)/final/hjp_slice.spef \
 	  $(call slice_run,flow/common/report_timing.tcl,final_timing) > $(SLICE_BUILD)/final/timing.rpt

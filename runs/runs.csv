@@ -21,3 +21,6 @@ slice_cts_5,2026-12-22,hjp_slice,clock tree (LVT tree),-202.1,-29680.1,-50.0,not
 slice_route_1,2026-12-22,hjp_slice,routed with GDS and views,17.8,0.0,-30.0,7,0,5039,slice_route_1.rst
 slice_route_2,2026-12-22,hjp_slice,routed,8.4,0.0,-4.7,8,0,5068,slice_route_2.rst
 slice_route_3,2026-12-22,hjp_slice,routed with GDS and views,10.5,0.0,-8.3,4,0,5094,slice_route_2.rst
+slice_route_4,2026-12-23,hjp_slice,routed with GDS and views,2.3,0.0,-9.9,21,0,not recorded,slice_route_4.rst
+slice_route_5,2026-12-23,hjp_slice,routed with GDS and views,-11.8,-17.5,-6.1,not recorded,not recorded,not recorded,slice_route_4.rst
+slice_route_6,2026-12-23,hjp_slice,routed with GDS and views,2.9,0.0,-10.1,21,0,5016,slice_route_4.rst

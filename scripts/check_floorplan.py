@@ -12,13 +12,16 @@ UTILIZATION_TARGET = 0.56
 PLAN_TOLERANCE = 0.01
 ALLOWED_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 PIN_EDGE = "south"
+PIN_LAYERS = {"M3", "M5"}
+CENTRE_END_SHARE = 1 / 3   # memory, probe and result pins within this share of the edge from its east end
 SIGNAL_LAYERS = ("M2", "M6")
 SUPPLY_PIN_LAYER = "M6"
 TOP_LAYER_INDEX = 6
 CHAINS = 3
 SCAN_EN_FANOUT = 100       # largest load count of one net in the scan_en tree
 
-# Pin groups in their order from the memory-port end of the edge.
+# Pin groups in their order from the memory-port end of the edge. The first
+# two stand together at the end toward the centre channel.
 PIN_ORDER = [
     ("memory", ["ar_*", "r_*"]),
     ("probe and result", ["wake", "probe_*", "res_*"]),
@@ -278,6 +281,8 @@ def check_pins(design):
             raise Failure(f"pin {name} is not placed")
         if pin["location"][1] + pin["shape"][1] != die[1]:
             raise Failure(f"pin {name} is not on the {PIN_EDGE} edge")
+        if pin["layer"] not in PIN_LAYERS:
+            raise Failure(f"pin {name} is on {pin['layer']}, not on {' or '.join(sorted(PIN_LAYERS))}")
     spans = []
     for group, patterns in PIN_ORDER:
         xs = [p["location"][0] for n, p in signal.items() if any(fnmatch.fnmatchcase(n, pat) for pat in patterns)]
@@ -287,12 +292,20 @@ def check_pins(design):
     for (group, low, _), (next_group, _, next_high) in zip(spans, spans[1:]):
         if next_high >= low:
             raise Failure(f"{next_group} pins reach east of the {group} pins")
+    centre_end = die[2] - CENTRE_END_SHARE * (die[2] - die[0])
+    dbu = design["dbu"]
+    for group, low, _ in spans[:2]:
+        if low < centre_end:
+            raise Failure(f"{group} pins reach {(die[2] - low) / dbu:.1f} um from the east end, "
+                          f"past {(die[2] - centre_end) / dbu:.1f} um")
     if not supply:
         raise Failure("the DEF has no supply pins")
     for name, pin in supply.items():
         if pin["layers"] != {SUPPLY_PIN_LAYER}:
             raise Failure(f"supply pin {name} is on {', '.join(sorted(pin['layers']))}, not {SUPPLY_PIN_LAYER}")
-    return f"{len(signal)} signal pins on the {PIN_EDGE} edge, memory port at the east end"
+    reach = (die[2] - spans[1][1]) / design["dbu"]
+    return (f"{len(signal)} signal pins on the {PIN_EDGE} edge, memory, probe and result pins "
+            f"within {reach:.1f} um of the east end")
 
 
 def check_layers(design, settings):

@@ -69,3 +69,11 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
+export POST_DETAIL_ROUTE_TCL = $(SLICE_DIR)/post_route.tcl
+# Endpoints that still miss hold on extracted wires get an LVT buffer each.
+# The target is under the common margin, because the regfile read addresses
+# have only 10 to 50 ps of setup at the slow corner and a buffer costs twice
+# at slow what it gives at fast.
+export HOLD_ROUTED_BUFFER = BUFx2_ASAP7_75t_L
+export HOLD_ROUTED_TARGET = 5
+export HOLD_ROUTED_SETUP_FLOOR = 4
