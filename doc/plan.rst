@@ -392,7 +392,11 @@ register on the other side.
      - 4,000
 
 The R beat leaves the slice the most, because the chain, release and
-reservation decisions are made in its arrival cycle.
+reservation decisions are made in its arrival cycle. For hold, every
+``clk_core`` input of the slice is taken to arrive no earlier than 30 ps after
+the mean clock arrival, the fast-corner clock-to-output of the top register
+that drives it. The top's timing, with the slice's Liberty, holds the top to
+that.
 
 Floorplan
 ---------

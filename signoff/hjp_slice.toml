@@ -63,7 +63,7 @@ reason = "only the bucket index bits of each hash and the used bucket fields are
 [[timing.port]]
 name = ["wake", "probe_valid*", "probe_key*", "probe_row*", "probe_hash*", "ar_ready", "res_ready"]
 modes = ["func", "shift", "mbist"]
-input_ns = [0.0, 0.6]
+input_ns = [0.03, 0.6]
 
 [[timing.port]]
 name = ["probe_ready"]
@@ -78,7 +78,7 @@ output_ns = [0.0, 0.65]
 [[timing.port]]
 name = ["r_valid", "r_id*", "r_resp*", "r_data*"]
 modes = ["func", "shift", "mbist"]
-input_ns = [0.0, 0.45]
+input_ns = [0.03, 0.45]
 
 [[timing.port]]
 name = ["res_valid", "res_row*", "res_payload*"]
@@ -88,7 +88,7 @@ output_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["mbist_run"]
 modes = ["func", "shift", "mbist"]
-input_ns = [0.0, 0.5]
+input_ns = [0.03, 0.5]
 
 [[timing.port]]
 name = ["mbist_done", "mbist_fail"]

@@ -53,10 +53,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
 
+# Every clk_core input of the slice comes from a register in the top. Its
+# earliest arrival is that register's clock-to-output at the fast corner
+# (about 32 ps for DFFHQNx1 after the early derate), of which 30 ps is
+# assumed here. The top's own timing, with the slice's Liberty, checks it.
+set top_register_min 30
+
 # PROBE BUS
 set probe_inputs [get_ports {wake probe_valid* probe_key* probe_row* probe_hash*}]
 set_input_delay {*}$core -max 600 $probe_inputs
-set_input_delay {*}$core -min 0 $probe_inputs
+set_input_delay {*}$core -min $top_register_min $probe_inputs
 set_output_delay {*}$core -max 700 [get_ports probe_ready]
 set_output_delay {*}$core -min 0 [get_ports probe_ready]
 
@@ -65,21 +71,21 @@ set ar_outputs [get_ports {ar_valid ar_addr* ar_id*}]
 set_output_delay {*}$core -max 650 $ar_outputs
 set_output_delay {*}$core -min 0 $ar_outputs
 set_input_delay {*}$core -max 600 [get_ports ar_ready]
-set_input_delay {*}$core -min 0 [get_ports ar_ready]
+set_input_delay {*}$core -min $top_register_min [get_ports ar_ready]
 set r_inputs [get_ports {r_valid r_id* r_resp* r_data*}]
 set_input_delay {*}$core -max 450 $r_inputs
-set_input_delay {*}$core -min 0 $r_inputs
+set_input_delay {*}$core -min $top_register_min $r_inputs
 
 # RESULTS
 set res_outputs [get_ports {res_valid res_row* res_payload*}]
 set_output_delay {*}$core -max 600 $res_outputs
 set_output_delay {*}$core -min 0 $res_outputs
 set_input_delay {*}$core -max 600 [get_ports res_ready]
-set_input_delay {*}$core -min 0 [get_ports res_ready]
+set_input_delay {*}$core -min $top_register_min [get_ports res_ready]
 
 # MEMORY BIST
 set_input_delay {*}$core -max 500 [get_ports mbist_run]
-set_input_delay {*}$core -min 0 [get_ports mbist_run]
+set_input_delay {*}$core -min $top_register_min [get_ports mbist_run]
 set_output_delay {*}$core -max 500 [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$core -min 0 [get_ports {mbist_done mbist_fail}]
 
