@@ -24,3 +24,4 @@ slice_route_3,2026-12-22,hjp_slice,routed with GDS and views,10.5,0.0,-8.3,4,0,5
 slice_route_4,2026-12-23,hjp_slice,routed with GDS and views,2.3,0.0,-9.9,21,0,not recorded,slice_route_4.rst
 slice_route_5,2026-12-23,hjp_slice,routed with GDS and views,-11.8,-17.5,-6.1,not recorded,not recorded,not recorded,slice_route_4.rst
 slice_route_6,2026-12-23,hjp_slice,routed with GDS and views,2.9,0.0,-10.1,21,0,5016,slice_route_4.rst
+slice_route_7,2026-12-23,hjp_slice,routed with GDS and views,7.4,0.0,7.9,see record,0,4827,slice_route_7.rst
