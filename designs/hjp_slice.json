@@ -90,7 +90,8 @@
   "model": "model/hjp_model.py",
   "macros": [
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {

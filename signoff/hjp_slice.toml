@@ -28,6 +28,12 @@ model = ["models/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# The engine's filter macro is simulated with the rest of the engine when
+# the bench tests the slice where it stands.
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
