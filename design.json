@@ -92,6 +92,7 @@
       "+test=core_reset",
       "+test=ring",
       "+test=mbist",
+      "+test=mbist +mbist_stuck",
       "+test=resets"
     ]
   },

@@ -83,6 +83,7 @@
       "+test=core_reset",
       "+test=ring",
       "+test=mbist",
+      "+test=mbist +mbist_stuck",
       "+test=resets"
     ]
   },

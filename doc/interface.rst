@@ -183,7 +183,8 @@ INCR, which are the AXI4 defaults and have no pins. A bucket is one R beat.
    * - [447:387]
      - not used
    * - [511:448]
-     - next-bucket address; bits [39:6] are used, and zero ends the chain
+     - next-bucket address; bits [39:6] are used, and a value whose bits
+       [39:6] are zero ends the chain
 
 A slot matches when its valid bit is set and its key equals the probe's key.
 Each match gives one result (probe row ID, slot payload). Every matching slot
@@ -238,7 +239,8 @@ Two AXI4 read masters on ``clk_core``, ``m_axi_mem0_*`` for slices 0 and 1 and
      - in
      - OKAY is 0; any other value is an error
 
-``rready`` is high whenever ``rst_core_n`` is high. Reads may return in any
+``rready`` rises within four ``clk_core`` cycles after ``rst_core_n`` rises
+and stays high until ``rst_core_n`` falls. Reads may return in any
 order. The engine has at most 64 reads outstanding for each slice and never
 two with the same ID. An R beat whose ID has no read outstanding is outside
 the protocol and its outcome is not specified. A port issues at most one read
@@ -314,7 +316,8 @@ every other packet that reaches it until it has sent its own. A write is
 applied in the core before its packet leaves the node, and a read returns the
 value at one ``clk_core`` edge. A write to a read-only or unused address, and
 a read of an unused one, are acknowledged and do nothing; such a read returns
-0. Counters are 32 bits, count up from 0 after ``rst_core_n`` and wrap.
+0. Bits of a register that its table does not name are ignored on write and
+read as an unspecified value. Counters are 32 bits, count up from 0 after ``rst_core_n`` and wrap.
 
 Top node (node 0):
 
@@ -355,7 +358,7 @@ Top node (node 0):
      - ``FILTER_PASS``
      - RO
      - 0
-     - probes that passed the filter
+     - probes that passed the filter, bypassed ones included
    * - 0x0B
      - ``RESULTS_OUT``
      - RO
@@ -444,9 +447,10 @@ TAP
 ---
 
 IEEE 1149.1 port on ``tck``: ``tms``, ``tdi``, ``tdo`` and ``trst_n``. The
-instruction register is 4 bits and holds IDCODE after Test-Logic-Reset. ``tdo``
-is driven at all times, with the last bit shifted out while no register is
-shifting.
+instruction register is 4 bits, captures 0b0001 in Capture-IR and holds
+IDCODE after Test-Logic-Reset. ``tdo`` changes on the falling edge of ``tck``
+and is driven at all times, with the last bit shifted out while no register
+is shifting.
 
 .. list-table::
    :header-rows: 1
