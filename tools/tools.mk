@@ -6,6 +6,10 @@ EQCHECK ?= eqcheck
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_TOOL ?= $(PNR_EXE)
 
+# The router's tree builder spends skew on timing unless this bounds it. The
+# layout configurations pass it on as part of CTS_ARGS.
+export PNR_CTS_OPTIONS ?= -max_skew 50
+
 # Four-state simulator for the project's own netlist checks. The checks fill
 # in the file list and the top module.
 FOUR_STATE_SIM ?= poppy sim -nospecify --seed 1 -f {files} --top {top}
