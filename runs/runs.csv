@@ -25,3 +25,12 @@ slice_route_4,2026-12-23,hjp_slice,routed with GDS and views,2.3,0.0,-9.9,21,0,n
 slice_route_5,2026-12-23,hjp_slice,routed with GDS and views,-11.8,-17.5,-6.1,not recorded,not recorded,not recorded,slice_route_4.rst
 slice_route_6,2026-12-23,hjp_slice,routed with GDS and views,2.9,0.0,-10.1,21,0,5016,slice_route_4.rst
 slice_route_7,2026-12-23,hjp_slice,routed with GDS and views,7.4,0.0,7.9,see record,0,4827,slice_route_7.rst
+engine_c1,2026-12-22,hjp_engine,clock tree (root moved by the tree builder),-209.8,-1913.3,7.6,not run,not run,4822.5,engine_e13_clock_tree.rst
+engine_c2,2026-12-22,hjp_engine,clock tree (slice drivers by row and column),-175.9,-1549.2,14.8,not run,not run,4794.0,engine_e13_clock_tree.rst
+engine_c3,2026-12-22,hjp_engine,clock tree (filter macros on a balanced chain),-171.9,-1491.6,15.0,not run,not run,4785.9,engine_e13_clock_tree.rst
+engine_r1,2026-12-23,hjp_engine,global route failed (filter block),not timed,not timed,not timed,75,not run,4785.9,engine_e14_route.rst
+engine_r2,2026-12-23,hjp_engine,global route failed (7.5 um strips),not timed,not timed,not timed,4,not run,not recorded,engine_e14_route.rst
+engine_r3,2026-12-23,hjp_engine,global route failed (new slice views),not timed,not timed,not timed,3,not run,not recorded,engine_e14_route.rst
+engine_r4,2026-12-23,hjp_engine,detailed route failed (no pin access),not timed,not timed,not timed,943,not run,not recorded,engine_e14_route.rst
+engine_r5,2026-12-23,hjp_engine,global route failed (repair at global route),not timed,not timed,not timed,6434,not run,not recorded,engine_e14_route.rst
+engine_r6,2026-12-23,hjp_engine,routed with GDS,-147.2,-676.2,8.5,0,0,4825.7,engine_e14_route.rst

@@ -1,4 +1,4 @@
-include = "signoff/hjp_engine.limits.toml"
+include = ["signoff/hjp_engine.limits.toml", "signoff/hjp_engine.sources.toml"]
 design = "design.json"
 patience = 2
 
@@ -78,12 +78,9 @@ from = ["u_mbist.done*", "u_mbist.fail*", "slice_bist_done*", "slice_bist_fail*"
 reason = "BIST status levels, held while the TAP captures them through its synchronizer"
 
 # POWER
-# Bumps on a 50 um pitch over the whole block, VDD and VSS alternating, as
-# [layer, x, y] on the top straps. The coordinates come from the engine's
-# power grid script.
-[power]
-sources.VDD = []
-sources.VSS = []
+# The bumps stand on a 50 um pitch over the whole block, VDD and VSS
+# alternating. Their feed points on the M9 straps are in the included
+# sources file, which the bump script writes from the engine's layout.
 
 # PORT BUDGETS
 # The specification gives the interface budgets in func and mbist. In shift

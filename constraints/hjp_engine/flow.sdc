@@ -106,6 +106,14 @@ if {$sdc_mode eq "flow"} {
 if {$sdc_mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_ring]
 }
+# Each slice ANDs its scan outputs with test_mode, and its scan inputs reach
+# only scan-mux inputs that scan_en leaves unselected, but the slice's timing
+# view holds neither condition. Outside shift, the outputs are therefore set
+# to their constant and the inputs are not timed for setup.
+if {$sdc_mode ne "shift"} {
+  set_case_analysis 0 [get_pins u_slice*/scan_out*]
+  set_false_path -setup -to [get_pins u_slice*/scan_in*]
+}
 
 # RESETS
 # The raw resets are asynchronous and go only to reset synchronizers and the

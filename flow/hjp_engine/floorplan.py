@@ -11,7 +11,7 @@ ASPECT_RANGE = (1.45, 1.75)
 CHANNEL_MAX = 8.0        # um, between the two slices of a row
 CHANNEL_TARGET = 4.32    # room for the clock, reset and ring wires only
 CORE_MARGIN = 1.08       # um, die edge to core, four rows
-RAM_HALO_Y = 5.0         # um, filter macro to slice edge
+RAM_HALO_Y = 7.5         # um, filter macro to slice edge, a routing strip on M2, M4 and M6
 RAM_PIN_CHANNEL = 12.0   # um, lookup logic between the two halves of a copy
 RAM_BACK_GAP = 4.0       # um, back to back between the copies
 RAM_EAST_GAP = 2.0       # um, last macro to the core edge
@@ -113,25 +113,41 @@ def count_instances(netlist, master):
 
 
 # TRACK ALIGNMENT
-def aligned_x(nominal, macro, orient, directions, tracks, inward):
+def aligned_x(nominal, macro, orient, directions, tracks, inward, log):
     # Move a macro by up to one track so that every vertical pin lands on a
-    # top-level track, also when the copy is mirrored.
+    # top-level track, also when the copy is mirrored. Pins on two vertical
+    # layers whose tracks are not symmetric about the macro's width cannot
+    # all be on track in a mirrored copy. The layer with the fewest pins is
+    # then let go, and the report says so.
     mirrored = orient in ("MY", "R180")
     checks = {}
+    counts = {}
     for _, layer, px, _ in macro["pins"]:
-        if directions.get(layer) == "VERTICAL" and layer not in checks:
-            checks[layer] = macro["width"] - px if mirrored else px
-    for step in range(0, 2000):
-        x = round(nominal + inward * step * 0.001, 3)
-        good = True
-        for layer, offset in checks.items():
-            grid = tracks[layer]
-            phase = (x + offset - grid["-x_offset"]) / grid["-x_pitch"]
-            if abs(phase - round(phase)) > 1e-6:
-                good = False
-                break
-        if good:
-            return x
+        if directions.get(layer) == "VERTICAL":
+            counts[layer] = counts.get(layer, 0) + 1
+            if layer not in checks:
+                checks[layer] = macro["width"] - px if mirrored else px
+    layers = sorted(checks, key=lambda name: -counts[name])
+    while layers:
+        for step in range(0, 2000):
+            x = round(nominal + inward * step * 0.001, 3)
+            good = True
+            for layer in layers:
+                grid = tracks[layer]
+                phase = (x + checks[layer] - grid["-x_offset"]) / grid["-x_pitch"]
+                if abs(phase - round(phase)) > 1e-6:
+                    good = False
+                    break
+            if good:
+                for layer in checks:
+                    if layer not in layers:
+                        grid = tracks[layer]
+                        phase = (x + checks[layer] - grid["-x_offset"]) / grid["-x_pitch"]
+                        off = (phase - round(phase)) * grid["-x_pitch"] * 1000
+                        log.append(f"WARNING: {orient} copy at x = {x}: its {counts[layer]} {layer} pins lie "
+                                   f"{off:+.0f} nm off the top-level {layer} tracks")
+                return x
+        layers.pop()
     sys.exit(f"no track-aligned place for {orient} near x = {nominal}")
 
 
@@ -209,9 +225,9 @@ def main():
     places = {}
     for name, row, column, orient in SLICE_PLACES:
         if column == "west":
-            x = aligned_x(core[0], slice_lef, orient, directions, tracks, +1)
+            x = aligned_x(core[0], slice_lef, orient, directions, tracks, +1, log)
         else:
-            x = aligned_x(round(core[2] - slice_w, 4), slice_lef, orient, directions, tracks, -1)
+            x = aligned_x(round(core[2] - slice_w, 4), slice_lef, orient, directions, tracks, -1, log)
         if row == "north":
             y = aligned_y(spine_hi, slice_lef, orient, directions, tracks, +1)
         else:
@@ -288,8 +304,10 @@ def main():
     count = bits(EDGE_GROUPS["south"])
     span = count * 2 * m7["-x_pitch"] * PIN_SLACK / (1 - m7_strap_share)
     regions["south"] = ("bottom", round(centre_x - span / 2, 3), round(centre_x + span / 2, 3))
+    regions["south_clock"] = ("bottom", round(west_edge, 3), round(east_edge, 3))
     log.append(f"  south ring, TAP, clk_ring, rst_ring_n: {count} pins at every other M7 track "
                f"= {span:.3f} um centred on x = {centre_x}")
+    log.append(f"  south clk_ring, tck and their resets: channel x {west_edge:.3f} to {east_edge:.3f} on M7")
 
     # west: streams and scan at the west end of the spine, on M4, probe input
     # to the north, result output below it, scan at the bottom

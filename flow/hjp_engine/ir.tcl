@@ -1,11 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
-# The platform leaves M8 and M9 without resistance. These are the values of
-# its extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
 # LOAD
 # Full load times the requirement's margin. The slice figure is our estimate
 # until the slice's own power run exists.

@@ -16,6 +16,12 @@ gui::set_display_controls "Instances/Physical/*" visible false
 if { !$::env(ENGINE_PICTURE_POWER) } {
   gui::set_display_controls "Layers/*" visible false
 }
+# Routing layers named here are drawn over the cells.
+if { [info exists ::env(ENGINE_PICTURE_ROUTES)] } {
+  foreach layer $::env(ENGINE_PICTURE_ROUTES) {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+}
 gui::fit
 
 # Below about 2000 pixels across the cells are too small to be drawn, so a

@@ -32,7 +32,9 @@ proc free_slots { layer_name edge lo hi } {
   set grid [$block findTrackGrid $layer]
   set vertical [expr { $edge in { top bottom } }]
   set positions [expr { $vertical ? [$grid getGridX] : [$grid getGridY] }]
-  set clearance [expr { [$layer getSpacing] + [$layer getWidth] / 2 }]
+  # The global router counts the first track beside a strap as blocked, and
+  # a pin there has no way out over a slice, so that track stays free too.
+  set clearance [expr { [$layer getSpacing] + [$layer getWidth] / 2 + [$layer getPitch] }]
 
   set blocked {}
   foreach net [$block getNets] {
@@ -78,13 +80,19 @@ proc free_slots { layer_name edge lo hi } {
 # supply straps on their layer. The memory ports fill about half of the free
 # M7 tracks over their slices, so a placer that packs them toward their
 # loads overflows M7 there.
-proc place_group { key layer_name patterns } {
+proc place_group { key layer_name patterns { skip_key "" } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   lassign $::fp(pins,$key) edge lo hi
   set names [port_names $patterns]
   set slots [free_slots $layer_name $edge $lo $hi]
+  if { $skip_key ne "" } {
+    lassign $::fp(pins,$skip_key) skip_edge skip_lo skip_hi
+    set slots [lmap slot $slots {
+      expr { $slot >= round($skip_lo * $dbu) && $slot <= round($skip_hi * $dbu) ? [continue] : $slot }
+    }]
+  }
   set count [llength $names]
   set room [llength $slots]
   if { $count > $room } {
@@ -119,7 +127,10 @@ place_group m_axi_mem1_ M7 m_axi_mem1_*
 place_group north_clock M7 { clk_core rst_core_n }
 
 # SOUTH
-place_group south M7 { ring_* tck tms tdi tdo trst_n clk_ring rst_ring_n }
+# The clock nets carry wider rules, so the clocks and their resets go on the
+# open tracks of the centre channel, and the ring and TAP data beside it.
+place_group south_clock M7 { clk_ring rst_ring_n tck trst_n }
+place_group south M7 { ring_* tms tdi tdo } south_clock
 
 # WEST
 place_group probe M4 s_axis_probe_*

@@ -60,7 +60,7 @@ export SLICE_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                      BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CTS_ARGS = -max_skew 50 -buf_list "$(CTS_BUFFERS)"
+export CTS_ARGS = $(PNR_CTS_OPTIONS) -buf_list "$(CTS_BUFFERS)"
 export MACRO_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export RING_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # Hold inside a block reads a few ps worse in flat timing of the top than
