@@ -449,3 +449,59 @@ distance.
 The first estimate of the slice, before synthesis, was 3,400 um2 of cells
 (26,000 cells at 0.13 um2) and 1,260 um2 of macros, so about 8,300 um2 of core
 at 56%, or 156 by 53 um, and an engine of about 320 by 200 um.
+
+Project checks
+--------------
+
+Sign-off judges most of the design, and we check the rest with our own
+scripts, one make target each in ``flow/checks.mk``. Each prints
+``FIGURE name value`` for every figure and ends with ``N passed, N failed``.
+Each fails when an input, a report section or a figure is missing, or when a
+tool stops or runs out of time. ``CHECK_STAGE=synth`` runs them on the
+synthesized netlists before the layout exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Passes when
+   * - ``check-slvt``
+     - final DEF of each level
+     - SLVT cells are at most 28% of placed cells per level and over the
+       engine with four slices (fill, decap and taps not counted)
+   * - ``check-gating``
+     - netlists of both levels
+     - at least 92% of flops reach a clock gate through buffers and
+       inverters only
+   * - ``check-power``
+     - the bench's workload, idle and one_slice runs
+     - idle standard-cell power is at most 15% of the workload's, and
+       one-slice total power at most 40%
+   * - ``check-ir-sum``
+     - each level's sign-off report
+     - the levels' static drops sum to at most 2.4% at full load
+   * - ``check-flat-timing``
+     - final netlists and SPEF, func mode
+     - setup and hold slack are not negative at the slow and fast corners
+   * - ``check-scan``
+     - final netlists
+     - every scan flop is on exactly one chain, and a random stream shifted
+       at 100 MHz leaves each chain after its length, inverted as the chain
+       inverts, with resets released and asserted
+   * - ``check-xprop``
+     - RTL and synthesized netlist
+     - no control output is unknown once each reset has been applied for
+       its minimum length, with ``tck`` stopped
+   * - ``check-bist``
+     - netlists and macro models
+     - ``+test=mbist`` passes, and with ``+mbist_stuck`` every controller
+       reports a fail
+
+Cell models are cut from the kit's RVT Verilog into ``build/`` at run time,
+and the LVT and SLVT cells take the same functions. Every flop output in
+that copy gets a 0.1 ps delay, because in a zero-delay simulation a chain
+moved two places on one edge wherever two flops had different numbers of
+clock buffers. Activity is dumped over each run's steady-state window, given
+by the bench's ``steady_*_ns`` and ``idle_*_ns`` figures. Power figures are
+estimates while the macros have typical views only.
