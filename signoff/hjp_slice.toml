@@ -63,6 +63,17 @@ what = "unread_input"
 names = ["probe_hash", "r_data"]
 reason = "only the bucket index bits of each hash and the used bucket fields are read"
 
+# LOCKUP LATCHES AND CONSTANT OUTPUTS
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_core to clk_ring flops"
+
+[[allow]]
+what = "constant_output"
+names = ["ar_addr[0]", "ar_addr[1]", "ar_addr[2]", "ar_addr[3]", "ar_addr[4]", "ar_addr[5]"]
+reason = "bucket reads are 64-byte aligned, so the low six address bits are 0"
+
 # PORT BUDGETS
 # The slice's own budgets toward the top, in every mode. Every entry names
 # the modes, so that it comes after none of the locked clock entries.

@@ -100,11 +100,11 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 if {$sdc_mode eq "flow"} {
   set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
 }
-# In the flow, scan_en also reaches the clk_ring flops under the 1 ns bound
-# between the clocks. It only switches in shift, where both clocks run at
-# 10 ns, so only its hold is kept here.
+# In the flow, scan_en and test_mode also reach the clk_ring flops and the
+# ring's clock gate under the 1 ns bound between the clocks. They only switch
+# for shift, where both clocks run at 10 ns, so only their hold is kept here.
 if {$sdc_mode eq "flow"} {
-  set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_ring]
+  set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks clk_ring]
 }
 # Each slice ANDs its scan outputs with test_mode, and its scan inputs reach
 # only scan-mux inputs that scan_en leaves unselected, but the slice's timing
