@@ -71,8 +71,8 @@ early: $(SLICE_NETLIST) $(ENGINE_NETLIST)
 SLICE_PLACED_DEF ?= build/hjp_slice/place/hjp_slice.def
 SLICE_PLACED_NETLIST ?= build/hjp_slice/place/hjp_slice.v
 
-# Mutants join the engine's function checks once the bench passes.
-ENGINE_FUNCTION_CHECKS ?= lock,design,bench
+# Mutants are part of the function checks since the bench first passed.
+ENGINE_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 ci:
 	ENGINE_FUNCTION_CHECKS=$(ENGINE_FUNCTION_CHECKS) \

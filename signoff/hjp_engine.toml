@@ -77,6 +77,12 @@ scheme = "synchroniser"
 from = ["u_mbist.done*", "u_mbist.fail*", "slice_bist_done*", "slice_bist_fail*"]
 reason = "BIST status levels, held while the TAP captures them through its synchronizer"
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["m_axi_mem0_araddr[0]", "m_axi_mem0_araddr[1]", "m_axi_mem0_araddr[2]", "m_axi_mem0_araddr[3]", "m_axi_mem0_araddr[4]", "m_axi_mem0_araddr[5]", "m_axi_mem1_araddr[0]", "m_axi_mem1_araddr[1]", "m_axi_mem1_araddr[2]", "m_axi_mem1_araddr[3]", "m_axi_mem1_araddr[4]", "m_axi_mem1_araddr[5]"]
+reason = "bucket reads are 64-byte aligned, so the low six address bits are 0"
+
 # POWER
 # The bumps stand on a 50 um pitch over the whole block, VDD and VSS
 # alternating. Their feed points on the M9 straps are in the included

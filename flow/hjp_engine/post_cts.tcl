@@ -22,7 +22,7 @@ proc add_driver { name cell net iterms point } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   foreach iterm $iterms {
     $iterm connect $output
@@ -37,7 +37,7 @@ proc add_driver { name cell net iterms point } {
 
 # ROOTS BACK AT THE SPINE CENTRE
 foreach clock { clk_core clk_ring } {
-  set root [$block findInst ${clock}_root]
+  set root [$block findInst ${clock}_root_buffer]
   lassign $::engine_root_place($clock) x y
   set box [$root getBBox]
   if { [$box xMin] != $x || [$box yMin] != $y } {
@@ -71,7 +71,7 @@ foreach { clock grouping } { clk_core row clk_ring column } {
     }
     lappend group($key) $iterm
   }
-  set root_net [[[$block findInst ${clock}_root] findITerm Y] getNet]
+  set root_net [[[$block findInst ${clock}_root_buffer] findITerm Y] getNet]
   foreach key [lsort [array names group]] {
     set x $centre_x
     if { $grouping eq "column" } {
@@ -150,7 +150,7 @@ proc slice_branch_loads { clock gap } {
 
 foreach clock { clk_core clk_ring } {
   set before [slice_register_gap $clock]
-  set root_box [[$block findInst ${clock}_root] getBBox]
+  set root_box [[$block findInst ${clock}_root_buffer] getBBox]
   set location [list [expr { [$root_box xMin] / double($dbu) }] [expr { [$root_box yMin] / double($dbu) }]]
   set count [balance $clock $location [list slice_register_gap $clock] [list slice_branch_loads $clock]]
   utl::info FLW 33 [format "%s: top registers %.1f ps after the slices' own, %.1f ps after %d balance buffers" \
@@ -172,7 +172,7 @@ foreach entry $::engine_macro_clocks {
   }
 }
 set filter_pins [lmap item [lsort -integer -index 0 $filter_pins] { lindex $item 1 }]
-set root_net [[[$block findInst clk_core_root] findITerm Y] getNet]
+set root_net [[[$block findInst clk_core_root_buffer] findITerm Y] getNet]
 foreach copy { a b } pins [list [lrange $filter_pins 0 1] [lrange $filter_pins 2 3]] {
   lassign [pin_point [lindex $pins 0]] x1 y1
   lassign [pin_point [lindex $pins 1]] x2 y2

@@ -37,7 +37,7 @@ lassign $::fp(centre) centre_x centre_y
 set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 foreach clock { clk_core clk_ring } {
   set port_net [[$block findBTerm $clock] getNet]
-  set root [odb::dbInst_create $block $root_master ${clock}_root]
+  set root [odb::dbInst_create $block $root_master ${clock}_root_buffer]
   set root_net [odb::dbNet_create $block ${clock}_root]
   $root_net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
@@ -54,9 +54,9 @@ detailed_placement
 # The tree builder moves buffers that it finds on a clock, so the roots are
 # fixed where they were legalized.
 foreach clock { clk_core clk_ring } {
-  set root [$block findInst ${clock}_root]
+  set root [$block findInst ${clock}_root_buffer]
   $root setPlacementStatus FIRM
-  set_dont_touch ${clock}_root
+  set_dont_touch ${clock}_root_buffer
   set box [$root getBBox]
   set ::engine_root_place($clock) [list [$box xMin] [$box yMin]]
   utl::info FLW 22 [format "%s root at (%.2f, %.2f)" $clock \

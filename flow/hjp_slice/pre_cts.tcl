@@ -26,3 +26,41 @@ foreach inst [find_block_instances] {
 }
 utl::info FLW 934 "Left $gated_pins macro clock pins behind their own clock gates."
 utl::info FLW 931 "Took [llength $::macro_clock_pins] macro clock pins off the tree."
+
+# OWN TIE CELL FOR EACH CONSTANT OUTPUT
+# Placement removes the port buffers, so every constant output of one value
+# ends on one tie cell. Seen from the top, those pins are then joined inside
+# the slice, which shorts the top's nets on them, so each port gets a tie
+# cell of its own beside the first one.
+set block [ord::get_db_block]
+set split_ties 0
+foreach net [$block getNets] {
+  set bterms [$net getBTerms]
+  if {[llength $bterms] < 2} {
+    continue
+  }
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  set pin [[$driver getMTerm] getName]
+  foreach bterm [lrange $bterms 1 end] {
+    set tie [odb::dbInst_create $block $master port_tie_$split_ties]
+    $tie setLocation {*}[[$driver getInst] getLocation]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block port_tie_net_$split_ties]
+    $bterm disconnect
+    $bterm connect $tie_net
+    [$tie findITerm $pin] connect $tie_net
+    incr split_ties
+  }
+}
+global_connect
+detailed_placement
+utl::info FLW 935 "Gave $split_ties constant outputs a tie cell of their own."
