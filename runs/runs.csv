@@ -34,3 +34,5 @@ engine_r3,2026-12-23,hjp_engine,global route failed (new slice views),not timed,
 engine_r4,2026-12-23,hjp_engine,detailed route failed (no pin access),not timed,not timed,not timed,943,not run,not recorded,engine_e14_route.rst
 engine_r5,2026-12-23,hjp_engine,global route failed (repair at global route),not timed,not timed,not timed,6434,not run,not recorded,engine_e14_route.rst
 engine_r6,2026-12-23,hjp_engine,routed with GDS,-147.2,-676.2,8.5,0,0,4825.7,engine_e14_route.rst
+slice_route_8,2026-12-23,hjp_slice,routed with GDS and views; SIGNOFF PASS,3.9,0.0,7.7,see record,0,4827,engine_signoff_1.rst
+engine_signoff_1,2026-12-23,hjp_engine,whole sign-off of route r6: 18 passed,17.0,0.0,see record,0,see record,4980,engine_signoff_1.rst

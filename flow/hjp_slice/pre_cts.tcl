@@ -50,7 +50,18 @@ foreach net [$block getNets] {
   }
   set master [[$driver getInst] getMaster]
   set pin [[$driver getMTerm] getName]
-  foreach bterm [lrange $bterms 1 end] {
+  # The port that gives the net its name stays on it, so that no other
+  # port's driver lands on a net of that name.
+  set moved {}
+  foreach bterm $bterms {
+    if {[$bterm getName] ne [$net getName]} {
+      lappend moved $bterm
+    }
+  }
+  if {[llength $moved] == [llength $bterms]} {
+    set moved [lrange $bterms 1 end]
+  }
+  foreach bterm $moved {
     set tie [odb::dbInst_create $block $master port_tie_$split_ties]
     $tie setLocation {*}[[$driver getInst] getLocation]
     $tie setPlacementStatus PLACED
