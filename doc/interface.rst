@@ -120,6 +120,16 @@ AXI4-Stream master on ``clk_core``. A beat carries one or two results.
 Lane 1 is valid only when lane 0 is. The order of results is free, within a
 probe and between probes. Every result is given exactly once.
 
+The merge serves the slices in turn. Each slice has a one-result buffer in
+front of the output register. When the output register is free, the next beat
+takes the first two slices whose buffer holds a result, counting from the
+slice after the last one taken (slice 3 is followed by slice 0), the first
+into lane 0 and the second into lane 1. The count starts at slice 0 after
+``rst_core_n`` and moves only when a beat is formed, so cycles without a
+result leave it where it was. The output register is free when it is empty or
+its beat is taken in the same cycle, so while ``tready`` is low one beat is
+held and the next is formed only in the cycle that the held beat is taken.
+
 Hash and filter
 ---------------
 
@@ -155,8 +165,11 @@ and probes accepted after it see the cleared one. A clear takes 256 ``clk_core``
 left the filter. ``CMD.clear`` reads 1 while a clear is in progress.
 
 After power-up the filter contents are unknown. ``CTRL.bypass`` resets to 1,
-so an engine that is not configured passes every probe. The contents are also
-unknown after a memory BIST run.
+so an engine that is not configured passes every probe. A memory BIST run that
+ends with done set and fail clear leaves every filter block at 0, as a clear
+does, because March C- ends by reading 0 at every address. With
+``CTRL.bypass`` at 0 no probe then passes until keys are inserted. A run that
+is stopped before done leaves the contents unknown.
 
 Hash table and buckets
 ----------------------
@@ -245,6 +258,10 @@ order. The engine has at most 64 reads outstanding for each slice and never
 two with the same ID. An R beat whose ID has no read outstanding is outside
 the protocol and its outcome is not specified. A port issues at most one read
 a cycle, and alternates between its two slices while both have one waiting.
+When both have a read waiting, the port issues first the one from the slice
+that it did not serve last. Cycles without a read leave this choice as it
+was, so after an idle gap of any length the slice served last waits. After
+``rst_core_n`` the even slice (0 or 2) counts as served last.
 
 Throughput
 ----------
@@ -476,8 +493,8 @@ done, and fail if any read differed. The status is captured in Capture-DR and
 bit 0 is shifted out first. Leaving the instruction, or ``trst_n``, stops the
 controllers and clears their status. A run takes less than 20,000
 ``clk_core`` cycles. From the start of a run until the next ``rst_core_n`` the probe input
-accepts nothing. After a run, ``rst_core_n`` must be applied and the filter
-cleared before traffic.
+accepts nothing. After a run, ``rst_core_n`` must be applied before traffic,
+and the filter must be cleared if the run was stopped before done.
 
 Scan
 ----
