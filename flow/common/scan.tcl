@@ -2,14 +2,19 @@
 # ASAP7 has a scan twin only for the plain flops with QN. Flops with an
 # asynchronous clear (the reset synchronizers) have none and stay off the
 # chains.
-proc swap_scan_flops {enable_port} {
+proc swap_scan_flops {enable_port {skip_clocks {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable_net [port_net $enable_port]
   set swapped 0
+  set skipped 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^DFF([HL])QN(x\d+)_(ASAP7_75t_\w+)$} $master -> edge size flavor]} {
+      continue
+    }
+    if {[llength $skip_clocks] > 0 && [clock_root [$inst findITerm CLK]] in $skip_clocks} {
+      incr skipped
       continue
     }
     set twin [$db findMaster SDF${edge}${size}_$flavor]
@@ -32,7 +37,7 @@ proc swap_scan_flops {enable_port} {
     [$scan findITerm SE] connect $enable_net
     incr swapped
   }
-  utl::info FLW 921 "Swapped $swapped flops for scan flops."
+  utl::info FLW 921 "Swapped $swapped flops for scan flops, left $skipped on [join $skip_clocks {, }] as they are."
   return $swapped
 }
 
@@ -221,7 +226,8 @@ proc output_net {inst pin} {
   return $net
 }
 
-# The RTL ties the scan outputs low; the tie cell goes once it drives nothing.
+# The RTL ties the scan outputs low. The tie cell, and a port buffer behind
+# it, go once they drive nothing.
 proc release_tie {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -229,15 +235,39 @@ proc release_tie {net} {
     }
     set inst [$iterm getInst]
     $iterm disconnect
-    set loads 0
-    foreach other [$inst getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-        incr loads
-      }
+    remove_unloaded_tie $inst
+  }
+}
+
+proc remove_unloaded_tie {inst} {
+  foreach other [$inst getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+      return
     }
-    if {$loads == 0 && [string match TIE* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
+  }
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master]} {
+    odb::dbInst_destroy $inst
+    return
+  }
+  if {![string match BUF* $master]} {
+    return
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  if {$input eq "NULL" || [llength [$input getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      return
     }
+  }
+  if {$driver ne ""} {
+    remove_unloaded_tie $driver
   }
 }
 

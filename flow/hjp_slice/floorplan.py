@@ -9,7 +9,7 @@ from pathlib import Path
 # PLAN FIGURES
 UTILIZATION = 0.56          # cells, taps and macros over the core
 SCAN_FLOP_SWAP = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
-REPAIR_GROWTH = 0.163       # scan netlist to routed slice, clock tree and hold buffers included
+REPAIR_GROWTH = 0.092       # scan netlist to routed slice, as measured on slice run 9
 ENGINE_ASPECT = 1.6         # engine width over height
 SPINE_HEIGHT_UM = 94.0      # filter macro (84 um) and its halos
 CHANNEL_UM = 8.0            # between the two slices of a row
@@ -107,8 +107,8 @@ def macro_instances(modules, top, masters):
     return found
 
 
-def snap_up(value, grid):
-    return math.ceil(value / grid - 1e-9) * grid
+def snap_nearest(value, grid):
+    return round(value / grid) * grid
 
 
 def scan_twin(master):
@@ -175,8 +175,10 @@ def derive(counts, masters, site):
             taps += macro["count"] * cut_rows * (2 - macro["width"] / (2.0 * TAP_DISTANCE_UM))
         tap_area = taps * tap["width"] * tap["height"]
 
-    core_width = snap_up(width, SITE_GRID_X)
-    core_height = snap_up(height, ROW_PAIR_Y)
+    # Rounding the height to whole row pairs moves the area by up to 1%, so
+    # the width is taken again from the rounded height.
+    core_height = snap_nearest(height, ROW_PAIR_Y)
+    core_width = snap_nearest(core_area / core_height, SITE_GRID_X)
     tallest = max(m["height"] for m in macros.values())
     if core_height < tallest + 2.0:
         sys.exit(f"floorplan: core height {core_height:.2f} um leaves no row under a {tallest} um macro")
