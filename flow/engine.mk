@@ -45,6 +45,7 @@ ENGINE_FLOORPLAN_INPUTS = $(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_SLICE_LEF) \
   $(ENGINE_FLOW_DIR)/tapcell.tcl $(ENGINE_FLOW_DIR)/pdn.tcl $(ENGINE_FLOW_DIR)/post_pdn.tcl \
   $(ENGINE_FLOW_DIR)/pins.tcl $(ENGINE_FLOW_DIR)/blockages.tcl $(ENGINE_FLOW_DIR)/fastroute.tcl \
   $(ENGINE_FLOW_DIR)/write_def.tcl $(ENGINE_FLOW_DIR)/layer_rc.tcl $(ENGINE_FLOW_DIR)/pin_tracks.tcl \
+  $(ENGINE_FLOW_DIR)/post_floorplan.tcl $(ENGINE_ROOT)/flow/common/scan.tcl \
   $(ENGINE_ROOT)/flow/engine.mk
 ENGINE_PICTURE_INPUTS = $(ENGINE_FLOW_DIR)/picture.tcl
 ENGINE_REPORT_INPUTS = $(ENGINE_FLOW_DIR)/report_timing.tcl
@@ -132,7 +133,7 @@ engine-floorplan: engine-slice-lef
 
 # PLACEMENT
 engine-place: engine-floorplan
-	$(call engine_fresh,place,floorplan,,$(ENGINE_RESULTS)/3_place.def)
+	$(call engine_fresh,place,floorplan,$(ENGINE_FLOW_DIR)/post_gp_skip_io.tcl,$(ENGINE_RESULTS)/3_place.def)
 	@if $(call engine_stale,place); then \
 	  $(ENGINE_ORFS) do-place && \
 	  $(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_FLOW_DIR)/write_def.tcl ENGINE_STAGE=3_place \
@@ -195,7 +196,8 @@ engine-final: engine-route
 	  mkdir -p $(ENGINE_WORK)/final && \
 	  cp $(ENGINE_RESULTS)/6_final.def $(ENGINE_WORK)/final/hjp_engine.def && \
 	  cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_WORK)/final/hjp_engine.v && \
-	  cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_WORK)/final/hjp_engine.gds; fi
+	  cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_WORK)/final/hjp_engine.gds && \
+	  cp $(ENGINE_RESULTS)/6_final.spef $(ENGINE_WORK)/final/hjp_engine.spef; fi
 	$(call engine_done,final)
 
 # SIGN-OFF POWER SOURCES

@@ -77,6 +77,12 @@ scheme = "synchroniser"
 from = ["u_mbist.done*", "u_mbist.fail*", "slice_bist_done*", "slice_bist_fail*"]
 reason = "BIST status levels, held while the TAP captures them through its synchronizer"
 
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a top scan chain passes from clk_core to clk_ring flops"
+
 # CONSTANT OUTPUTS
 [[allow]]
 what = "constant_output"

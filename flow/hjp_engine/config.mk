@@ -33,6 +33,12 @@ export TAPCELL_TCL = $(ENGINE_FLOW)tapcell.tcl
 export PDN_TCL = $(ENGINE_FLOW)pdn.tcl
 export POST_PDN_TCL = $(ENGINE_FLOW)post_pdn.tcl
 
+# SCAN
+# Flops become scan flops after the floorplan and are stitched by location
+# after a first global placement.
+export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)post_floorplan.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)post_gp_skip_io.tcl
+
 # PINS
 export IO_PLACER_H = M4
 export IO_PLACER_V = M7
