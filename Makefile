@@ -71,8 +71,9 @@ early: $(SLICE_NETLIST) $(ENGINE_NETLIST)
 SLICE_PLACED_DEF ?= build/hjp_slice/place/hjp_slice.def
 SLICE_PLACED_NETLIST ?= build/hjp_slice/place/hjp_slice.v
 
-# Mutants are part of the function checks since the bench first passed.
-ENGINE_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Mutants are part of the function checks since the bench first passed, and
+# coverage since RTL freeze.
+ENGINE_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	ENGINE_FUNCTION_CHECKS=$(ENGINE_FUNCTION_CHECKS) \

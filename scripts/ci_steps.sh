@@ -27,7 +27,7 @@ step model-tests python3 -m pytest -q tests/test_model.py
 
 # FUNCTION, BOTH LEVELS
 step engine-function signoff run signoff/hjp_engine.toml --only "$ENGINE_FUNCTION_CHECKS" --out build/signoff/ci/hjp_engine
-step slice-function signoff run signoff/hjp_slice.toml --only lock,design,bench,mutants --out build/signoff/ci/hjp_slice
+step slice-function signoff run signoff/hjp_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci/hjp_slice
 
 # SLICE FLOW THROUGH PLACEMENT
 step slice-place make slice-place
