@@ -84,8 +84,8 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=chains",
-      "+test=replay",
+      "+test=chains +then=port_order",
+      "+test=replay +then=merge_order",
       "+test=filter",
       "+test=one_slice",
       "+test=idle",

@@ -124,9 +124,9 @@ The merge serves the slices in turn. Each slice has a one-result buffer in
 front of the output register. When the output register is free, the next beat
 takes the first two slices whose buffer holds a result, counting from the
 slice after the last one taken (slice 3 is followed by slice 0), the first
-into lane 0 and the second into lane 1. The count starts at slice 0 after
-``rst_core_n`` and moves only when a beat is formed, so cycles without a
-result leave it where it was. The output register is free when it is empty or
+into lane 0 and the second into lane 1. After ``rst_core_n`` the count starts
+at slice 0, as if slice 3 had been taken last. It moves only when a beat is
+formed, so cycles without a result leave it where it was. The output register is free when it is empty or
 its beat is taken in the same cycle, so while ``tready`` is low one beat is
 held and the next is formed only in the cycle that the held beat is taken.
 
@@ -167,7 +167,8 @@ left the filter. ``CMD.clear`` reads 1 while a clear is in progress.
 After power-up the filter contents are unknown. ``CTRL.bypass`` resets to 1,
 so an engine that is not configured passes every probe. A memory BIST run that
 ends with done set and fail clear leaves every filter block at 0, as a clear
-does, because March C- ends by reading 0 at every address. With
+does, because March C- ends by reading 0 at every address. Leaving the MBIST
+instruction after done keeps the blocks at 0. With
 ``CTRL.bypass`` at 0 no probe then passes until keys are inserted. A run that
 is stopped before done leaves the contents unknown.
 
