@@ -160,14 +160,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # FILTER MACROS
-# A driver for each filter copy between its two clock pins, fed from the
-# clk_core root through a chain that brings the macros' clock to the mean
-# arrival of the registers.
+# A driver for each filter copy between the clock gates of its two macros,
+# fed from the clk_core root through a chain that brings the macros' clock
+# to the mean arrival of the registers.
 set filter_pins {}
 foreach entry $::engine_macro_clocks {
-  lassign $entry inst_name pin_name
+  lassign $entry inst_name pin_name net_name kind
   set inst [$block findInst $inst_name]
-  if { [[$inst getMaster] getName] eq "fakeram_256x128" } {
+  if { $kind eq "filter" } {
     lappend filter_pins [list [lindex [pin_point [$inst findITerm $pin_name]] 0] [$inst findITerm $pin_name]]
   }
 }
@@ -186,7 +186,7 @@ foreach copy { a b } {
 estimate_parasitics -placement
 
 proc filter_gap {} {
-  set ram_pins [get_pins -of_objects [get_nets filter_clock_*] -filter "direction == input"]
+  set ram_pins [get_pins $::engine_filter_clock_pins]
   return [expr { [mean_clock_arrival clk_core slow] - [mean_arrival $ram_pins] }]
 }
 

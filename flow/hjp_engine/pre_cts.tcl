@@ -6,10 +6,12 @@ set dbu [$block getDbUnitsPerMicron]
 # MACRO CLOCK PINS OFF THE TREE
 # The tree builder gives macros and blocks a branch of their own, which clocks
 # the filter macros well ahead of the registers that feed them. The clock
-# pins of the filter macros and of the slices come off here. The post-CTS
-# hook hangs the filter macros on the register tree and gives the slices
-# drivers of their own at the spine centre.
+# pins of the slices come off here, and so do the filter macros' clocks: each
+# macro sits behind its own clock gate, whose clock input comes off instead,
+# so the macro stays gated. The post-CTS hook hangs the filter gates on the
+# register tree and gives the slices drivers of their own at the spine centre.
 set ::engine_macro_clocks {}
+set ::engine_filter_clock_pins {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     fakeram_256x128 { set pins { clk } }
@@ -22,7 +24,23 @@ foreach inst [$block getInsts] {
     if { $net eq "NULL" } {
       utl::error FLW 20 "[$inst getName]/$pin has no clock net"
     }
-    lappend ::engine_macro_clocks [list [$inst getName] $pin [$net getName]]
+    if { $pin eq "clk" } {
+      lappend ::engine_filter_clock_pins [$inst getName]/$pin
+      set gate ""
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]] } {
+          set gate [$other getInst]
+        }
+      }
+      if { $gate eq "" } {
+        utl::error FLW 23 "[$inst getName]/$pin is not driven by a clock gate"
+      }
+      set iterm [$gate findITerm CLK]
+      set net [$iterm getNet]
+      lappend ::engine_macro_clocks [list [$gate getName] CLK [$net getName] filter]
+    } else {
+      lappend ::engine_macro_clocks [list [$inst getName] $pin [$net getName] slice]
+    }
     $iterm disconnect
   }
 }
