@@ -47,6 +47,14 @@ stage = "layout"
 reason = "the chains are swapped in after the floorplan and stitched after global placement"
 
 # CROSSINGS
+# The slices release the raw resets through their own synchronizers, which
+# the slice's sign-off checks, so at the top their reset pins end the search.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+to = ["u_slice*.rst_core_n", "u_slice*.rst_ring_n"]
+reason = "raw resets into the slices, each released by the slice's own reset synchronizers"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
@@ -74,7 +82,7 @@ reason = "MBIST run level decoded from the TAP instruction, synchronized into cl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.done*", "u_mbist.fail*", "slice_bist_done*", "slice_bist_fail*"]
+from = ["u_mbist.done*", "u_mbist.fail*", "u_slice*.mbist_done", "u_slice*.mbist_fail"]
 reason = "BIST status levels, held while the TAP captures them through its synchronizer"
 
 # LOCKUP LATCHES
@@ -83,11 +91,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a top scan chain passes from clk_core to clk_ring flops"
 
-# CONSTANT OUTPUTS
-[[allow]]
-what = "constant_output"
-names = ["m_axi_mem0_araddr[0]", "m_axi_mem0_araddr[1]", "m_axi_mem0_araddr[2]", "m_axi_mem0_araddr[3]", "m_axi_mem0_araddr[4]", "m_axi_mem0_araddr[5]", "m_axi_mem1_araddr[0]", "m_axi_mem1_araddr[1]", "m_axi_mem1_araddr[2]", "m_axi_mem1_araddr[3]", "m_axi_mem1_araddr[4]", "m_axi_mem1_araddr[5]"]
-reason = "bucket reads are 64-byte aligned, so the low six address bits are 0"
+# ALIGNED ADDRESS BITS
+# Each slice ties bits 5 to 0 of its read address low, so its timing view
+# has no arc on them, and the top's registers that carry them to the ports
+# take a value that never changes.
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.ar_addr"]
+to = ["u_mem_port0.g_request[*].u_skid.main_data", "u_mem_port0.g_request[*].u_skid.skid_data", "u_mem_port1.g_request[*].u_skid.main_data", "u_mem_port1.g_request[*].u_skid.skid_data"]
+reason = "bucket reads are 64-byte aligned, so bits 5 to 0 of each slice's read address are tied low"
 
 # POWER
 # The bumps stand on a 50 um pitch over the whole block, VDD and VSS

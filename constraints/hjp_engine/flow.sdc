@@ -106,13 +106,15 @@ if {$sdc_mode eq "flow"} {
 if {$sdc_mode eq "flow"} {
   set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks clk_ring]
 }
-# Each slice ANDs its scan outputs with test_mode, and its scan inputs reach
-# only scan-mux inputs that scan_en leaves unselected, but the slice's timing
-# view holds neither condition. Outside shift, the outputs are therefore set
-# to their constant and the inputs are not timed for setup.
+# Each slice ANDs its scan outputs with test_mode, but the slice's timing
+# view does not hold that condition, so outside shift the outputs are set to
+# their constant. The scan inputs reach only scan-mux inputs that scan_en
+# leaves unselected outside shift, in the top and in the slices. Their
+# paths are not timed for setup there, counted from the ports, so that the
+# same exception holds with the slices' views and in flat timing.
 if {$sdc_mode ne "shift"} {
   set_case_analysis 0 [get_pins u_slice*/scan_out*]
-  set_false_path -setup -to [get_pins u_slice*/scan_in*]
+  set_false_path -setup -from [get_ports scan_in*]
 }
 
 # RESETS
