@@ -82,7 +82,7 @@ class ChainTracer:
                     raise Failure(f"chain {number} passes {instance.name}, a flop without scan input")
                 chain.flops += 1
                 chain.parity ^= 1 if pin == "QN" else 0
-                chain.names.append(instance.name)
+                chain.names.append("/".join([inner.name for _, inner in stack] + [instance.name]))
                 bit = instance.pins["SI"][0]
             elif kind == "latch":
                 chain.lockups += 1
