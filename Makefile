@@ -64,6 +64,36 @@ early: $(SLICE_NETLIST) $(ENGINE_NETLIST)
 	signoff run signoff/hjp_slice.toml --early $(SLICE_NETLIST) --out $(BUILD)/signoff/early/hjp_slice
 	signoff run signoff/hjp_engine.toml --early $(ENGINE_NETLIST) --out $(BUILD)/signoff/early/hjp_engine
 
+# SIGN-OFF
+# Every level from RTL to GDS in order, the sign-off command on each level
+# in turn, and the project's own checks on the final netlists. Every step
+# runs, and the target fails if any of them failed.
+.PHONY: signoff handoff
+signoff:
+	$(MAKE) synth
+	$(MAKE) slice-final
+	$(MAKE) engine-sources
+	status=0; \
+	signoff run signoff/hjp_slice.toml || status=1; \
+	signoff run signoff/hjp_engine.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# The slice's abstract, timing views for each corner, netlist, parasitics,
+# GDS and constraints, and the engine's layout with its netlist, parasitics
+# and constraints.
+HANDOFF := $(BUILD)/handoff
+handoff: slice-final engine-final
+	mkdir -p $(HANDOFF)/hjp_slice $(HANDOFF)/hjp_engine
+	cp build/hjp_slice/views/hjp_slice.lef build/hjp_slice/views/hjp_slice_*.lib \
+	  build/hjp_slice/final/hjp_slice.v build/hjp_slice/final/hjp_slice.spef \
+	  build/hjp_slice/final/hjp_slice.gds build/hjp_slice/final/hjp_slice.def \
+	  $(SLICE_SDC) $(HANDOFF)/hjp_slice/
+	cp build/hjp_engine/final/hjp_engine.v build/hjp_engine/final/hjp_engine.spef \
+	  build/hjp_engine/final/hjp_engine.gds build/hjp_engine/final/hjp_engine.def \
+	  $(ENGINE_SDC) $(HANDOFF)/hjp_engine/
+
 # CONTINUOUS INTEGRATION
 # The slice flow runs through placement. Its netlist, with the chains
 # stitched, is proved equal to the RTL, and its placed DEF carries the
