@@ -69,6 +69,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                      BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ARGS = $(PNR_CTS_OPTIONS) -buf_list "$(CTS_BUFFERS)"
+export FILTER_CLOCK_GATE = ICGx4_ASAP7_75t_L
 # The filter macros want 50 ps of hold on every input, and the fast corner
 # in a session with both corners reads hold a little better than sign-off.
 export HOLD_SLACK_MARGIN = 15

@@ -35,6 +35,9 @@ foreach inst [$block getInsts] {
       if { $gate eq "" } {
         utl::error FLW 23 "[$inst getName]/$pin is not driven by a clock gate"
       }
+      # The filter macro's clock pin is a heavy load, and the synthesized
+      # gate gave it 0.48 ns of slew at the slow corner.
+      $gate swapMaster [[ord::get_db] findMaster $::env(FILTER_CLOCK_GATE)]
       set iterm [$gate findITerm CLK]
       set net [$iterm getNet]
       lappend ::engine_macro_clocks [list [$gate getName] CLK [$net getName] filter]
