@@ -100,11 +100,13 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 if {$sdc_mode eq "flow"} {
   set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
 }
-# In the flow, scan_en and test_mode also reach the clk_ring flops and the
-# ring's clock gate under the 1 ns bound between the clocks. They only switch
-# for shift, where both clocks run at 10 ns, so only their hold is kept here.
+# In the flow, scan_en and test_mode reach every scan mux and clock gate of
+# the top and the slices within the 400 ps of a functional input, and the
+# clk_ring flops under the 1 ns bound between the clocks. They only switch
+# for shift, where the clocks run at 10 ns and the shift mode times them, so
+# only their hold is kept here.
 if {$sdc_mode eq "flow"} {
-  set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks clk_ring]
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 # Each slice ANDs its scan outputs with test_mode, but the slice's timing
 # view does not hold that condition, so outside shift the outputs are set to
