@@ -91,6 +91,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a top scan chain passes from clk_core to clk_ring flops"
 
+# SCAN INPUTS
+# Outside shift the constraints cut setup from the scan inputs, so the
+# search takes them as asynchronous where they enter the slices.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "outside shift scan_en holds every scan mux on its functional input, so nothing captures the scan inputs"
+
 # ALIGNED ADDRESS BITS
 # Each slice ties bits 5 to 0 of its read address low, so its timing view
 # has no arc on them, and the top's registers that carry them to the ports
