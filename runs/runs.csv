@@ -36,3 +36,13 @@ engine_r5,2026-12-23,hjp_engine,global route failed (repair at global route),not
 engine_r6,2026-12-23,hjp_engine,routed with GDS,-147.2,-676.2,8.5,0,0,4825.7,engine_e14_route.rst
 slice_route_8,2026-12-23,hjp_slice,routed with GDS and views; SIGNOFF PASS,3.9,0.0,7.7,see record,0,4827,engine_signoff_1.rst
 engine_signoff_1,2026-12-23,hjp_engine,whole sign-off of route r6: 18 passed,17.0,0.0,see record,0,see record,4980,engine_signoff_1.rst
+slice_route_9,2026-12-23,hjp_slice,routed with GDS and views (growth 10.7%),0.1,0.0,7.1,see record,0,4821,slice_route_11.rst
+slice_route_10,2026-12-23,hjp_slice,routed with GDS and views (growth 9.3% and 10 ps setup margin),0.7,0.0,9.1,see record,0,4905,slice_route_11.rst
+slice_route_11,2026-12-23,hjp_slice,routed with GDS and views (growth 9.2%); 27 sign-off checks passed,6.7,0.0,9.0,see record,0,4856,slice_route_11.rst
+engine_r7,2026-12-23,hjp_engine,routed with GDS (top chains stitched),22.3,0.0,7.1,0,0,not recorded,engine_route_8.rst
+engine_signoff_2,2026-12-23,hjp_engine,sign-off of route r7 stopped before drc and mutants,see record,see record,see record,0,not run,not recorded,engine_route_8.rst
+engine_r8,2026-12-23,hjp_engine,routed with GDS (filter macros behind their gates),11.7,0.0,8.4,0,0,not recorded,engine_route_8.rst
+engine_signoff_3,2026-12-23,hjp_engine,whole sign-off of route r8: 25 passed,29.6,0.0,9.0,0,0,5408,engine_signoff_4.rst
+slice_signoff_12,2026-12-23,hjp_slice,whole sign-off of slice run 11 with --record; SIGNOFF PASS,13.6,0.0,8.8,see record,0,3540,slice_route_11.rst
+engine_r9,2026-12-23,hjp_engine,routed with GDS (ICGx4 filter clock gates),7.2,0.0,11.5,0,0,not recorded,engine_route_8.rst
+engine_signoff_4,2026-12-23,hjp_engine,whole sign-off of route r9: SIGNOFF OPEN (goal pending),11.0,0.0,12.0,0,0,5608,engine_signoff_4.rst
