@@ -450,6 +450,45 @@ The first estimate of the slice, before synthesis, was 3,400 um2 of cells
 (26,000 cells at 0.13 um2) and 1,260 um2 of macros, so about 8,300 um2 of core
 at 56%, or 156 by 53 um, and an engine of about 320 by 200 um.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README. From then
+on an RTL change needs a reason from a report, a review or a failing test.
+The last RTL change came from the first power estimate of one-slice load:
+each SRAM wrapper clocks its macro only in cycles with an access. The runs
+at the freeze (slice run 11, engine run 8) call for no further RTL change.
+Both levels meet timing, and what they found was in the layout scripts,
+the constraints, the sign-off configuration and the bench.
+
+The outlines follow from 56% slice utilization on the routed design. The
+floorplan script sizes the slice core from the synthesized cells, their
+scan twins and a growth of 9.2% for the clock tree, repair and hold
+buffers, which slice run 9 measured. Slice run 11 then routed at 56.4%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core area (um2)
+     - Run
+   * - ``hjp_slice``
+     - 162.00 x 56.16
+     - 9,097.9
+     - 8,608.0
+     - slice run 11
+   * - ``hjp_engine``
+     - 330.48 x 213.57
+     - 70,580
+     - 69,410
+     - engine run 8, with the slices of run 11
+
+The engine is 1.55:1, a little under the plan's 1.6, because the spine
+grew to 99.09 um for the filter macros' halos and the channel between the
+slices of a row is 4.23 um.
+
 Project checks
 --------------
 
