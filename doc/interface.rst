@@ -280,6 +280,11 @@ and three free FIFO places has all of its results in the result FIFO within
 6 cycles of its arrival at the slice. The FIFO takes one result a cycle, so a bucket with three matches
 behind another one waits for the write port.
 
+At the engine's pins, a bucket whose R handshake comes while no other result
+is in the engine, with ``m_axis_result_tready`` high, has every one of its
+results taken on the result output within 10 ``clk_core`` cycles of its R
+handshake. This holds whether or not its slice has other probes in flight.
+
 Replay
 ------
 
@@ -492,7 +497,9 @@ macros. Bit 0 of ``done`` and ``fail`` is the top's and bit k+1 is slice k's.
 Each controller runs March C- over its macros at ``clk_core`` and then sets
 done, and fail if any read differed. The status is captured in Capture-DR and
 bit 0 is shifted out first. Leaving the instruction, or ``trst_n``, stops the
-controllers and clears their status. A run takes less than 20,000
+controllers and clears their status. A ``rst_core_n`` while MBIST is the
+current instruction also clears every controller's status, and a new run
+starts when the reset ends. A run takes less than 20,000
 ``clk_core`` cycles. From the start of a run until the next ``rst_core_n`` the probe input
 accepts nothing. After a run, ``rst_core_n`` must be applied before traffic,
 and the filter must be cleared if the run was stopped before done.
