@@ -88,7 +88,7 @@
       "+test=replay +then=merge_order",
       "+test=filter",
       "+test=one_slice",
-      "+test=idle",
+      "+test=idle +then=result_latency",
       "+test=core_reset",
       "+test=ring",
       "+test=mbist",
