@@ -282,7 +282,7 @@ behind another one waits for the write port.
 
 At the engine's pins, a bucket whose R handshake comes while no other result
 is in the engine, with ``m_axis_result_tready`` high, has every one of its
-results taken on the result output within 10 ``clk_core`` cycles of its R
+results taken on the result output within 11 ``clk_core`` cycles of its R
 handshake. This holds whether or not its slice has other probes in flight.
 
 Replay
