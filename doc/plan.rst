@@ -461,6 +461,12 @@ at the freeze (slice run 11, engine run 8) call for no further RTL change.
 Both levels meet timing, and what they found was in the layout scripts,
 the constraints, the sign-off configuration and the bench.
 
+One change followed the freeze, for a failing test. A slice's BIST
+controller raises fail at its first differing read, and a status read after
+a core reset in mid-run showed fail without done, so the TAP now captures
+each fail bit only with its done bit. The change is in the top alone, so the
+slice's layout and sign-off stand.
+
 The outlines follow from 56% slice utilization on the routed design. The
 floorplan script sizes the slice core from the synthesized cells, their
 scan twins and a growth of 9.2% for the clock tree, repair and hold
