@@ -34,7 +34,7 @@ estimate.
 Outline and pins
 ----------------
 
-The engine is 330.48 by 213.57 um (engine run 9). It routes
+The engine is 330.48 by 213.57 um (engine run 10). It routes
 signals on M1 to M7, and M8 and M9 carry power only. Pins stand on three
 edges: the probe input, result output and scan ports at the west end of the
 spine on M4, the memory ports and ``clk_core`` on the north edge on M7, and
@@ -58,9 +58,9 @@ bump and package drop comes on top of both.
      - Source
    * - full load (workload run)
      - 115.1 mW, of which 54.2 mW in standard cells
-     - ``make check-power`` on engine run 9
+     - ``make check-power`` on engine run 10
    * - idle, clocks running
-     - 7.1 mW, of which 4.0 mW in standard cells
+     - 7.0 mW, of which 3.9 mW in standard cells
      - the same check
    * - one slice at quarter rate
      - 34.7 mW, of which 17.1 mW in standard cells

@@ -46,3 +46,7 @@ engine_signoff_3,2026-12-23,hjp_engine,whole sign-off of route r8: 25 passed,29.
 slice_signoff_12,2026-12-23,hjp_slice,whole sign-off of slice run 11 with --record; SIGNOFF PASS,13.6,0.0,8.8,see record,0,3540,slice_route_11.rst
 engine_r9,2026-12-23,hjp_engine,routed with GDS (ICGx4 filter clock gates),7.2,0.0,11.5,0,0,not recorded,engine_route_8.rst
 engine_signoff_4,2026-12-23,hjp_engine,whole sign-off of route r9: SIGNOFF OPEN (goal pending),11.0,0.0,12.0,0,0,5608,engine_signoff_4.rst
+engine_r10,2026-12-23,hjp_engine,routed with GDS (TAP status capture after freeze),40.0,0.0,5.4,0,0,not recorded,engine_route_10.rst
+slice_signoff_13,2026-12-23,hjp_slice,whole sign-off in make signoff; SIGNOFF PASS with record compared,13.6,0.0,8.8,see record,0,3540,engine_route_10.rst
+engine_signoff_5,2026-12-23,hjp_engine,whole sign-off of route r10 in make signoff: 28 passed; record off by 21.9 ps of setup,32.9,0.0,8.5,0,0,5513,engine_route_10.rst
+engine_signoff_6,2026-12-23,hjp_engine,whole sign-off of route r10 with --record: SIGNOFF OPEN (goal pending),32.9,0.0,8.5,0,0,5513,engine_route_10.rst

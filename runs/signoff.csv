@@ -8,19 +8,19 @@ hjp_engine,bench_random_probes_per_cycle,1.079
 hjp_engine,bench_replays,3012
 hjp_engine,bench_steady_end_ns,2871.8
 hjp_engine,bench_steady_start_ns,1847.8
-hjp_engine,cell_area_um2,5608.08
+hjp_engine,cell_area_um2,5513.28
 hjp_engine,core_area_um2,31114.9
 hjp_engine,die_area_um2,70580.6
 hjp_engine,excepted_endpoints,520
 hjp_engine,exceptions,18
-hjp_engine,hold_slack_ns,0.011983
+hjp_engine,hold_slack_ns,0.008479
 hjp_engine,max_delays_ns,25
 hjp_engine,period_ns,1
-hjp_engine,power_mw,86.6226
-hjp_engine,setup_slack_ns,0.011007
-hjp_engine,synth_cells,22541
+hjp_engine,power_mw,86.5521
+hjp_engine,setup_slack_ns,0.032934
+hjp_engine,synth_cells,22562
 hjp_engine,timed_endpoints,47921
-hjp_engine,wire_length_um,655560
+hjp_engine,wire_length_um,658770
 hjp_slice,bench_cycles,5530
 hjp_slice,bench_idle_end_ns,2171.8
 hjp_slice,bench_idle_start_ns,171.8
