@@ -55,10 +55,10 @@ are named by their ``+test`` plusarg.
        a shorter latency only hides this.
      - serious
      - The workload runs at 128 cycles at the pins and the target stays 2.0.
-       The engine's share is kept at its minimum. The shortfall stands in the
-       pending list with its cause, and the rate at a 128-cycle round trip is
-       given in the plan.
-     - ``workload`` run, figure ``probes_per_cycle``; ``random`` run
+       The engine's share is 4 cycles, and the plan accounts for each of
+       them. The shortfall stands in the pending list with its cause.
+     - ``workload`` run, figures ``probes_per_cycle`` and
+       ``full_rate_latency``; ``random`` run
    * - After an odd number of ring writes a toggle crossing is 1.
        ``rst_ring_n`` alone clears it, and the core sees a toggle and copies
        the reset defaults into live traffic. ``trst_n`` in a BIST run looks

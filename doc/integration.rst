@@ -84,6 +84,16 @@ memory network and the stream partners must be reset with it, because the
 engine drops every read in flight on this reset. Each reset must be held
 for the minimum length that the interface document gives.
 
+Memory latency
+--------------
+
+The engine's latency tolerance at full rate is 124 ``clk_core`` cycles
+between the AR and R handshakes at its pins. Up to that latency it takes two
+probes a cycle when they spread evenly over the slices and each has one
+bucket. Each cycle beyond it costs about 1/128 of the rate, so at 128 cycles
+it takes 1.939. The figure is ``full_rate_latency`` of the bench run
+``+test=workload``, which holds ``arready`` high and returns reads in order.
+
 Constraints
 -----------
 

@@ -232,16 +232,102 @@ Throughput and sizing
 ---------------------
 
 Each slice takes a quarter of two probes a cycle, 0.5 a cycle. By Little's
-law an entry can be held for 64 / 0.5 = 128 cycles. Every cycle of the
-engine's own pipeline between allocation and release comes out of that. The
-engine's share is the AR pin register, the R pin register and the slice's AR
-output register, 3 cycles. At 128 cycles between the AR and R handshakes at
-the pins an entry is held 131 cycles, and the engine sustains
-4 x 64 / 131 = 1.95 probes a cycle. The design keeps its share at this
-minimum (allocation at issue, release at the key read, reuse in the release
-cycle), and the shortfall against 2.0 stands in the pending list with this
-cause. At 125 cycles of memory latency the round trip is 128 cycles and the
-rate is 2.0.
+law an entry can be held for 64 / 0.5 = 128 cycles. Every cycle between an
+entry's allocation and its reuse that is not memory latency comes out of
+that, so at 128 cycles between the AR and R handshakes at the pins the goal
+of 2.0 cannot be met by any design.
+
+The requirements alone set the bound. With 550 ps of input delay on
+``rvalid`` and 550 ps of output delay on ``arvalid`` in a 1 ns cycle, an R
+handshake cannot free an entry for an AR handshake in the same cycle. An
+entry is therefore held at least 129 cycles, and four slices of 64 entries
+give at most 4 x 64 / 129 = 1.984 probes a cycle.
+
+The RTL holds an entry 132 cycles, four more than the memory latency. We
+traced entry 5 of slice 0 in the workload run, from the R handshake that
+freed it at cycle 1860 to the next one at 1992:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Held in
+     - What happens
+   * - 1861
+     - R pin register
+     - the bucket reaches the slice, its key is read, the entry is released
+       and reused by the next probe, and the slice's AR register loads
+   * - 1862
+     - slice AR register
+     - the port's request buffer takes the read
+   * - 1863
+     - request buffer
+     - the arbiter grants it and the AR pin register loads
+   * - 1864
+     - AR pin register
+     - AR handshake at the pins
+   * - 1992
+     -
+     - R handshake, 128 cycles later
+
+The key read costs no cycle of its own, because the entry is reused in its
+release cycle. Four slices give 4 x 64 / 132 = 1.939 probes a cycle. The
+pin registers and the slice's AR register alone would give 131 cycles and
+1.954. The fourth cycle is the request buffer in each memory port, which
+gives the slice a registered ``ar_ready``.
+
+The workload run measures 1.939. We ran it once more with a monitor of each
+slice's busy bitmap and issue stage added to a copy of the bench (the copy is
+not kept). Over the 1024-cycle window every entry of every slice was busy in
+every cycle, so nothing but the hold is lost. The input's ``tready`` was low
+for 31 cycles, and each of these cost one beat. These stalls are the effect
+of the full scoreboards and not a cause of their own. The table counts lost probe slots against the
+2,048 that two probes a cycle give in the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Hold (cycles)
+     - Probes in window
+     - Lost slots
+   * - one register between R and AR, set by the port budgets
+     - 129
+     - 2,032.1
+     - 15.9
+   * - second pin register (AR and R both registered)
+     - 130
+     - 2,016.5
+     - 15.6
+   * - slice AR register
+     - 131
+     - 2,001.1
+     - 15.4
+   * - request buffer in the memory port
+     - 132
+     - 1,985.9
+     - 15.2
+   * - free entry with no read issued (empty queue, input stalled by
+       another slice, port arbitration, bucket-address macro conflict,
+       pipeline bubble)
+     -
+     -
+     - 0
+   * - window ends
+     -
+     -
+     - -0.1
+   * - total
+     -
+     - 1,986 measured
+     - 62
+
+The latency that the engine tolerates at full rate is 124 cycles (figure
+``full_rate_latency`` of the workload run). The run steps the latency down
+from 127 cycles with the traffic running and measures 1.954, 1.969, 1.984
+and 2.000. We count a window of 1.995 or more as full rate, because its two
+ends can cut off up to a beat each (0.004), while each cycle of latency
+costs 0.016 near 128.
 
 The depth stays at 64, because the 128-cycle target needs all of it. If a
 slice comes out off its cell estimate, the estimate is corrected here.
