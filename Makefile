@@ -49,6 +49,7 @@ all: synth
 include tools/tools.mk
 include flow/slice.mk
 include flow/engine.mk
+include flow/views.mk
 include flow/checks.mk
 
 synth: synth-slice synth-engine
@@ -73,6 +74,7 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) slice-final
 	$(MAKE) engine-sources
+	$(MAKE) slice-views engine-views
 	status=0; \
 	signoff run signoff/hjp_slice.toml || status=1; \
 	signoff run signoff/hjp_engine.toml || status=1; \
@@ -80,19 +82,21 @@ signoff:
 	exit $$status
 
 # HAND-OFF VIEWS
-# The slice's abstract, timing views for each corner, netlist, parasitics,
-# GDS and constraints, and the engine's layout with its netlist, parasitics
-# and constraints.
+# Each level's abstract and timing views for each corner, netlist,
+# parasitics, GDS and DEF, the slice's flow constraints and the engine's
+# constraints for each mode at the die level.
 HANDOFF := $(BUILD)/handoff
-handoff: slice-final engine-final
+handoff: slice-final engine-final slice-views engine-views
 	mkdir -p $(HANDOFF)/hjp_slice $(HANDOFF)/hjp_engine
-	cp build/hjp_slice/views/hjp_slice.lef build/hjp_slice/views/hjp_slice_*.lib \
+	cp build/hjp_slice/handoff/hjp_slice.lef build/hjp_slice/handoff/hjp_slice_*.lib \
 	  build/hjp_slice/final/hjp_slice.v build/hjp_slice/final/hjp_slice.spef \
 	  build/hjp_slice/final/hjp_slice.gds build/hjp_slice/final/hjp_slice.def \
 	  $(SLICE_SDC) $(HANDOFF)/hjp_slice/
-	cp build/hjp_engine/final/hjp_engine.v build/hjp_engine/final/hjp_engine.spef \
+	cp build/hjp_engine/views/hjp_engine.lef build/hjp_engine/views/hjp_engine_*.lib \
+	  build/hjp_engine/views/hjp_engine_*.sdc \
+	  build/hjp_engine/final/hjp_engine.v build/hjp_engine/final/hjp_engine.spef \
 	  build/hjp_engine/final/hjp_engine.gds build/hjp_engine/final/hjp_engine.def \
-	  $(ENGINE_SDC) $(HANDOFF)/hjp_engine/
+	  $(HANDOFF)/hjp_engine/
 
 # CONTINUOUS INTEGRATION
 # The slice flow runs through placement. Its netlist, with the chains
