@@ -542,6 +542,12 @@ synthesized netlists before the layout exists.
      - netlists and macro models
      - ``+test=mbist`` passes, and with ``+mbist_stuck`` every controller
        reports a fail
+   * - ``check-views``
+     - the engine's abstract and timing views, its final DEF and the port
+       slack of its last sign-off
+     - the abstract matches the DEF, and a wrapper read by the views at
+       each corner has every sign-off port check, none more than 15 ps
+       better than sign-off
 
 Cell models are cut from the kit's RVT Verilog into ``build/`` at run time,
 and the LVT and SLVT cells take the same functions. Every flop output in

@@ -56,7 +56,8 @@ CHECK_ENGINE_DEF ?= $(CHECK_ENGINE_FINAL)/hjp_engine.def
 .PHONY: checks check-slvt check-gating check-power check-ir-sum check-flat-timing \
   check-scan check-scan-slice check-scan-engine check-xprop check-bist
 
-checks: check-slvt check-gating check-power check-ir-sum check-flat-timing check-scan check-xprop check-bist
+checks: check-slvt check-gating check-power check-ir-sum check-flat-timing check-scan check-xprop check-bist \
+  check-views
 
 # SLVT SHARE
 check-slvt:
@@ -135,3 +136,31 @@ check-bist:
 	  $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --bench ,$(CHECK_BENCH)) --bench-top hjp_engine_tb \
 	  --include tb --run +test=mbist --run '+test=mbist +mbist_stuck' \
 	  --kit-verilog $(CHECK_KIT_VERILOG) --work $(CHECK_WORK)/bist/$(CHECK_STAGE)
+
+# READ-BACK OF THE ENGINE'S VIEWS
+# A wrapper with one engine, read by its abstract and timing views under the
+# die-level constraints, one session a corner, against the port figures of
+# the engine's last sign-off. views-expected writes those figures after a new
+# sign-off.
+VIEWS_STA_EXE ?= $(PNR_EXE)
+CHECK_VIEWS_DIR ?= $(CHECK_ROOT)/build/hjp_engine/views
+CHECK_VIEWS_EXPECTED ?= tests/cases/hjp_engine_port_slack.tsv
+CHECK_VIEWS_TOLERANCE_PS ?= 15
+CHECK_VIEWS_SIGNOFF ?= $(CHECK_ROOT)/build/signoff/hjp_engine
+check_view_corner = $(1)=$(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(2)_nldm_220122.lib.gz
+
+.PHONY: check-views views-expected
+check-views:
+	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_views.py --sta '$(VIEWS_STA_EXE)' \
+	  --script scripts/views_readback.tcl --def $(CHECK_ENGINE_DEF) \
+	  --lef $(CHECK_VIEWS_DIR)/hjp_engine.lef --tech-lef $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach corner,slow typical fast,--lib $(corner)=$(CHECK_VIEWS_DIR)/hjp_engine_$(corner).lib) \
+	  --kit-lib $(call check_view_corner,slow,SS) --kit-lib $(call check_view_corner,typical,TT) \
+	  --kit-lib $(call check_view_corner,fast,FF) --sdc $(CHECK_VIEWS_DIR)/hjp_engine_func.sdc \
+	  --expected $(CHECK_VIEWS_EXPECTED) --tolerance-ps $(CHECK_VIEWS_TOLERANCE_PS) \
+	  --asynchronous rst_core_n rst_ring_n trst_n \
+	  --work $(CHECK_WORK)/views
+
+views-expected:
+	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/port_slack.py --signoff $(CHECK_VIEWS_SIGNOFF) \
+	  --def $(CHECK_ENGINE_DEF) --mode func --out $(CHECK_VIEWS_EXPECTED)
