@@ -154,3 +154,24 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+# COMMITTED VIEWS
+# The abstract and the constraints for each mode, as make engine-views
+# writes them. The timing views stay in build/ for their size.
+[[rebuilt]]
+committed = "views/hjp_engine/hjp_engine.lef"
+built = "build/hjp_engine/views/hjp_engine.lef"
+
+[[rebuilt]]
+committed = "views/hjp_engine/hjp_engine_*.sdc"
+built = "build/hjp_engine/views/hjp_engine_*.sdc"
+
+# FAULTS
+# A timing view that lost the setup check of the port with the least
+# setup slack must fail the read-back of the views.
+[[fault]]
+name = "view_without_setup_check"
+build = "python3 tests/faults/drop_view_arc.py build/hjp_engine/views/hjp_engine_slow.lib m_axi_mem0_arready setup_rising"
+command = "make check-views"
+says = "no setup check at m_axi_mem0_arready"
+needs = ["build/hjp_engine/views/hjp_engine_slow.lib", "build/hjp_engine/views/hjp_engine_typical.lib", "build/hjp_engine/views/hjp_engine_fast.lib", "build/hjp_engine/views/hjp_engine.lef", "build/hjp_engine/views/hjp_engine_func.sdc", "build/hjp_engine/final/hjp_engine.def"]

@@ -135,3 +135,14 @@ name = "*"
 modes = ["func", "shift", "mbist"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# COMMITTED VIEWS
+# The abstract and timing views that the die level reads, as make
+# slice-views writes them.
+[[rebuilt]]
+committed = "views/hjp_slice/hjp_slice.lef"
+built = "build/hjp_slice/handoff/hjp_slice.lef"
+
+[[rebuilt]]
+committed = "views/hjp_slice/hjp_slice_*.lib"
+built = "build/hjp_slice/handoff/hjp_slice_*.lib"
