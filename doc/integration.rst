@@ -10,26 +10,127 @@ specified in the Kiln-HJP interface document.
 Views
 -----
 
-``make handoff`` collects the views in ``build/handoff/``. Every file is
-built from the repository by ``make signoff``, and none is committed.
+``make handoff`` collects the views of both levels in ``build/handoff/``.
+The abstracts, the slice's timing views and the engine's constraints for
+each mode are also committed in ``views/``, and each level's sign-off shows
+them equal to the ones just built. The engine's timing views are about
+5 MB each and are not committed.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Files
-     - Notes
+     - Target
+     - Committed
    * - ``hjp_engine``
-     - GDS, DEF, netlist, SPEF, SDC
-     - the GDS holds the four slices' layout
+     - LEF, Liberty (slow, typical, fast), SDC (func, shift, mbist)
+     - ``make engine-views``
+     - LEF and SDC
+   * - ``hjp_engine``
+     - GDS, DEF, netlist, SPEF
+     - ``make engine-final``
+     - no
    * - ``hjp_slice``
-     - LEF, Liberty (slow, typical, fast), GDS, DEF, netlist, SPEF, SDC
-     - the LEF has ``SYMMETRY X Y`` for the mirrored copies
+     - LEF, Liberty (slow, typical, fast)
+     - ``make slice-views``
+     - yes
+   * - ``hjp_slice``
+     - GDS, DEF, netlist, SPEF, SDC
+     - ``make slice-final``
+     - no
 
-Each slice Liberty view is written in a session of its own corner, from
-constraints without a driving cell on the clock ports. The SRAM macros have
-typical timing views only, so every figure that rests on them is an
-estimate.
+Every view starts with a comment that names the target which wrote it.
+After a new layout, ``make views`` copies the new ones into ``views/``.
+
+The views in ``views/`` were written from engine run 10 and slice run 11.
+
+Engine abstract
+~~~~~~~~~~~~~~~
+
+The abstract is written from the routed engine. Its outline is the die,
+330.48 by 213.57 um, and it has ``SYMMETRY X Y`` for mirrored copies. Each of
+the 1,796 signal pins keeps the shape, layer and edge that it has in the
+DEF. VDD and VSS are power pins made of the engine's own straps, 26 and 27
+on M8 and 41 each on M9, where the die's bumps land. M1 to M7 are closed
+over the whole block, and M8 and M9 carry only the supply pins.
+
+Engine timing views
+~~~~~~~~~~~~~~~~~~~
+
+Each Liberty view is written in a session that loads only its own corner,
+because with several corners loaded the fast view takes the slow
+clock-to-output delays and hides hold at the die. The session reads the
+routed engine, the slices' timing views of the same corner and the
+engine's SPEF. Its constraints are the layout flow's set, with
+``scan_en`` and ``test_mode`` free, so that the view holds the functional
+and the scan arcs. The port driving cells are left out, because the timing
+model would otherwise count the clock port's driver into every arc.
+Derates of 5% are inside every arc.
+
+Every input has its setup and hold checks against its clock, except where
+the constraints cut them: setup from ``scan_en``, ``test_mode`` and the scan
+inputs, and hold from the three raw resets. Every output has its
+clock-to-output arcs except ``scan_out[4]`` to ``scan_out[15]``, the slices'
+chains, because the flow constraints hold the slices' scan outputs constant
+outside shift. Scan shift at the die level therefore needs a view written
+in shift mode, which is not built yet. Path exceptions that name ``-through`` or ``-to``
+points are left out of the model, so the view is tighter there (for
+example from ``test_mode`` to the scan outputs).
+
+Engine constraints
+~~~~~~~~~~~~~~~~~~
+
+``views/hjp_engine/hjp_engine_MODE.sdc`` constrains the engine's ports when
+the engine is read by its views. The files are cut from the engine's flow
+constraints, so clocks, modes, budgets, drivers, loads and exceptions are
+the same, with three changes:
+
+- The mode is fixed in each file.
+- The budgets count from the mean clock arrival at the engine's registers,
+  while the Liberty arcs start at the clock ports. Each file therefore holds
+  the early and late arrival at the register nearest the mean for each
+  corner and clock, sets each clock's source latency back by it, and gives
+  the port delays with ``-source_latency_included``. The die level must set
+  ``hjp_engine_corner`` to ``slow``, ``typical`` or ``fast`` before it sources
+  a file, and time one corner in each session.
+- The engine's own cell derate is 1.0, since its arcs are already derated,
+  and the scan outputs are false paths outside shift, since ``test_mode``
+  gates them inside the engine.
+
+.. list-table:: Reference arrivals of engine run 10 (ps, early and late)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core``
+     - ``clk_ring``
+     - ``tck``
+   * - slow
+     - 388.8, 453.7
+     - 425.2, 483.3
+     - 154.1, 177.3
+   * - typical
+     - 280.7, 325.0
+     - 308.9, 350.8
+     - 111.6, 128.4
+   * - fast
+     - 217.7, 252.5
+     - 237.9, 270.5
+     - 87.7, 100.7
+
+Read-back
+~~~~~~~~~
+
+``make check-views`` reads each engine view in the router's timer, in a
+wrapper that holds one engine and passes every port out, under the func
+constraints and at each corner in its own session. It compares the slack at
+every port with the engine's sign-off in func mode, which
+``make views-expected`` extracts into ``tests/cases/``. Against engine run
+10, every input agrees within 3 ps at the median and no port reads more
+than 15 ps better than sign-off. Outputs read 3 to 45 ps worse, because
+sign-off credits the clock tree that the launch register shares with the
+reference register, which a view cannot. The comparison is recorded in the
+views read-back record in ``runs/``.
 
 Outline and pins
 ----------------
@@ -93,6 +194,9 @@ takes the mode from the environment variable ``SIGNOFF_MODE`` (``func``,
 port budgets are the interface's: 400 ps each way on the probe input, 500 ps
 on the result output, 550 ps on the memory ports, 1.6 ns on the ring and
 8 ns on the TAP, each with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
+The flow file relies on the sign-off command's budget reference and names
+the engine's inner pins, so the die level sources the engine's files for
+each mode in ``views/hjp_engine/`` instead (Views, Engine constraints).
 
 Test
 ----
