@@ -27,7 +27,7 @@ check_empty :=
 check_space := $(check_empty) $(check_empty)
 check_list = $(subst $(check_space),$(check_comma),$(strip $(1)))
 
-CHECK_MODELS := $(addprefix $(CHECK_ROOT)/models/,fakeram_256x128.v fakeregfile_64x64.v fakeregfile_128x64.v)
+CHECK_MODELS := $(addprefix $(CHECK_ROOT)/models/,macro_enables_pkg.sv fakeram_256x128.v fakeregfile_64x64.v fakeregfile_128x64.v)
 CHECK_BENCH := $(addprefix $(CHECK_ROOT)/tb/,hjp_tb_pkg.sv hjp_tb_memory.sv hjp_engine_tb.sv)
 CHECK_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 
@@ -109,7 +109,7 @@ check-scan: check-scan-slice check-scan-engine
 check-scan-slice:
 	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_scan.py --simulator '$(FOUR_STATE_SIM)' \
 	  --top hjp_slice --chains 3 --bench tests/scan/hjp_slice_scan_tb.sv \
-	  --netlist $(CHECK_SLICE_NETLIST) $(addprefix --model ,$(filter %fakeregfile_64x64.v %fakeregfile_128x64.v,$(CHECK_MODELS))) \
+	  --netlist $(CHECK_SLICE_NETLIST) $(addprefix --model ,$(filter %macro_enables_pkg.sv %fakeregfile_64x64.v %fakeregfile_128x64.v,$(CHECK_MODELS))) \
 	  --kit-verilog $(CHECK_KIT_VERILOG) --work $(CHECK_WORK)/scan/hjp_slice
 
 check-scan-engine:

@@ -43,4 +43,26 @@ module fakeregfile_64x64 (
     end
   end
 
+  // ENABLE MONITOR
+  // Each instance shows in a package whether an enable is high or unknown,
+  // and the testbench judges that against the engine's idle cycles.
+  int monitor_index = -1;
+
+  function automatic void show_enables();
+    if (monitor_index >= 0 && monitor_index < macro_enables_pkg::MAX_MODELS)
+      macro_enables_pkg::high[monitor_index] = ren_in !== 1'b0 || wen_in !== 1'b0;
+  endfunction
+
+  initial begin
+    monitor_index = macro_enables_pkg::models;
+    macro_enables_pkg::models++;
+    if (monitor_index < macro_enables_pkg::MAX_MODELS)
+      macro_enables_pkg::names[monitor_index] = $sformatf("%m");
+    #0.001;
+    show_enables();
+  end
+
+  always @(ren_in or wen_in)
+    show_enables();
+
 endmodule

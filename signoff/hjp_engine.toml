@@ -29,7 +29,7 @@ lib = { slow = "build/hjp_slice/views/hjp_slice_slow.lib", typical = "build/hjp_
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
+model = ["models/macro_enables_pkg.sv", "models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -32,7 +32,7 @@ model = ["models/fakeregfile_128x64.v"]
 # the bench tests the slice where it stands.
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
+model = ["models/macro_enables_pkg.sv", "models/fakeram_256x128.v"]
 
 # SCAN
 [[inserted]]
