@@ -54,9 +54,10 @@ CHECK_SLICE_DEF ?= $(CHECK_SLICE_FINAL)/hjp_slice.def
 CHECK_ENGINE_DEF ?= $(CHECK_ENGINE_FINAL)/hjp_engine.def
 
 .PHONY: checks check-slvt check-gating check-power check-ir-sum check-flat-timing \
-  check-scan check-scan-slice check-scan-engine check-xprop check-bist
+  check-scan check-scan-slice check-scan-engine check-xprop check-bist check-sram-idle
 
-checks: check-slvt check-gating check-power check-ir-sum check-flat-timing check-scan check-xprop check-bist
+checks: check-slvt check-gating check-power check-ir-sum check-flat-timing check-scan check-xprop check-bist \
+  check-sram-idle
 
 # SLVT SHARE
 check-slvt:
@@ -135,3 +136,11 @@ check-bist:
 	  $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --bench ,$(CHECK_BENCH)) --bench-top hjp_engine_tb \
 	  --include tb --run +test=mbist --run '+test=mbist +mbist_stuck' \
 	  --kit-verilog $(CHECK_KIT_VERILOG) --work $(CHECK_WORK)/bist/$(CHECK_STAGE)
+
+# SRAM ENABLES ON IDLE CYCLES
+check-sram-idle:
+	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_sram_idle.py --simulator '$(FOUR_STATE_SIM)' \
+	  --stage '$(CHECK_STAGE_NAME)' --netlist $(CHECK_ENGINE_NETLIST) --netlist $(CHECK_SLICE_NETLIST) \
+	  $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --bench ,$(CHECK_BENCH)) --bench-top hjp_engine_tb \
+	  --include tb --run +test=idle \
+	  --kit-verilog $(CHECK_KIT_VERILOG) --work $(CHECK_WORK)/sram_idle/$(CHECK_STAGE)
