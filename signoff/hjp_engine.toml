@@ -154,3 +154,18 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+# FAULTS
+# An SRAM enable held high on idle cycles changes nothing at the pins, so
+# only the bench's idle-cycle check and the check on the final netlists see it.
+[[fault]]
+name = "fifo_read_idle"
+patch = "tests/faults/fifo_read_idle.patch"
+fails = "bench"
+
+[[fault]]
+name = "filter_enable_tied"
+build = "python3 tests/faults/filter_enable_tied.py"
+needs = ["build/hjp_engine/final/hjp_engine.v", "build/hjp_slice/final/hjp_slice.v"]
+command = "make check-sram-idle"
+says = "macro enables high in"
