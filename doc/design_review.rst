@@ -150,3 +150,15 @@ are named by their ``+test`` plusarg.
        that register. Reads return the core's register through the same
        handshake, so reset values are defined.
      - ``ring_reset`` and ``core_reset`` runs (reset values, single writes)
+   * - The plan has every macro enable low on every cycle without an access,
+       but nothing at the pins shows an enable. A result FIFO payload RAM
+       whose read enable is held at 1 outside BIST, or an entry RAM that is
+       read while no fetch waits, passes every bench run, as two surviving
+       mutants of the engine's sign-off showed.
+     - moderate
+     - The interface defines an idle cycle from the pins. The macro models
+       show their enable levels to the bench, and every run fails on an
+       enable high in an idle cycle.
+     - every bench run; ``idle`` run window and ``make check-sram-idle`` on
+       the final netlists; faults ``fifo_read_idle`` and
+       ``filter_enable_tied``

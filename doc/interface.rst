@@ -513,6 +513,32 @@ flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``, clocked by
 to 3 are in the top and chains 4+3k to 6+3k in slice k. TAP flops and reset
 synchronizers are on no chain. ``scan_out`` is 0 in functional use.
 
+Idle cycles
+-----------
+
+Every enable of the 24 SRAM macros is low in every idle ``clk_core`` cycle.
+These are ``ren_in`` and ``wen_in`` of the 20 register files in the slices,
+and ``ce_in`` and ``we_in`` of the four filter macros. A cycle is idle when it
+and the 32 ``clk_core`` cycles before it each meet all of the following at
+the pins:
+
+- ``rst_core_n`` is high, and ``scan_en`` and ``test_mode`` are low.
+- ``s_axis_probe_tready`` is high and ``s_axis_probe_tvalid`` is low.
+- ``m_axis_result_tvalid`` is low.
+- ``m_axi_mem0_arvalid``, ``m_axi_mem1_arvalid``, ``m_axi_mem0_rvalid`` and
+  ``m_axi_mem1_rvalid`` are low, and every read has had its R beat.
+- No ring packet is in flight. A packet is in flight from the ``clk_ring``
+  cycle in which ``ring_in_valid`` is high until ``ring_out_valid`` is high
+  or ``rst_ring_n`` is low.
+- The TAP has passed through ``trst_n`` or Test-Logic-Reset since power-up,
+  and its instruction register does not hold MBIST.
+
+A filter clear, a build beat and a memory BIST run hold
+``s_axis_probe_tready`` low, so their cycles are never idle. The 32 cycles
+cover the longest stretch from a handshake at the pins to the last macro
+access that it causes, such as the entry writes of a probe some cycles after
+its beat was accepted. What the enables do in reset is not specified.
+
 Slice ports
 -----------
 

@@ -542,6 +542,18 @@ synthesized netlists before the layout exists.
      - netlists and macro models
      - ``+test=mbist`` passes, and with ``+mbist_stuck`` every controller
        reports a fail
+   * - ``check-sram-idle``
+     - netlists and macro models
+     - ``+test=idle`` passes, and no macro enable is high in any of the 2,000
+       cycles of its idle window
+
+Every bench run also fails when a macro enable is high on an idle cycle, as
+the interface specification defines it (Idle cycles). Sign-off bars the bench
+from reaching into the design, so each macro model shows its enable levels in
+``macro_enables_pkg``, and the bench judges them against the idle cycles that
+it follows at the pins. The idle run prints the count of its window's cycles
+with an enable high (``sram_window_enable_cycles``), which
+``check-sram-idle`` reads.
 
 Cell models are cut from the kit's RVT Verilog into ``build/`` at run time,
 and the LVT and SLVT cells take the same functions. Every flop output in
