@@ -6,6 +6,9 @@ hjp_engine,bench_one_slice_probes_per_cycle,0.5
 hjp_engine,bench_probes_per_cycle,1.939
 hjp_engine,bench_random_probes_per_cycle,1.079
 hjp_engine,bench_replays,3012
+hjp_engine,bench_sram_window_cycles,2000
+hjp_engine,bench_sram_window_enable_cycles,0
+hjp_engine,bench_sram_window_idle_cycles,2000
 hjp_engine,bench_steady_end_ns,2871.8
 hjp_engine,bench_steady_start_ns,1847.8
 hjp_engine,cell_area_um2,5513.28
@@ -28,6 +31,9 @@ hjp_slice,bench_one_slice_probes_per_cycle,0.5
 hjp_slice,bench_probes_per_cycle,1.939
 hjp_slice,bench_random_probes_per_cycle,1.079
 hjp_slice,bench_replays,3012
+hjp_slice,bench_sram_window_cycles,2000
+hjp_slice,bench_sram_window_enable_cycles,0
+hjp_slice,bench_sram_window_idle_cycles,2000
 hjp_slice,bench_steady_end_ns,2871.8
 hjp_slice,bench_steady_start_ns,1847.8
 hjp_slice,cell_area_um2,3540.04
