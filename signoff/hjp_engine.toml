@@ -29,7 +29,7 @@ lib = { slow = "build/hjp_slice/views/hjp_slice_slow.lib", typical = "build/hjp_
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
+model = ["models/macro_enables_pkg.sv", "models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -175,3 +175,17 @@ build = "python3 tests/faults/drop_view_arc.py build/hjp_engine/views/hjp_engine
 command = "make check-views"
 says = "no setup check at m_axi_mem0_arready"
 needs = ["build/hjp_engine/views/hjp_engine_slow.lib", "build/hjp_engine/views/hjp_engine_typical.lib", "build/hjp_engine/views/hjp_engine_fast.lib", "build/hjp_engine/views/hjp_engine.lef", "build/hjp_engine/views/hjp_engine_func.sdc", "build/hjp_engine/final/hjp_engine.def"]
+
+# An SRAM enable held high on idle cycles changes nothing at the pins, so
+# only the bench's idle-cycle check and the check on the final netlists see it.
+[[fault]]
+name = "fifo_read_idle"
+patch = "tests/faults/fifo_read_idle.patch"
+fails = "bench"
+
+[[fault]]
+name = "filter_enable_tied"
+build = "python3 tests/faults/filter_enable_tied.py"
+needs = ["build/hjp_engine/final/hjp_engine.v", "build/hjp_slice/final/hjp_slice.v"]
+command = "make check-sram-idle"
+says = "macro enables high in"
