@@ -298,9 +298,9 @@ bucket of a chain, or of a replayed bucket, is issued before a new probe.
 Register ring
 -------------
 
-A packet moves one node a ``clk_ring`` cycle. The nodes are, in ring order,
-the top (node 0) and slices 0 to 3 (nodes 1 to 4). ``ring_in_*`` and
-``ring_out_*`` have the same fields.
+A packet moves one node a ``clk_ring`` cycle, and the top node holds it two
+cycles more. The nodes are, in ring order, the top (node 0) and slices 0 to 3
+(nodes 1 to 4). ``ring_in_*`` and ``ring_out_*`` have the same fields.
 
 .. list-table::
    :header-rows: 1
@@ -341,6 +341,55 @@ value at one ``clk_core`` edge. A write to a read-only or unused address, and
 a read of an unused one, are acknowledged and do nothing; such a read returns
 0. Bits of a register that its table does not name are ignored on write and
 read as an unspecified value. Counters are 32 bits, count up from 0 after ``rst_core_n`` and wrap.
+
+Ring latency is counted in ``clk_ring`` cycles, from the rising edge at which
+a node samples ``ring_in_valid`` high to the rising edge at which its
+``ring_out_valid`` is first sampled high for the same packet. It holds with
+the clocks at the periods above, where a ``clk_ring`` cycle is four
+``clk_core`` cycles, while both resets are high. A read and a write take the
+same time in every node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Edges apart
+     - Edges together
+   * - packet passed by a slice node
+     - 1
+     - 1
+   * - packet passed by the top node
+     - 3
+     - 3
+   * - access in a slice node
+     - 8
+     - 8 or 9
+   * - access in the top node
+     - 10
+     - 10 or 11
+   * - engine, ``ring_in`` to ``ring_out``, packet naming no node
+     - 7
+     - 7
+   * - engine, ``ring_in`` to ``ring_out``, access in any node
+     - 14
+     - 14 or 15
+
+A passed packet crosses no clock, and its latency is exact. In an access the
+node hands the packet to the core. The request passes two synchronizer stages
+into ``clk_core``, the access is issued in the next cycle, and the acknowledge
+rises in the cycle after that and passes two stages back into ``clk_ring``.
+The node then lowers the request, waits for the acknowledge to fall in the
+same way and sends the packet on. This takes exactly 8 cycles while every
+rising edge of ``clk_core`` is clear of the sampling window of the
+``clk_ring`` rising edges (edges apart). When a ``clk_core`` edge falls
+within that window (edges together), the acknowledge can rise at a
+``clk_ring`` edge and be taken one cycle later. The falling acknowledge
+reaches the node at least one ``clk_core`` cycle before the ``clk_ring`` edge
+that samples it and adds nothing. Because the clocks are asynchronous, 9
+cycles in a node (15 at the engine's pins) is the bound for an access and 8
+(14) is its minimum. An access that waits for the core through a
+``rst_core_n`` is carried out after the reset, as stated above, and is not
+bound by these figures.
 
 Top node (node 0):
 
