@@ -545,10 +545,16 @@ one at the top for the filter macros and one in each slice for its five
 macros. Bit 0 of ``done`` and ``fail`` is the top's and bit k+1 is slice k's.
 Each controller runs March C- over its macros at ``clk_core`` and then sets
 done, and fail if any read differed. The status is captured in Capture-DR and
-bit 0 is shifted out first. Leaving the instruction, or ``trst_n``, stops the
-controllers and clears their status. A ``rst_core_n`` while MBIST is the
-current instruction also clears every controller's status, and a new run
-starts when the reset ends. A run takes less than 20,000
+bit 0 is shifted out first. It crosses into ``tck`` through a two-stage
+synchronizer and is taken only when two successive samples agree in all ten
+bits. A Capture-DR at a rising edge of ``tck`` therefore captures the status
+as it stood at the rising edges three and four edges before it, when these
+two samples are equal, and otherwise what a Capture-DR one edge earlier would
+have captured. Leaving the instruction, or ``trst_n``, stops the controllers
+and clears their status. A ``rst_core_n`` while MBIST is the current
+instruction also clears every controller's status, at the first rising edge
+of ``clk_core`` after ``rst_core_n`` falls, and a new run starts when the
+reset ends. A run takes less than 20,000
 ``clk_core`` cycles. From the start of a run until the next ``rst_core_n`` the probe input
 accepts nothing. After a run, ``rst_core_n`` must be applied before traffic,
 and the filter must be cleared if the run was stopped before done.
