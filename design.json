@@ -87,7 +87,7 @@
       "+test=chains +then=port_order",
       "+test=replay +then=merge_order",
       "+test=filter",
-      "+test=one_slice",
+      "+test=one_slice +then=gates_open",
       "+test=idle +then=result_latency",
       "+test=core_reset",
       "+test=ring",

@@ -78,7 +78,7 @@
       "+test=chains",
       "+test=replay",
       "+test=filter",
-      "+test=one_slice",
+      "+test=one_slice +then=gates_open",
       "+test=idle",
       "+test=core_reset",
       "+test=ring",

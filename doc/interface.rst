@@ -568,6 +568,12 @@ flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``, clocked by
 to 3 are in the top and chains 4+3k to 6+3k in slice k. TAP flops and reset
 synchronizers are on no chain. ``scan_out`` is 0 in functional use.
 
+With ``test_mode`` high and ``scan_en`` low, every clock gate is open and
+every flop takes its functional input. The engine then works at its ports as
+in functional use, except for ``scan_out``, which is unspecified, and for
+values that this interface leaves open, such as ``araddr`` while ``arvalid``
+is low. Only power differs otherwise.
+
 Slice ports
 -----------
 
