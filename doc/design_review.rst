@@ -9,6 +9,11 @@ was then, and the plan in this repository carries every fix. The last column
 names the bench run, assertion or layout run that covers the case. Bench runs
 are named by their ``+test`` plusarg.
 
+The last six rows are mutants of the sign-off's draw that survived every
+bench run, named by their place and change. Each has either a test that now
+fails on it or the argument that it changes nothing that the interface
+specifies.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 8 30 28
@@ -150,3 +155,94 @@ are named by their ``+test`` plusarg.
        that register. Reads return the core's register through the same
        handshake, so reset values are defined.
      - ``ring_reset`` and ``core_reset`` runs (reset values, single writes)
+   * - Mutant in ``ring_node.sv`` line 85 of slice 1's node: the synchronized
+       acknowledge inverted as the ``NODE_ARM`` condition of
+       ``node_state <= NODE_REQUEST``. The node waits in ``NODE_ARM`` until
+       the acknowledge is high, so every access to slice 1 takes one
+       ``clk_ring`` cycle more. The interface gave no ring latency, so every
+       run passed.
+     - moderate
+     - The interface gives the latency of a passed packet and of an access,
+       per node and at the engine's pins, exact with the clock edges apart
+       and as a bound with them together.
+     - ``ring`` run (latency of a read and a write at every node, at seven
+       phases of ``clk_ring`` against ``clk_core``), which fails on this
+       mutant with 15 cycles for slice 1 where 14 are specified
+   * - Mutant in ``mbist_slice.sv`` line 124 of slice 2's controller:
+       ``rst_n`` stuck at 1 in ``!rst_n``, in the reset of ``done`` and
+       ``fail``. A core reset during MBIST then clears slice 2's status one
+       ``clk_core`` cycle late, on the edge after the run level has fallen.
+       The bench's reads of the status after a reset allowed for the
+       synchronizer, so both BIST runs passed.
+     - minor
+     - The interface states that the status clears at the first
+       ``clk_core`` edge of the reset and which ``tck`` samples a Capture-DR
+       takes.
+     - ``mbist`` and ``mbist +mbist_stuck`` runs (a reset placed just before
+       the last ``clk_core`` edge ahead of a ``tck`` edge, then the first
+       Capture-DR that takes only cleared samples), which fail on this
+       mutant with done read as 11111
+   * - Mutant in ``issue.sv`` line 195 of slice 0's issue stage:
+       ``!ar_valid_q`` stuck at 1 in ``idle``, so the stage counts as idle
+       while a read waits for ``ar_ready``.
+     - none
+     - No effect at the pins or in any register while the memory port keeps
+       the AXI4 protocol. The only load of ``idle`` is the slice's idle term,
+       and that term feeds only the root enable register. ``ar_valid_q`` is
+       loaded high only by an allocation, which sets the entry's busy bit on
+       the same edge, or by a re-issue of an entry that is busy already. A
+       busy bit is cleared only when a bucket with the entry's ID is taken,
+       and the entry has no read outstanding until the AR handshake, so no
+       such bucket can arrive while ``ar_valid_q`` is high. The scoreboard is
+       therefore never idle then, the slice's idle term is low with or
+       without the mutant and the root enable register loads the same value.
+       A core reset clears both registers together. Only an R beat with an
+       ID that has no read outstanding could release the entry first, and
+       the interface leaves its outcome open.
+     - this argument; no run within the protocol can show it
+   * - Mutant in ``clock_gate.sv`` line 9, at pin SE of the read clock gate
+       of the result FIFO's row macro (``u_result_fifo.u_row_ram``): the
+       test enable stuck at 1, so the macro's read clock runs in every
+       cycle.
+     - none
+     - No effect at the pins or in any register outside the macro. The
+       macro sees the same read enable and address, and in a cycle with a
+       read the same edge, so every read returns the same word. Only after
+       a cycle without a read does its output change, to unknown data in the
+       macro model, where the gated clock would have held the last word.
+       Nothing samples it then. The FIFO's output register loads it only on
+       ``fetch_accept``, which needs ``fetch_valid``, the read enable
+       registered, and the BIST compares it only with ``check_128``, its own
+       read enable registered. In test mode SE is high in both designs.
+     - this argument; the change is the macro's clock power
+   * - Mutant in ``probe_queue.sv`` line 69 of place 5 of the probe queue:
+       ``!rst_n`` inverted in the enable of the place's clock gate, so the
+       gate is open in every cycle out of reset and closed in reset.
+     - none
+     - No effect at the pins or in any register but the place itself. Out
+       of reset the place
+       still loads only on ``write_lane0`` or ``write_lane1``, and each of
+       them implies the original enable. In reset the place is not cleared
+       and keeps its value. After the reset both pointers are 0 and the
+       queue is empty, so place 5 is written by the sixth lane taken before
+       it can be the head with ``head_valid`` high. The head goes only to
+       the issue stage, whose AR address, pending allocation and address
+       registers load it only when ``probe_valid`` (the head's valid) opens
+       their gates. The kept value thus reaches no other register. The
+       storage of place 5 differs while it is free, until its first write.
+       In test mode the gate is open through reset, and place 5 is cleared
+       as in the original.
+     - this argument; the storage of a free place is not observable
+   * - Mutant in ``probe_queue.sv`` line 65 of place 3 of the probe queue:
+       ``lane1_ptr == i[2:0]`` stuck at 1 in ``write_lane1``, so place 3
+       takes lane 1's tuple whenever lane 1 is taken while its gate is
+       open. In functional use the gate is open only with the write pointer
+       at 2 or 3, and the extra write then lands in a free place, so every
+       run passed. With ``test_mode`` high the gate is always open, and the
+       extra write overwrites a probe still waiting in place 3.
+     - minor
+     - The interface states that ``test_mode`` high with ``scan_en`` low
+       keeps the function at the ports, as it does for this RTL.
+     - ``one_slice +then=gates_open`` run (bursts of beats to one slice with
+       every clock gate open), which fails on this mutant with unexpected
+       results
