@@ -12,6 +12,7 @@ class Tracer:
     def __init__(self, modules):
         self.modules = modules
         self.connectivity = {}
+        self.open_gates = set()
 
     def of(self, name):
         if name not in self.connectivity:
@@ -34,6 +35,14 @@ class Tracer:
             instance, pin = source
             kind = cell_kind(instance.cell)
             if kind == "clock_gate" and pin == "GCLK":
+                # A gate whose enable or test enable is held high never closes,
+                # so the trace goes on from its clock input.
+                if any(self.held_high(module_name, instance.pins.get(name)) for name in ("ENA", "SE")):
+                    self.open_gates.add(f"{module_name} {instance.name}")
+                    bit = instance.pins.get("CLK", [None])[0]
+                    if bit is None:
+                        return "undriven", instance.name
+                    continue
                 return "gate", instance.name
             if kind in ("buffer", "inverter") and pin == "Y":
                 bit = instance.pins.get("A", [None])[0]
@@ -42,6 +51,30 @@ class Tracer:
                 continue
             return "other", f"{instance.cell} {instance.name}"
         return "other", f"a chain of more than {MAX_DEPTH} cells at {bit}"
+
+    def held_high(self, module_name, bits):
+        """Whether a pin is held at 1 by a constant or a tie cell, through buffers and inverters."""
+        if not bits:
+            return False
+        connectivity = self.of(module_name)
+        bit = bits[0]
+        wanted = "'1"
+        for _ in range(MAX_DEPTH):
+            source = connectivity.source(bit)
+            if isinstance(source, str):
+                return source == wanted
+            instance, pin = source
+            if instance.cell.startswith("TIEHI"):
+                return wanted == "'1"
+            if instance.cell.startswith("TIELO"):
+                return wanted == "'0"
+            kind = cell_kind(instance.cell)
+            if kind not in ("buffer", "inverter") or pin != "Y" or not instance.pins.get("A"):
+                return False
+            if kind == "inverter":
+                wanted = "'0" if wanted == "'1" else "'1"
+            bit = instance.pins["A"][0]
+        return False
 
 
 def count(tracer, module_name, path, unresolved):
@@ -138,6 +171,9 @@ def body(results):
     share = 100.0 * gated / flops
     results.figure("gated_pct", share)
 
+    results.figure("open_gates", len(tracer.open_gates))
+    for name in sorted(tracer.open_gates)[:20]:
+        results.note(f"clock gate {name} is held open")
     for text in unresolved[:20]:
         results.note(text)
     results.check(not unresolved, f"every flop clock traced to a clock gate or a clock port "
