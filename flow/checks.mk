@@ -54,7 +54,7 @@ CHECK_SLICE_DEF ?= $(CHECK_SLICE_FINAL)/hjp_slice.def
 CHECK_ENGINE_DEF ?= $(CHECK_ENGINE_FINAL)/hjp_engine.def
 
 .PHONY: checks check-slvt check-gating check-power check-ir-sum check-flat-timing \
-  check-scan check-scan-slice check-scan-engine check-xprop check-bist
+  check-scan check-scan-slice check-scan-engine check-xprop check-bist check-floorplan
 
 checks: check-slvt check-gating check-power check-ir-sum check-flat-timing check-scan check-xprop check-bist
 
@@ -135,3 +135,12 @@ check-bist:
 	  $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --bench ,$(CHECK_BENCH)) --bench-top hjp_engine_tb \
 	  --include tb --run +test=mbist --run '+test=mbist +mbist_stuck' \
 	  --kit-verilog $(CHECK_KIT_VERILOG) --work $(CHECK_WORK)/bist/$(CHECK_STAGE)
+
+# SLICE FLOORPLAN AND CHAINS
+# The same check as slice-check, on the placed DEF as it stands in build/,
+# without making placement first.
+CHECK_FLOORPLAN_DEF ?= $(CHECK_ROOT)/build/hjp_slice/place/hjp_slice.def
+CHECK_FLOORPLAN_PLAN ?= $(CHECK_ROOT)/build/hjp_slice/floorplan/floorplan.json
+check-floorplan:
+	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_floorplan.py --def $(CHECK_FLOORPLAN_DEF) \
+	  $(addprefix --lef ,$(SLICE_CHECK_LEFS)) --config $(SLICE_CONFIG) --plan $(CHECK_FLOORPLAN_PLAN)
