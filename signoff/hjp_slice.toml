@@ -135,3 +135,20 @@ name = "*"
 modes = ["func", "shift", "mbist"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# FAULTS
+# Each fault damages a copy of a built file that one of the project's own
+# checks reads, and that check must fail on it.
+[[fault]]
+name = "scan_enable_lost"
+build = "python3 tests/faults/scan_enable_low.py build/hjp_slice/final/hjp_slice.v build/hjp_slice/place/scan_chains.json 1"
+command = "make check-scan-slice"
+says = "FAIL chain 1, resets released"
+needs = ["build/hjp_slice/final/hjp_slice.v", "build/hjp_slice/place/scan_chains.json"]
+
+[[fault]]
+name = "macro_turned"
+build = "python3 tests/faults/macro_turned.py build/hjp_slice/place/hjp_slice.def S"
+command = "make check-floorplan"
+says = "FAIL macro orientation: macro u_bucket_ram.u_macro is S"
+needs = ["build/hjp_slice/place/hjp_slice.def", "build/hjp_slice/floorplan/floorplan.json"]
