@@ -154,3 +154,59 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+# FAULTS
+# Each fault damages a copy of a built file that one of the project's own
+# checks reads, and that check must fail on it. Sign-off books one core for
+# each fault's command, so the timing checks run on one thread.
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/faults/slvt_share.py build/hjp_slice/final/hjp_slice.def 0.35"
+command = "make check-slvt"
+says = "FAIL hjp_slice: "
+needs = ["build/hjp_slice/final/hjp_slice.def", "build/hjp_engine/final/hjp_engine.def"]
+
+[[fault]]
+name = "gate_enables_tied"
+build = "python3 tests/faults/tie_gate_enables.py build/hjp_slice/final/hjp_slice.v"
+command = "make check-gating"
+says = "FAIL hjp_engine (final): "
+needs = ["build/hjp_slice/final/hjp_slice.v", "build/hjp_engine/final/hjp_engine.v"]
+
+# The engine's own report is emptied when its run starts, so the fault and
+# its clean run read the slice's report alone.
+[[fault]]
+name = "ir_over_limit"
+build = "python3 tests/faults/ir_over_limit.py build/signoff/hjp_slice/report.json 2.5"
+command = "make check-ir-sum CHECK_SIGNOFF_REPORTS=build/signoff/hjp_slice/report.json"
+says = "FAIL sum of the levels' static drops"
+
+[[fault]]
+name = "loaded_port_register"
+build = "python3 tests/faults/spef_load.py build/hjp_engine/final/hjp_engine.spef 'u_mem_port1.r_data_q[0]$_SDFFE_PP0P_' D 0.1"
+command = "make check-flat-timing CHECK_THREADS=1"
+says = "FAIL slow: worst setup slack"
+needs = ["build/hjp_slice/final/hjp_slice.v", "build/hjp_engine/final/hjp_engine.v",
+         "build/hjp_slice/final/hjp_slice.spef", "build/hjp_engine/final/hjp_engine.spef"]
+
+[[fault]]
+name = "chains_crossed"
+build = "python3 tests/faults/scan_cross.py build/hjp_engine/final/hjp_engine.v build/hjp_engine/results/asap7/hjp_engine/base/scan_chains.json 2 3"
+command = "make check-scan-engine"
+says = "FAIL chain 2 starts at port scan_in[3]"
+needs = ["build/hjp_slice/final/hjp_slice.v", "build/hjp_engine/final/hjp_engine.v",
+         "build/hjp_engine/results/asap7/hjp_engine/base/scan_chains.json"]
+
+[[fault]]
+name = "merge_valid_without_reset"
+build = "python3 tests/faults/lost_reset.py build/synth/hjp_engine/hjp_engine.v u_merge.tvalid_q"
+command = "make check-xprop"
+says = "FAIL synthesized: "
+needs = ["build/synth/hjp_slice/hjp_slice.v", "build/synth/hjp_engine/hjp_engine.v"]
+
+[[fault]]
+name = "slice_bist_fail_stuck"
+build = "python3 tests/faults/stuck_output.py build/hjp_slice/final/hjp_slice.v mbist_fail 0"
+command = "make check-bist"
+says = "FAIL test=mbist,mbist_stuck on the final netlists"
+needs = ["build/hjp_slice/final/hjp_slice.v", "build/hjp_engine/final/hjp_engine.v"]
