@@ -120,7 +120,7 @@ module hjp_engine_xprop_tb;
   // CONTROL OUTPUTS BY DOMAIN
   // The slices' own handshakes and BIST status are seen at their pins, which
   // both the RTL and the netlist keep.
-  wire [6:0] core_controls = {s_axis_probe_tready, m_axis_result_tvalid, m_axis_result_tuser,
+  wire [7:0] core_controls = {s_axis_probe_tready, m_axis_result_tvalid, m_axis_result_tuser,
                               m_axi_mem0_arvalid, m_axi_mem0_rready, m_axi_mem1_arvalid, m_axi_mem1_rready};
   wire [23:0] slice_controls = {
     dut.u_slice0.probe_ready, dut.u_slice0.ar_valid, dut.u_slice0.res_valid,
@@ -155,7 +155,7 @@ module hjp_engine_xprop_tb;
 
   always @(negedge clk_core) begin
     if (watch_core) begin
-      judge("core outputs", 64'(core_controls), 7);
+      judge("core outputs", 64'(core_controls), 8);
       judge("slice outputs", 64'(slice_controls), 24);
     end
   end
