@@ -14,7 +14,7 @@ text = open(netlist).read()
 def middle_flop(chain):
     elements = [item for item in table[chain]["elements"] if item["kind"] == "flop"]
     name = elements[len(elements) // 2]["name"].replace("\\", "")
-    match = re.search(r"(?:\\" + re.escape(name) + r"|" + re.escape(name) + r")\s*\([^;]*;", text)
+    match = re.search(r"(?<=\s)\\?" + re.escape(name) + r"\s*\([^;]*;", text)
     if not match:
         sys.exit(f"no flop {name} in {netlist}")
     return name, match
@@ -24,9 +24,11 @@ scan_input = re.compile(r"\.SI\s*\(([^()]*)\)")
 name, target = middle_flop(broken)
 source_name, source = middle_flop(other)
 wire = scan_input.search(source.group(0))
+if not wire:
+    sys.exit(f"{source_name} has no scan input")
 damaged, count = scan_input.subn(f".SI({wire.group(1)})", target.group(0))
-if not wire or count != 1:
-    sys.exit(f"{name} or {source_name} has no scan input")
+if count != 1:
+    sys.exit(f"{name} has no scan input")
 
 new = netlist + ".new"
 with open(new, "w") as out:

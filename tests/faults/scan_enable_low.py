@@ -10,7 +10,7 @@ netlist, chains, chain = sys.argv[1], sys.argv[2], int(sys.argv[3])
 elements = [item for item in json.load(open(chains))["chains"][chain]["elements"] if item["kind"] == "flop"]
 name = elements[len(elements) // 2]["name"].replace("\\", "")
 text = open(netlist).read()
-statement = re.compile(r"(?:\\" + re.escape(name) + r"|" + re.escape(name) + r")\s*\([^;]*;")
+statement = re.compile(r"(?<=\s)\\?" + re.escape(name) + r"\s*\([^;]*;")
 match = statement.search(text)
 if not match:
     sys.exit(f"no flop {name} in {netlist}")
