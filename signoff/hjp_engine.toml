@@ -173,6 +173,20 @@ command = "make check-gating"
 says = "FAIL hjp_engine (final): "
 needs = ["build/hjp_slice/final/hjp_slice.v", "build/hjp_engine/final/hjp_engine.v"]
 
+# The power check simulates three runs and analyses each with parasitics.
+# Sign-off took 25 minutes on this fault, 12 on the clean copy and 13 on
+# the damaged one, so the fault is planted only at a release. Test mode
+# holds every gate of the slice open, and the registers keep their own load
+# enables, so the bench still passes and only the power figures move.
+[[fault]]
+name = "gates_in_test_mode"
+build = "python3 tests/faults/tie_test_enables.py build/hjp_slice/final/hjp_slice.v"
+command = "make check-power CHECK_THREADS=1"
+says = "FAIL idle standard-cell power"
+needs = ["build/hjp_slice/final/hjp_slice.v", "build/hjp_engine/final/hjp_engine.v",
+         "build/hjp_slice/final/hjp_slice.spef", "build/hjp_engine/final/hjp_engine.spef"]
+release = true
+
 # The engine's own report is emptied when its run starts, so the fault and
 # its clean run read the slice's report alone.
 [[fault]]
