@@ -518,7 +518,8 @@ synthesized netlists before the layout exists.
    * - ``check-gating``
      - netlists of both levels
      - at least 92% of flops reach a clock gate through buffers and
-       inverters only
+       inverters only, where a gate with its enable or test enable tied
+       high counts as a buffer
    * - ``check-power``
      - the bench's workload, idle and one_slice runs
      - idle standard-cell power is at most 15% of the workload's, and
@@ -542,6 +543,11 @@ synthesized netlists before the layout exists.
      - netlists and macro models
      - ``+test=mbist`` passes, and with ``+mbist_stuck`` every controller
        reports a fail
+   * - ``check-floorplan``
+     - placed slice DEF, the flow's settings and the floorplan
+     - utilization, macro orientation and halos, pin edge and order,
+       routing layers, supply pins and the three chains are as planned
+       (CI runs the same check as ``slice-check`` after placement)
 
 Cell models are cut from the kit's RVT Verilog into ``build/`` at run time,
 and the LVT and SLVT cells take the same functions. Every flop output in
@@ -550,3 +556,24 @@ moved two places on one edge wherever two flops had different numbers of
 clock buffers. Activity is dumped over each run's steady-state window, given
 by the bench's ``steady_*_ns`` and ``idle_*_ns`` figures. Power figures are
 estimates while the macros have typical views only.
+
+Each check has a planted fault in the sign-off configuration of its level,
+so that the sign-off shows every check failing on a bad input. A fault
+damages a copy of one built file, and the scripts that do it are in
+``tests/faults/``:
+
+- SLVT masters in 35% of the slice's cells
+- every clock gate enable of the slice tied high
+- the slice's IR figure raised over the sum's limit
+- 0.1 pF on the input of a memory port register
+- a chain of the top crossed onto another, and a slice flop without its
+  scan enable
+- the merge's valid register without reset, so that the result output's
+  valid stays unknown
+- a slice's BIST fail output stuck low
+- test mode left on in every clock gate of the slice
+- a register file macro of the placed slice turned by 180 degrees
+
+Sign-off took 25 minutes on the power check's fault (the check runs once on
+a clean copy and once on the damaged one), so that fault is planted only at
+a release. The others take seconds each.
