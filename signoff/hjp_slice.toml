@@ -146,3 +146,20 @@ built = "build/hjp_slice/handoff/hjp_slice.lef"
 [[rebuilt]]
 committed = "views/hjp_slice/hjp_slice_*.lib"
 built = "build/hjp_slice/handoff/hjp_slice_*.lib"
+
+# FAULTS
+# Each fault damages a copy of a built file that one of the project's own
+# checks reads, and that check must fail on it.
+[[fault]]
+name = "scan_enable_lost"
+build = "python3 tests/faults/scan_enable_low.py build/hjp_slice/final/hjp_slice.v build/hjp_slice/place/scan_chains.json 1"
+command = "make check-scan-slice"
+says = "FAIL chain 1, resets released"
+needs = ["build/hjp_slice/final/hjp_slice.v", "build/hjp_slice/place/scan_chains.json"]
+
+[[fault]]
+name = "macro_turned"
+build = "python3 tests/faults/macro_turned.py build/hjp_slice/place/hjp_slice.def S"
+command = "make check-floorplan"
+says = "FAIL macro orientation: macro u_bucket_ram.u_macro is S"
+needs = ["build/hjp_slice/place/hjp_slice.def", "build/hjp_slice/floorplan/floorplan.json"]
