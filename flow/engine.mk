@@ -51,8 +51,10 @@ ENGINE_PICTURE_INPUTS = $(ENGINE_FLOW_DIR)/picture.tcl
 ENGINE_REPORT_INPUTS = $(ENGINE_FLOW_DIR)/report_timing.tcl
 ENGINE_CLOCK_INPUTS = $(ENGINE_FLOW_DIR)/report_clock.tcl $(ENGINE_FLOW_DIR)/slice_insertion.tcl \
   $(ENGINE_SLICE_LIB_TYPICAL)
-ENGINE_CTS_INPUTS = $(ENGINE_FLOW_DIR)/pre_cts.tcl $(ENGINE_FLOW_DIR)/post_cts.tcl $(ENGINE_FLOW_DIR)/slice_insertion.tcl
-ENGINE_ROUTE_INPUTS = $(ENGINE_FLOW_DIR)/pre_global_route.tcl $(ENGINE_FLOW_DIR)/post_global_route.tcl
+ENGINE_CTS_INPUTS = $(ENGINE_FLOW_DIR)/pre_cts.tcl $(ENGINE_FLOW_DIR)/post_cts.tcl $(ENGINE_FLOW_DIR)/slice_insertion.tcl \
+  $(ENGINE_ROOT)/flow/common/hold_repair.tcl
+ENGINE_ROUTE_INPUTS = $(ENGINE_FLOW_DIR)/pre_global_route.tcl $(ENGINE_FLOW_DIR)/post_global_route.tcl \
+  $(ENGINE_ROOT)/flow/common/hold_repair.tcl
 ENGINE_FINAL_INPUTS = $(ENGINE_SLICE_GDS)
 ENGINE_IR_INPUTS = $(ENGINE_FLOW_DIR)/bumps.py $(ENGINE_FLOW_DIR)/ir.tcl
 

@@ -44,8 +44,9 @@ SLICE_PLACE_INPUTS := $(SLICE_BUILD)/stamps/floorplan.hash flow/hjp_slice/post_g
   flow/common/png_palette.py
 SLICE_CTS_INPUTS := $(SLICE_BUILD)/stamps/place.hash \
   flow/hjp_slice/pre_cts.tcl flow/hjp_slice/post_cts.tcl flow/common/clock_tree.tcl \
+  flow/common/hold_repair.tcl \
   flow/common/report_clock.tcl
-SLICE_GRT_INPUTS := $(SLICE_BUILD)/stamps/cts.hash
+SLICE_GRT_INPUTS := $(SLICE_BUILD)/stamps/cts.hash flow/hjp_slice/post_global_route.tcl
 SLICE_ROUTE_INPUTS := $(SLICE_BUILD)/stamps/grt.hash flow/hjp_slice/post_route.tcl
 SLICE_FINAL_INPUTS := $(SLICE_BUILD)/stamps/route.hash flow/common/check_pin_cover.py
 SLICE_VIEW_INPUTS := $(SLICE_BUILD)/stamps/final.hash flow/common/write_views.tcl \

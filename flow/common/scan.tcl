@@ -93,22 +93,59 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Clock gate that drives a clock pin, through buffers and inverters, or ""
+# for a flop on an ungated branch.
+proc clock_gate_of {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
 # SCAN STITCHING
-# Flops are ordered by clock, then along columns of band_um, up one column and
-# down the next. The sequence is cut into equal chains. A DLLx1 lockup latch on
-# the launching clock goes where a chain changes clock, and each scan output is
-# an AND with test_mode, so that it stays 0 in functional use.
+# Flops are ordered by clock, then by clock gate, then along columns of
+# band_um, up one column and down the next. The gates' groups follow each
+# other in the same way by their centres, in columns of group_band_um. Within
+# a group the flops share a gated branch of the tree, so a link there has
+# little skew and needs no hold buffer. Stitched by place alone, two thirds of
+# the links joined flops behind different gates, and most hold buffers of the
+# slice stood on them. The sequence is cut into equal chains. A DLLx1 lockup
+# latch on the launching clock goes where a chain changes clock, and each scan
+# output is an AND with test_mode, so that it stays 0 in functional use.
 proc stitch_scan_chains {args} {
-  array set opt {-chains 3 -band_um 4.0 -lockup DLLx1_ASAP7_75t_R \
+  array set opt {-chains 3 -band_um 4.0 -group_band_um 20.0 -lockup DLLx1_ASAP7_75t_R \
                  -gate AND2x2_ASAP7_75t_R -test_port test_mode -record ""}
   array set opt $args
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {int($opt(-band_um) * $dbu)}]
+  set group_band [expr {int($opt(-group_band_um) * $dbu)}]
 
-  # FLOPS BY CLOCK
+  # FLOPS BY CLOCK AND CLOCK GATE
   set by_clock [dict create]
+  set by_gate [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
       continue
@@ -117,17 +154,46 @@ proc stitch_scan_chains {args} {
     if {$root eq ""} {
       utl::error FLW 923 "No clock port found for [$inst getName]."
     }
+    set gate [list $root [clock_gate_of [$inst findITerm CLK]]]
+    if {![dict exists $by_gate $gate]} {
+      dict lappend by_clock $root $gate
+    }
     lassign [inst_center $inst] x y
     set column [expr {$x / $band}]
     set key [expr {$column % 2 == 0 ? $y : -$y}]
-    dict lappend by_clock $root [list $column $key $inst]
+    dict lappend by_gate $gate [list $column $key $inst $x $y]
   }
-  set clocks [lsort -command [list compare_clock_sizes $by_clock] [dict keys $by_clock]]
+  set sizes [dict create]
+  dict for {root gates} $by_clock {
+    dict set sizes $root [lmap gate $gates { dict get $by_gate $gate }]
+    dict set sizes $root [concat {*}[dict get $sizes $root]]
+  }
+  set clocks [lsort -command [list compare_clock_sizes $sizes] [dict keys $by_clock]]
   set sequence {}
+  set groups 0
   foreach clock $clocks {
-    set sorted [lsort -integer -index 1 [dict get $by_clock $clock]]
-    foreach item [lsort -integer -index 0 $sorted] {
-      lappend sequence [list [lindex $item 2] $clock]
+    set placed_gates {}
+    foreach gate [dict get $by_clock $clock] {
+      set members [dict get $by_gate $gate]
+      set sum_x 0
+      set sum_y 0
+      foreach item $members {
+        incr sum_x [lindex $item 3]
+        incr sum_y [lindex $item 4]
+      }
+      set centre_x [expr {$sum_x / [llength $members]}]
+      set centre_y [expr {$sum_y / [llength $members]}]
+      set column [expr {$centre_x / $group_band}]
+      set key [expr {$column % 2 == 0 ? $centre_y : -$centre_y}]
+      lappend placed_gates [list $column $key $gate]
+    }
+    set placed_gates [lsort -integer -index 1 $placed_gates]
+    foreach entry [lsort -integer -index 0 $placed_gates] {
+      set sorted [lsort -integer -index 1 [dict get $by_gate [lindex $entry 2]]]
+      foreach item [lsort -integer -index 0 $sorted] {
+        lappend sequence [list [lindex $item 2] $clock]
+      }
+      incr groups
     }
   }
 
@@ -183,7 +249,7 @@ proc stitch_scan_chains {args} {
     utl::info FLW 924 "Chain $i: [llength $elements] elements."
   }
   global_connect
-  utl::info FLW 925 "Stitched $total scan flops into [llength $chains] chains with $lockups lockup latches."
+  utl::info FLW 925 "Stitched $total scan flops in $groups clock gate groups into [llength $chains] chains with $lockups lockup latches."
   if {$opt(-record) ne ""} {
     write_chain_record $opt(-record) $record
   }

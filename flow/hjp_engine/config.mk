@@ -73,6 +73,10 @@ export FILTER_CLOCK_GATE = ICGx4_ASAP7_75t_L
 # The filter macros want 50 ps of hold on every input, and the fast corner
 # in a session with both corners reads hold a little better than sign-off.
 export HOLD_SLACK_MARGIN = 15
+# Scan inputs are repaired to a margin of their own (flow/common, hold repair
+# by endpoint class). At 15 ps a third of the top's chain links took a hold
+# buffer, and sign-off read the shift paths 2 ps under the flow.
+export SCAN_HOLD_SLACK_MARGIN = 6
 
 # GLOBAL ROUTING
 # The flow's repair at this step is replaced by the post-route hook's.

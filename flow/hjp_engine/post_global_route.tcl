@@ -1,9 +1,12 @@
+source [file dirname [info script]]/../common/hold_repair.tcl
+
 # TIMING REPAIR ON ROUTED ESTIMATES
 # The flow's own repair at this step also buffers every net over the slices
 # against crosstalk, which no sign-off limit asks for, and it overflowed the
-# spine by thousands of tracks. Only setup and hold are repaired here.
+# spine by thousands of tracks. Only setup and hold are repaired here, hold
+# by endpoint class.
 global_route -start_incremental
-repair_timing_helper
+repair_timing_by_class
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing

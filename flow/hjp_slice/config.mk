@@ -66,6 +66,14 @@ export RING_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # Hold inside a block reads a few ps worse in flat timing of the top than
 # alone, so the slice keeps 10 ps in hand.
 export HOLD_SLACK_MARGIN = 10
+# Scan inputs are repaired to a margin of their own (flow/common, hold repair
+# by endpoint class). At 10 ps nearly every chain link took a hold buffer.
+export SCAN_HOLD_SLACK_MARGIN = 6
+
+# GLOBAL ROUTING
+# The flow's repair at this step runs in the hook, with hold by endpoint class.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/post_global_route.tcl
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4

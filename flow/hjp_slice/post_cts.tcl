@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/floorplan_util.tcl
 source $::env(FLOW_DIR)/common/clock_tree.tcl
+source $::env(FLOW_DIR)/common/hold_repair.tcl
 
 # CONSTRAINTS AGAIN
 # Port budgets count from the mean clock arrival, which exists only now.
@@ -48,7 +49,7 @@ source $::env(SLICE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
-repair_timing_helper
+repair_timing_by_class
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
