@@ -45,6 +45,10 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+# The probe and read-ready inputs have 400 ps inside the slice, and their
+# paths lost up to 10 ps from the global-route estimate to extraction, so
+# every setup repair aims 10 ps past the clock.
+export SETUP_SLACK_MARGIN = 10
 
 # CLOCK TREE
 # Timing is repaired in POST_CTS_TCL, after the constraints are read again
