@@ -60,7 +60,7 @@ specifies.
        a shorter latency only hides this.
      - serious
      - The workload runs at 128 cycles at the pins and the target stays 2.0.
-       The engine's share is 4 cycles, and the plan accounts for each of
+       The engine's share is 3 cycles, and the plan accounts for each of
        them. The shortfall stands in the pending list with its cause.
      - ``workload`` run, figures ``probes_per_cycle`` and
        ``full_rate_latency``; ``random`` run

@@ -188,11 +188,11 @@ for the minimum length that the interface document gives.
 Memory latency
 --------------
 
-The engine's latency tolerance at full rate is 124 ``clk_core`` cycles
+The engine's latency tolerance at full rate is 125 ``clk_core`` cycles
 between the AR and R handshakes at its pins. Up to that latency it takes two
 probes a cycle when they spread evenly over the slices and each has one
 bucket. Each cycle beyond it costs about 1/128 of the rate, so at 128 cycles
-it takes 1.939. The figure is ``full_rate_latency`` of the bench run
+it takes 1.954 (1.959 measured). The figure is ``full_rate_latency`` of the bench run
 ``+test=workload``, which holds ``arready`` high and returns reads in order.
 
 Constraints

@@ -271,8 +271,8 @@ With ``arready`` high and R beats returned 128 cycles after their AR
 handshake, the engine sustains close to two probes a cycle when the probes are
 spread evenly over the four slices and each has one bucket. Each slice holds an
 entry from the cycle that its read is issued until the cycle that its bucket's
-key is read, which is 4 cycles longer than the memory latency, so the rate is
-4 x 64 / 132 = 1.939 probes a cycle. At a memory latency of 124 cycles the
+key is read, which is 3 cycles longer than the memory latency, so the rate is
+4 x 64 / 131 = 1.954 probes a cycle. At a memory latency of 125 cycles the
 entry is held 128 cycles and the rate is 2.0.
 
 A bucket that arrives with no other bucket in compare, an empty match queue

@@ -243,9 +243,9 @@ handshake cannot free an entry for an AR handshake in the same cycle. An
 entry is therefore held at least 129 cycles, and four slices of 64 entries
 give at most 4 x 64 / 129 = 1.984 probes a cycle.
 
-The RTL holds an entry 132 cycles, four more than the memory latency. We
+The RTL holds an entry 131 cycles, three more than the memory latency. We
 traced entry 5 of slice 0 in the workload run, from the R handshake that
-freed it at cycle 1860 to the next one at 1992:
+freed it to the next one:
 
 .. list-table::
    :header-rows: 1
@@ -253,36 +253,38 @@ freed it at cycle 1860 to the next one at 1992:
    * - Cycle
      - Held in
      - What happens
-   * - 1861
+   * - 0
+     -
+     - R handshake at the pins
+   * - 1
      - R pin register
      - the bucket reaches the slice, its key is read, the entry is released
        and reused by the next probe, and the slice's AR register loads
-   * - 1862
+   * - 2
      - slice AR register
-     - the port's request buffer takes the read
-   * - 1863
-     - request buffer
-     - the arbiter grants it and the AR pin register loads
-   * - 1864
+     - the port's arbiter grants the read and the AR pin register loads
+   * - 3
      - AR pin register
      - AR handshake at the pins
-   * - 1992
+   * - 131
      -
      - R handshake, 128 cycles later
 
 The key read costs no cycle of its own, because the entry is reused in its
-release cycle. Four slices give 4 x 64 / 132 = 1.939 probes a cycle. The
-pin registers and the slice's AR register alone would give 131 cycles and
-1.954. The fourth cycle is the request buffer in each memory port, which
-gives the slice a registered ``ar_ready``.
+release cycle. Four slices give 4 x 64 / 131 = 1.954 probes a cycle.
 
-The workload run measures 1.939. We ran it once more with a monitor of each
-slice's busy bitmap and issue stage added to a copy of the bench (the copy is
-not kept). Over the 1024-cycle window every entry of every slice was busy in
-every cycle, so nothing but the hold is lost. The input's ``tready`` was low
-for 31 cycles, and each of these cost one beat. These stalls are the effect
-of the full scoreboards and not a cause of their own. The table counts lost probe slots against the
-2,048 that two probes a cycle give in the window.
+The first layouts held an entry 132 cycles and measured 1.939. The fourth
+cycle was the request buffer in each memory port, which stored every read
+before the arbiter saw it. A monitor of each slice's busy bitmap and issue
+stage, added to a copy of the bench (the copy is not kept), showed every
+entry of every slice busy in every cycle of the 1024-cycle window, so the
+hold was the only loss. The input's ``tready`` was low for 31 cycles, one
+beat each, as an effect of the full scoreboards and not a cause of their
+own. The request buffer now hands a read from an empty buffer to the arbiter
+in the cycle that the slice offers it, and stores it only when it is not
+granted, so the slice keeps a registered ``ar_ready``. The table counts the
+lost probe slots against the 2,048 that two probes a cycle give in the
+window, for the hold of each design.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +305,7 @@ of the full scoreboards and not a cause of their own. The table counts lost prob
      - 131
      - 2,001.1
      - 15.4
-   * - request buffer in the memory port
+   * - request buffer in the memory port, before the fix
      - 132
      - 1,985.9
      - 15.2
@@ -313,21 +315,17 @@ of the full scoreboards and not a cause of their own. The table counts lost prob
      -
      -
      - 0
-   * - window ends
-     -
-     -
-     - -0.1
-   * - total
-     -
-     - 1,986 measured
-     - 62
 
-The latency that the engine tolerates at full rate is 124 cycles (figure
-``full_rate_latency`` of the workload run). The run steps the latency down
-from 127 cycles with the traffic running and measures 1.954, 1.969, 1.984
-and 2.000. We count a window of 1.995 or more as full rate, because its two
-ends can cut off up to a beat each (0.004), while each cycle of latency
-costs 0.016 near 128.
+The workload run now measures 1.959 against the 1.954 of a 131-cycle hold.
+The window starts in a fixed phase of the entries' reuse, so it holds about
+five more handshakes than its share.
+
+The latency that the engine tolerates at full rate is 125 cycles (figure
+``full_rate_latency`` of the workload run, 124 before the fix). The run steps
+the latency down from 127 cycles with the traffic running and measures each
+step over its own window. We count a window of 1.995 or more as full rate,
+because its two ends can cut off up to a beat each (0.004), while each cycle
+of latency costs 0.016 near 128.
 
 The depth stays at 64, because the 128-cycle target needs all of it. If a
 slice comes out off its cell estimate, the estimate is corrected here.
