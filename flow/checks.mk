@@ -147,6 +147,7 @@ VIEWS_STA_EXE ?= $(PNR_EXE)
 CHECK_VIEWS_DIR ?= $(CHECK_ROOT)/build/hjp_engine/views
 CHECK_VIEWS_EXPECTED ?= tests/cases/hjp_engine_port_slack.tsv
 CHECK_VIEWS_TOLERANCE_PS ?= 15
+CHECK_VIEWS_TOLERANCE_SHARE ?= 0.05
 CHECK_VIEWS_SIGNOFF ?= $(CHECK_ROOT)/build/signoff/hjp_engine
 check_view_corner = $(1)=$(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(2)_nldm_220122.lib.gz
 
@@ -159,6 +160,7 @@ check-views:
 	  --kit-lib $(call check_view_corner,slow,SS) --kit-lib $(call check_view_corner,typical,TT) \
 	  --kit-lib $(call check_view_corner,fast,FF) --sdc $(CHECK_VIEWS_DIR)/hjp_engine_func.sdc \
 	  --expected $(CHECK_VIEWS_EXPECTED) --tolerance-ps $(CHECK_VIEWS_TOLERANCE_PS) \
+	  --tolerance-share $(CHECK_VIEWS_TOLERANCE_SHARE) \
 	  --asynchronous rst_core_n rst_ring_n trst_n \
 	  --work $(CHECK_WORK)/views
 

@@ -254,6 +254,8 @@ def body(results):
     parser.add_argument("--sdc", required=True, help="the die-level constraints of the mode")
     parser.add_argument("--expected", required=True)
     parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--tolerance-share", type=float, default=0.0,
+                        help="share of a figure allowed where it exceeds --tolerance-ps")
     parser.add_argument("--asynchronous", nargs="*", default=[],
                         help="resets whose bound ignores the clock latency, which a view cannot hold")
     parser.add_argument("--work", required=True)
@@ -347,7 +349,11 @@ def body(results):
             side = f"{direction}_{check}"
             if value < worst.get(side, (math.inf, ""))[0]:
                 worst[side] = (value, port)
-            if value > figure + args.tolerance_ps:
+            # The slices' arcs are tables of their whole inner paths, so the
+            # read-back's error grows with the path: a port with hundreds of
+            # ps of slack may read a few percent better than sign-off.
+            allowance = max(args.tolerance_ps, args.tolerance_share * abs(figure))
+            if value > figure + allowance:
                 optimistic.append(f"{port} {check}: {value:.1f} ps against sign-off {figure:.1f} ps")
             elif direction == "output" and value < figure - spread - args.tolerance_ps:
                 pessimistic.append(f"{port} {check}: {value:.1f} ps against sign-off {figure:.1f} ps")
@@ -359,7 +365,7 @@ def body(results):
             results.figure(f"{corner}_{side}_ps", round(value, 1))
             results.note(f"{corner}: worst {side.replace('_', ' ')} {value:.1f} ps at {port}")
         results.check(not optimistic, f"{corner}: no port of {compared} reads more than {args.tolerance_ps:g} ps"
-                      " better than sign-off" + (f", {len(optimistic)} do: " + "; ".join(optimistic[:3])
+                      f" (or {100 * args.tolerance_share:g}% of its slack) better than sign-off" + (f", {len(optimistic)} do: " + "; ".join(optimistic[:3])
                                                   if optimistic else ""))
         results.check(not pessimistic, f"{corner}: no output reads worse than sign-off by more than the "
                       f"reference spread of {spread:.1f} ps and {args.tolerance_ps:g} ps"

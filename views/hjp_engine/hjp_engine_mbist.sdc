@@ -51,9 +51,9 @@ if {![info exists hjp_engine_corner] || $hjp_engine_corner ni {slow typical fast
   error "hjp_engine constraints: set hjp_engine_corner to slow, typical or fast"
 }
 set reference_arrival {
-  slow {clk_core {388.81 453.69} clk_ring {425.16 483.34} tck {154.07 177.29}}
-  typical {clk_core {280.66 324.95} clk_ring {308.89 350.79} tck {111.62 128.41}}
-  fast {clk_core {217.73 252.47} clk_ring {237.95 270.46} tck {87.68 100.65}}
+  slow {clk_core {395.92 457.80} clk_ring {420.17 482.85} tck {156.22 179.23}}
+  typical {clk_core {284.89 329.18} clk_ring {304.78 348.65} tck {113.24 129.56}}
+  fast {clk_core {223.05 254.76} clk_ring {239.53 271.39} tck {88.88 101.59}}
 }
 foreach clock {clk_core clk_ring tck} {
   lassign [dict get $reference_arrival $hjp_engine_corner $clock] early late
