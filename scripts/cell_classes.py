@@ -120,27 +120,27 @@ def repeater_buses(cells, nets, blocks):
         for _ in range(200):
             net = input_net.get((inst, "A"))
             if net is None or net not in driver:
-                return None
+                return None, None
             source, pin = driver[net]
             if source == "PIN":
-                return "port " + bus_name(pin)
+                return "port " + bus_name(pin), pin
             if source == "BLOCK":
-                return "block output " + bus_name(pin)
+                return "block output " + bus_name(pin), net
             if not passes(source):
-                return bus_name(source)
+                return bus_name(source), source
             inst = source
-        return None
+        return None, None
 
     buses = collections.defaultdict(lambda: [0, 0.0, set()])
     for inst in cells:
         if not inst.startswith(REPEATER_PREFIXES):
             continue
-        name = root(inst)
+        name, source = root(inst)
         if name is None:
             name = "other"
         buses[name][0] += 1
         buses[name][1] += length.get(output_net.get(inst), 0.0)
-        buses[name][2].add(inst)
+        buses[name][2].add(source)
     return buses
 
 
@@ -164,10 +164,11 @@ def main():
             print(f"  {kind:24s} {counts[kind]:7d}")
         buses = repeater_buses(cells, nets, blocks)
         total = sum(entry[0] for entry in buses.values())
-        print(f"  repeaters by the bus or net that they carry ({total} in all)")
+        print(f"  repeaters by the bus or net that they carry ({total} in all), with the bus's bits"
+              " and the wire that the repeaters drive")
         ranked = sorted(buses.items(), key=lambda item: -item[1][0])
-        for bus, (count, wire, _) in ranked[:args.buses]:
-            print(f"    {count:6d}  {wire:9.0f} um  {bus}")
+        for bus, (count, wire, sources) in ranked[:args.buses]:
+            print(f"    {count:6d}  {len(sources):5d} bits  {wire:9.0f} um  {bus}")
 
 
 if __name__ == "__main__":
