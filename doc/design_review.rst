@@ -167,6 +167,29 @@ specifies.
      - every bench run; ``idle`` run window and ``make check-sram-idle`` on
        the final netlists; faults ``fifo_read_idle`` and
        ``filter_enable_tied``
+   * - At 128 cycles of memory latency the workload measured 1.939 probes a
+       cycle, under the 1.954 that three cycles of the engine's own give.
+       An entry was held 132 cycles, because the memory port's request
+       buffer stored every read before its arbiter saw it.
+     - moderate
+     - The request buffer hands a read from an empty buffer to the arbiter
+       in the cycle that the slice offers it, and stores it only when it is
+       not granted. The slice keeps a registered ``ar_ready``. An entry is
+       held 131 cycles, and the workload measures 1.959.
+     - ``workload`` run, figures ``probes_per_cycle`` and
+       ``full_rate_latency`` (125 cycles); the plan's table of lost slots
+   * - The engine placed 134,831 cells against about 121,000. The top had
+       3,389 hold buffers and each slice 1,454, most of them on the scan
+       inputs of chains stitched by place, whose links joined flops behind
+       different clock gates.
+     - moderate
+     - Scan inputs are repaired to a hold margin of their own, and the
+       chains are stitched by clock gate. The repeaters of the top (15,194
+       in engine run 11) carry the buses between the pin edges and the
+       slices, and timing repair put 7,489 of them back in a run whose
+       placement kept none, so they stay.
+     - slice runs 12 to 14 and engine run 11: 129,025 placed cells, 928
+       hold buffers in the top and 493 in each slice
    * - Mutant in ``ring_node.sv`` line 85 of slice 1's node: the synchronized
        acknowledge inverted as the ``NODE_ARM`` condition of
        ``node_state <= NODE_REQUEST``. The node waits in ``NODE_ARM`` until
