@@ -39,6 +39,16 @@ model = ["models/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# POWER WINDOW
+# Full load is the sustained workload, so power and IR drop take the
+# workload run's steady window, in which every slice is busy and every probe
+# passes the filter. The run also steps the memory latency down afterwards,
+# which is no part of full load.
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -7,6 +7,7 @@ from pathlib import Path
 
 BUMP_PITCH = 50.0     # um, VDD and VSS alternating in both directions
 PAD_SIZE = 16.0       # um, square landing under each bump
+PAD_POINT_STEP = 3.0  # um, between source points along a strap under a pad
 TOP_LAYER = "M9"
 
 
@@ -62,14 +63,24 @@ def main():
             bumps.append((net, round(x0 + column * BUMP_PITCH, 3), round(y0 + row * BUMP_PITCH, 3)))
 
     # SOURCE POINTS
-    # One point on the centre line of each strap of the bump's net that runs
-    # under its pad.
+    # The pad lands on every strap of its net that runs under it, over the
+    # pad's whole length. Each such strap gets points along its centre line,
+    # PAD_POINT_STEP apart within the pad. One point a strap put all of a
+    # bump's current into a single node of the thin M9, which reads as drop
+    # that the pad does not have.
+    offsets = []
+    step = 0.0
+    while step < PAD_SIZE / 2:
+        offsets.extend([step, -step] if step else [step])
+        step += PAD_POINT_STEP
     sources = {"VDD": [], "VSS": []}
     for net, x, y in bumps:
         found = 0
         for wx, wy1, wy2, ww in straps[net]:
             if abs(wx - x) <= PAD_SIZE / 2 - ww / 2 and wy1 <= y <= wy2:
-                sources[net].append((round(wx, 3), y))
+                for offset in sorted(offsets):
+                    if wy1 <= y + offset <= wy2:
+                        sources[net].append((round(wx, 3), round(y + offset, 3)))
                 found += 1
         if found == 0:
             sys.exit(f"bump {net} at ({x}, {y}) has no {TOP_LAYER} strap of its net under its pad")
