@@ -1,11 +1,16 @@
 Kiln-HJP integration notes
 ==========================
 
-The engine is delivered as one hardened block, ``hjp_engine``, which holds
-four copies of the hardened slice ``hjp_slice``. The accelerator places eight
-engines. These notes cover what the die level needs to place, supply,
-clock, constrain and test one engine. The ports, formats and registers are
-specified in the Kiln-HJP interface document.
+The engine is delivered as one hardened block, ``hjp_engine``, of 330.48 by
+213.57 um. It holds four copies of the hardened slice ``hjp_slice``, the
+top's logic in the spine between them and the four filter macros at the east
+end of the spine. The accelerator places eight engines on each die. These
+notes give what the die level needs to place, supply, clock, constrain and
+test one engine. The ports, formats and registers are specified in the
+Kiln-HJP interface document.
+
+The figures are those of engine run 11 and slice run 14, the layouts from
+which the views in ``views/`` were written, unless another run is named.
 
 Views
 -----
@@ -13,8 +18,9 @@ Views
 ``make handoff`` collects the views of both levels in ``build/handoff/``.
 The abstracts, the slice's timing views and the engine's constraints for
 each mode are also committed in ``views/``, and each level's sign-off shows
-them equal to the ones just built. The engine's timing views are about
-5 MB each and are not committed.
+them equal to the ones just built. Every view starts with a comment that
+names the target which wrote it, and ``make views`` copies new ones into
+``views/`` after a new layout.
 
 .. list-table::
    :header-rows: 1
@@ -40,20 +46,16 @@ them equal to the ones just built. The engine's timing views are about
      - ``make slice-final``
      - no
 
-Every view starts with a comment that names the target which wrote it.
-After a new layout, ``make views`` copies the new ones into ``views/``.
-
-The views in ``views/`` were written from engine run 10 and slice run 11.
+The engine's Liberty views are about 5 MB each, so they come only with
+``make handoff``.
 
 Engine abstract
 ~~~~~~~~~~~~~~~
 
-The abstract is written from the routed engine. Its outline is the die,
-330.48 by 213.57 um, and it has ``SYMMETRY X Y`` for mirrored copies. Each of
-the 1,796 signal pins keeps the shape, layer and edge that it has in the
-DEF. VDD and VSS are power pins made of the engine's own straps, 26 and 27
-on M8 and 41 each on M9, where the die's bumps land. M1 to M7 are closed
-over the whole block, and M8 and M9 carry only the supply pins.
+The abstract is written from the routed engine. Its outline is the die
+area, and it has ``SYMMETRY X Y`` for mirrored copies. Each of the 1,796
+signal pins keeps the shape, layer and edge that it has in the DEF. VDD and
+VSS are power pins made of the engine's M8 and M9 straps (Supply).
 
 Engine timing views
 ~~~~~~~~~~~~~~~~~~~
@@ -62,43 +64,48 @@ Each Liberty view is written in a session that loads only its own corner,
 because with several corners loaded the fast view takes the slow
 clock-to-output delays and hides hold at the die. The session reads the
 routed engine, the slices' timing views of the same corner and the
-engine's SPEF. Its constraints are the layout flow's set, with
-``scan_en`` and ``test_mode`` free, so that the view holds the functional
-and the scan arcs. The port driving cells are left out, because the timing
-model would otherwise count the clock port's driver into every arc.
-Derates of 5% are inside every arc.
+engine's SPEF. Its constraints are the layout flow's set, with ``scan_en``
+and ``test_mode`` free, so that the view holds the functional and the scan
+arcs. The port driving cells are left out, because the timing model would
+otherwise count the clock port's driver into every arc. Derates of 5% are
+inside every arc. Each clock pin has minimum and maximum clock tree path
+arcs, which a die-level clock tree can take as the pin's insertion delay.
 
 Every input has its setup and hold checks against its clock, except where
 the constraints cut them: setup from ``scan_en``, ``test_mode`` and the scan
 inputs, and hold from the three raw resets. Every output has its
 clock-to-output arcs except ``scan_out[4]`` to ``scan_out[15]``, the slices'
 chains, because the flow constraints hold the slices' scan outputs constant
-outside shift. Scan shift at the die level therefore needs a view written
-in shift mode, which is not built yet. Path exceptions that name ``-through`` or ``-to``
-points are left out of the model, so the view is tighter there (for
-example from ``test_mode`` to the scan outputs).
+outside shift. Path exceptions that name ``-through`` or ``-to`` points are
+left out of the model, so the view is tighter there (for example from
+``test_mode`` to the scan outputs).
 
 Engine constraints
 ~~~~~~~~~~~~~~~~~~
 
 ``views/hjp_engine/hjp_engine_MODE.sdc`` constrains the engine's ports when
 the engine is read by its views. The files are cut from the engine's flow
-constraints, so clocks, modes, budgets, drivers, loads and exceptions are
-the same, with three changes:
+constraints, so clocks, budgets, drivers, loads and exceptions are the same,
+with three changes:
 
 - The mode is fixed in each file.
-- The budgets count from the mean clock arrival at the engine's registers,
-  while the Liberty arcs start at the clock ports. Each file therefore holds
-  the early and late arrival at the register nearest the mean for each
-  corner and clock, sets each clock's source latency back by it, and gives
-  the port delays with ``-source_latency_included``. The die level must set
-  ``hjp_engine_corner`` to ``slow``, ``typical`` or ``fast`` before it sources
-  a file, and time one corner in each session.
+- The budgets count from the mean clock arrival at the engine's port
+  registers, while the Liberty arcs start at the clock ports. Each file
+  therefore holds the early and late arrival at the register nearest the
+  mean for each corner and clock, sets each clock's source latency back by
+  it, and gives the port delays with ``-source_latency_included``.
 - The engine's own cell derate is 1.0, since its arcs are already derated,
   and the scan outputs are false paths outside shift, since ``test_mode``
   gates them inside the engine.
 
-.. list-table:: Reference arrivals of engine run 10 (ps, early and late)
+The die level must set the corner before it sources a file, and time one
+corner in each session. The file stops with an error if the variable is
+missing::
+
+    set hjp_engine_corner slow
+    source views/hjp_engine/hjp_engine_func.sdc
+
+.. list-table:: Reference arrivals of engine run 11 (ps, early and late)
    :header-rows: 1
 
    * - Corner
@@ -106,17 +113,17 @@ the same, with three changes:
      - ``clk_ring``
      - ``tck``
    * - slow
-     - 388.8, 453.7
-     - 425.2, 483.3
-     - 154.1, 177.3
+     - 395.92, 457.80
+     - 420.17, 482.85
+     - 156.22, 179.23
    * - typical
-     - 280.7, 325.0
-     - 308.9, 350.8
-     - 111.6, 128.4
+     - 284.89, 329.18
+     - 304.78, 348.65
+     - 113.24, 129.56
    * - fast
-     - 217.7, 252.5
-     - 237.9, 270.5
-     - 87.7, 100.7
+     - 223.05, 254.76
+     - 239.53, 271.39
+     - 88.88, 101.59
 
 Read-back
 ~~~~~~~~~
@@ -125,12 +132,13 @@ Read-back
 wrapper that holds one engine and passes every port out, under the func
 constraints and at each corner in its own session. It compares the slack at
 every port with the engine's sign-off in func mode, which
-``make views-expected`` extracts into ``tests/cases/``. Against engine run
-10, every input agrees within 3 ps at the median and no port reads more
-than 15 ps better than sign-off. Outputs read 3 to 45 ps worse, because
-sign-off credits the clock tree that the launch register shares with the
-reference register, which a view cannot. The comparison is recorded in the
-views read-back record in ``runs/``.
+``make views-expected`` extracts into ``tests/cases/``. On engine run 11
+the check passed with 26 items. No port read more than 15 ps (or 5% of its
+slack) better than sign-off. Outputs read up to the spread of early and late
+arrival at the reference register worse (62.7, 44.3 and 31.9 ps at slow,
+typical and fast), because sign-off credits the clock tree that the launch
+register shares with the reference register, which a view cannot. The
+comparison is recorded in the views read-back record in ``runs/``.
 
 Outline and pins
 ----------------
