@@ -143,40 +143,158 @@ comparison is recorded in the views read-back record in ``runs/``.
 Outline and pins
 ----------------
 
-The engine is 330.48 by 213.57 um (engine run 10). It routes
-signals on M1 to M7, and M8 and M9 carry power only. Pins stand on three
-edges: the probe input, result output and scan ports at the west end of the
-spine on M4, the memory ports and ``clk_core`` on the north edge on M7, and
-the ring, the TAP and ``clk_ring`` on the south edge on M7. Nothing of the
-die level may route over the block below M8.
+The outline is 330.48 by 213.57 um. The engine routes signals on M1 to M7,
+and M8 and M9 carry only its supply. Pins stand on three edges and none on
+the east edge. They are spread evenly over the free tracks of their region,
+clear of the supply straps on their layer and of the first track beside
+each strap. An M7 pin is 0.032 by 0.4 um and an M4 pin 0.4 by 0.024 um, both
+at the die edge.
+
+.. list-table:: Signal pins in R0, counted from the engine's LEF
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Usual pitch (um)
+     - Ports, in order along the edge
+   * - north
+     - M7
+     - 1,146
+     - x 82.19 to 248.34
+     - 0.128
+     - ``m_axi_mem0_*`` (572), ``clk_core`` and ``rst_core_n`` in the
+       centre channel, ``m_axi_mem1_*`` (572)
+   * - south
+     - M7
+     - 95
+     - x 157.46 to 173.07
+     - 0.128
+     - ``ring_in_*`` (44), ``ring_out_*`` (44), ``tms``, ``tdi``, ``tdo``,
+       with ``clk_ring``, ``rst_ring_n``, ``tck`` and ``trst_n`` among them
+       in the centre channel
+   * - west
+     - M4
+     - 555
+     - y 90.11 to 155.24
+     - 0.096
+     - scan (34: ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``),
+       result output (260), probe input (261), from south to north
+
+The usual pitch is every second track (0.064 um on M7, 0.048 um on M4).
+Wider gaps stand where a strap crosses the pin region, and on M4 some pins
+are three tracks apart. The centre channel is the 4.23 um gap between the
+two slices of a row, at x 163.15 to 167.38. The clock pins are at x 164.43
+(``clk_core``) and 163.92 (``clk_ring``).
+
+The abstract obstructs M1 to M7 over the whole outline and has no
+obstruction on M8 or M9. The die level must route no signal over the block,
+and uses M8 and M9 there only to bring the supply to the engine's straps.
 
 Supply
 ------
 
-The block takes its supply from bumps on a 50 um pitch over its whole area,
-VDD and VSS alternating, which land on its M9 straps. Sign-off models them
-as source points on those straps. The static drop is shared between the
-levels as 2.0% for the engine's own grid and 0.4% for a slice, and the die's
-bump and package drop comes on top of both.
+The engine has one supply, VDD and VSS. Its grid joins the slices at their
+M6 supply pins, and the die's bumps land on its M9 straps.
 
-.. list-table::
+.. list-table:: Engine grid, from the flow's grid script
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Extent
+   * - M1, M2
+     - along the rows
+     - 0.018
+     - 0.54 (two rows)
+     - the spine's cells
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - the spine
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - the spine
+   * - M7
+     - vertical
+     - 0.544
+     - 12.8
+     - the whole block, onto the slices' M6 pins
+   * - M8
+     - horizontal
+     - 1.6
+     - 8.0
+     - the whole block, 26 VDD and 27 VSS straps
+   * - M9
+     - vertical
+     - 1.6
+     - 8.0
+     - the whole block, 41 VDD and 41 VSS straps
+
+A slice carries its own rails and straps up to M6 (0.12 um on M5 and
+0.288 um on M6, at a 4.32 um pair pitch), with its supply pins on M6.
+
+Sign-off assumes bumps on a 50 um pitch over the whole block, VDD and VSS
+alternating in both directions. There are 7 columns and 4 rows, centred on
+the outline, so 14 VDD and 14 VSS bumps, with the first (VDD) at (15.24,
+31.785) um. Each bump has a 16 um square landing and feeds the one or two
+M9 straps of its net under it, which gives 24 source points for each net.
+A die whose bump grid falls differently on an engine must check that
+engine's drop again.
+
+The IR-drop limit is 3% per rail at 1.25 times full-load power, which is
+2.4% at full load because static drop scales with current. The drops of the
+levels add, so the limit is shared as 2.0% for the engine's own grid and
+0.4% for a slice. The die's bump and package drop comes on top of both.
+The analysis takes 1.5 mW for each 1R1W macro and 4 mW for each 256x128
+macro, the requirement's figures. The drops of engine run 11 come from its
+whole sign-off and ``make check-ir-sum``. Slice run 14 exceeds its share on
+VDD (Known weaknesses).
+
+Power
+-----
+
+``make check-power`` simulates the final netlists of both levels through
+three bench runs, records their activity over a window that the bench
+prints, and computes power at the typical corner with the engine's and the
+slices' SPEF.
+
+.. list-table:: Power of engine run 11 with slice run 14, typical corner
    :header-rows: 1
 
    * - Load
-     - Power
-     - Source
-   * - full load (workload run)
-     - 115.1 mW, of which 54.2 mW in standard cells
-     - ``make check-power`` on engine run 10
+     - Bench run and window
+     - Total (mW)
+     - Standard cells (mW)
+     - Share of full load
+     - Limit
+   * - full load
+     - ``+test=workload``, ``steady_start_ns`` to ``steady_end_ns``
+     -
+     -
+     -
+     -
    * - idle, clocks running
-     - 7.0 mW, of which 3.9 mW in standard cells
-     - the same check
+     - ``+test=idle``, ``idle_start_ns`` to ``idle_end_ns``
+     -
+     -
+     -
+     - 15% of full load, standard cells
    * - one slice at quarter rate
-     - 34.7 mW, of which 17.1 mW in standard cells
-     - the same check
+     - ``+test=one_slice``, ``steady_start_ns`` to ``steady_end_ns``
+     -
+     -
+     -
+     - 40% of full load, whole engine
 
-These are estimates at the typical corner, with the macros' power from their
-typical views and activity from the bench's runs without cell delays.
+The figures rest on the SRAMs' typical views and on the requirement's macro
+power, so they are estimates.
 
 Clocks and resets
 -----------------
