@@ -296,20 +296,206 @@ slices' SPEF.
 The figures rest on the SRAMs' typical views and on the requirement's macro
 power, so they are estimates.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ``clk_core`` (1.0 GHz), ``clk_ring`` (250 MHz) and ``tck`` (50 MHz) are
 asynchronous to each other. Each has its own tree inside the block, rooted
-at the centre of the spine. The budgets of the ports count from the mean
-arrival of each clock at the block's registers, so the die level should
-balance its tree to the block's insertion delay (about 130 ps to the slice
-clock pins and 300 ps to 480 ps to the registers at the slow corner).
+at the centre of the spine, and ``clk_core`` and ``clk_ring`` each reach the
+four slice clock pins at equal distance. The clock pins load the die's tree
+with about 7.3 fF each (Liberty views of engine run 11).
+
+.. list-table:: Insertion delay of engine run 11 (ps, rising edge)
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Slice clock pins
+     - Slice registers
+     - Top registers, late
+     - Mean, top registers
+     - Mean, port registers
+   * - slow
+     - ``clk_core``
+     - 138.6 to 139.5
+     - 419.2 to 420.4
+     - 403.0 to 468.6
+     - 426.9
+     - 425.2
+   * - slow
+     - ``clk_ring``
+     - 141.3 to 144.2
+     - 439.8 to 444.0
+     - 481.6 to 483.8
+     - 452.3
+     - 452.6
+   * - slow
+     - ``tck``
+     -
+     -
+     - 177.4 to 184.9
+     - 167.7
+     - 169.9
+   * - typical
+     - ``clk_core``
+     - 99.1 to 99.9
+     - 304.7 to 305.8
+     - 293.7 to 335.9
+     - 307.0
+     - 306.1
+   * - typical
+     - ``clk_ring``
+     - 102.0 to 104.4
+     - 322.7 to 325.9
+     - 347.3 to 350.5
+     - 327.5
+     - 328.0
+   * - typical
+     - ``tck``
+     -
+     -
+     - 127.9 to 134.4
+     - 121.4
+     - 123.2
+   * - fast
+     - ``clk_core``
+     - 76.9 to 77.6
+     - 240.2 to 241.2
+     - 229.8 to 263.2
+     - 238.9
+     - 238.5
+   * - fast
+     - ``clk_ring``
+     - 79.6 to 81.7
+     - 254.0 to 256.8
+     - 269.4 to 273.1
+     - 254.9
+     - 255.3
+   * - fast
+     - ``tck``
+     -
+     -
+     - 99.9 to 105.2
+     - 95.2
+     - 96.8
+
+All but the last column come from the engine's route clock reports. Each
+mean is taken over the midpoint of each register's early and late arrival,
+so it can lie below the late figures. The last column is
+the mean over the port registers in the engine's sign-off timing, and the
+port budgets count from it. The die's tree should therefore balance each
+clock pin of the engine to that figure, so that the die's registers on each
+interface see the edge when the engine's port registers do. Every port
+register is within 10.0 ps of the mean (sign-off timing, against a limit of
+50 ps on ``clk_core``).
+
+In scan shift ``clk_core`` and ``clk_ring`` run at 100 MHz from one source
+and in phase at the engine's pins, because the shift constraints time every
+path between them.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released
+synchronously inside the engine. The raw resets go only to reset
+synchronizers and to the TAP's clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Port constraint
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 16 ``clk_core`` cycles
+     - 1,000 ps maximum delay from the port, no hold
+   * - ``rst_ring_n``
+     - ``clk_ring``
+     - 8 ``clk_ring`` cycles
+     - 4,000 ps, no hold
+   * - ``trst_n``
+     - ``tck``
+     - 20 ns, with or without ``tck`` edges
+     - 20,000 ps, no hold
+
+Resets may be applied in any order and with any overlap. What each one
+clears alone is given in the interface document, section "Clocks and
+resets".
 
 ``rst_core_n`` is also ARESETn of both memory ports and both streams. The
 memory network and the stream partners must be reset with it, because the
-engine drops every read in flight on this reset. Each reset must be held
-for the minimum length that the interface document gives.
+engine drops every read in flight on this reset and no read may be
+outstanding after it. From the assertion of ``rst_core_n``,
+``s_axis_probe_tready``, ``m_axis_result_tvalid``, ``m_axi_mem*_arvalid``
+and ``m_axi_mem*_rready`` are low. ``rready`` rises within four
+``clk_core`` cycles after the reset ends.
+
+Port budgets
+------------
+
+Each budget is the die's share of a path, as a delay counted from the
+reference arrival (Clocks). An input delay is the time from the clock edge
+to the data at the engine's pin, and an output delay is the time from the
+pin to the die's capturing edge. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. Minimum delays are 0
+on every interface.
+
+.. list-table:: Port budgets (ps)
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - func and mbist
+     - shift
+   * - probe input
+     - ``s_axis_probe_*``, in and out
+     - ``clk_core``
+     - 400
+     - 400
+   * - result output
+     - ``m_axis_result_*``, out and in
+     - ``clk_core``
+     - 500
+     - 500
+   * - memory ports
+     - ``m_axi_mem0_*``, ``m_axi_mem1_*``, both ways
+     - ``clk_core``
+     - 550
+     - 550
+   * - register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring``
+     - 1,600
+     - 1,600
+   * - TAP
+     - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 8,000
+     - 8,000
+   * - scan
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - ``clk_core``
+     - 400
+     - 4,000
+
+The periods are 1.0 ns on ``clk_core`` and 4.0 ns on ``clk_ring`` in func and
+mbist, and 10 ns on both in shift. ``tck`` is 20 ns in every mode. Each
+``clk_core`` path has 30 ps of setup uncertainty, so the engine's share of a
+probe input path is 570 ps.
+
+The modes differ in their test controls:
+
+- func and mbist hold ``scan_en`` and ``test_mode`` at 0. The scan outputs
+  are not timed, and the scan inputs are timed for hold only.
+- shift holds ``scan_en`` and ``test_mode`` at 1 and times every path
+  between ``clk_core`` and ``clk_ring``.
+
+The engine's flow constraints (``constraints/hjp_engine/flow.sdc``) take the
+mode from ``SIGNOFF_MODE`` and rely on the sign-off command's budget
+reference, so the die level sources the view constraints instead.
 
 Memory latency
 --------------
@@ -318,21 +504,9 @@ The engine's latency tolerance at full rate is 125 ``clk_core`` cycles
 between the AR and R handshakes at its pins. Up to that latency it takes two
 probes a cycle when they spread evenly over the slices and each has one
 bucket. Each cycle beyond it costs about 1/128 of the rate, so at 128 cycles
-it takes 1.954 (1.959 measured). The figure is ``full_rate_latency`` of the bench run
-``+test=workload``, which holds ``arready`` high and returns reads in order.
-
-Constraints
------------
-
-The constraints of each level are in ``constraints/NAME/flow.sdc``. The file
-takes the mode from the environment variable ``SIGNOFF_MODE`` (``func``,
-``shift`` or ``mbist``), and gives the layout flow's set without it. The
-port budgets are the interface's: 400 ps each way on the probe input, 500 ps
-on the result output, 550 ps on the memory ports, 1.6 ns on the ring and
-8 ns on the TAP, each with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
-The flow file relies on the sign-off command's budget reference and names
-the engine's inner pins, so the die level sources the engine's files for
-each mode in ``views/hjp_engine/`` instead (Views, Engine constraints).
+it takes 1.954 (1.959 measured). The figure is ``full_rate_latency`` of the
+bench run ``+test=workload``, which holds ``arready`` high and returns reads
+in order.
 
 Test
 ----
