@@ -511,14 +511,125 @@ in order.
 Test
 ----
 
-``scan_en`` and ``test_mode`` are low in functional use. With both high the
-flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at
-100 MHz on ``clk_core`` and ``clk_ring``. Chains 0 to 3 are the top's, of
-1,466 to 1,467 flops, and chains 4 to 15 are the slices', three of 1,607
-flops in each. The scan flops pass data on from their inverting output, so
-a chain gives out its input or its complement, and the scan check reports
-which. The TAP's flops and the reset synchronizers are on no chain.
+Scan
+~~~~
 
-The TAP starts the memory BIST of all 24 macros with the MBIST instruction
-and reads each controller's done and fail bits. After a run ``rst_core_n``
-must be applied before traffic.
+``scan_en`` and ``test_mode`` are low in functional use. With both high the
+flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain's
+``clk_core`` flops come first, and where a chain changes to ``clk_ring`` a
+lockup latch on ``clk_core`` follows the last of them. The TAP's flops and
+the reset synchronizers are on no chain.
+
+.. list-table:: Scan chains, from the chain records of engine run 11 and slice run 14
+   :header-rows: 1
+
+   * - Chain (``scan_in``, ``scan_out`` bit)
+     - Partition
+     - Flops
+     - ``clk_core`` flops, then ``clk_ring`` flops
+     - Lockup latches
+   * - 0
+     - top
+     - 1,466
+     - 1,466
+     - 0
+   * - 1, 2
+     - top
+     - 1,467 each
+     - 1,467
+     - 0
+   * - 3
+     - top
+     - 1,467
+     - 1,291, then 176
+     - 1
+   * - 4+3k, 5+3k (slice k, k = 0 to 3)
+     - slice k
+     - 1,607 each
+     - 1,607
+     - 0
+   * - 6+3k
+     - slice k
+     - 1,607
+     - 1,519, then 88
+     - 1
+
+The chains hold 25,151 flops. The longest holds 1,607, so a load or an
+unload takes 1,607 shift cycles. The scan flops pass data on from their
+inverting output, so a chain gives out its input or its complement, and the
+scan check (``make check-scan``) reports which.
+
+Shift protocol:
+
+- Hold ``scan_en`` and ``test_mode`` high for the whole shift.
+- Run ``clk_core`` and ``clk_ring`` at 100 MHz, in phase. ``tck`` is not
+  used by the chains.
+- ``test_mode`` holds every clock gate open, including each slice's root
+  gate, so the chains shift from any state.
+- Shift takes priority over the synchronous resets, and the scan check
+  shifts with the resets released and with them asserted.
+- Each ``scan_out`` bit is an AND with ``test_mode`` and reads 0 in
+  functional use.
+
+Memory BIST
+~~~~~~~~~~~
+
+The TAP starts the memory BIST of all 24 macros with the MBIST instruction.
+Five March C- controllers run at ``clk_core``, one at the top for the four
+filter macros and one in each slice for its five macros. The sequence is:
+
+#. Bring the TAP to Test-Logic-Reset.
+#. Load the MBIST instruction (0x8). Its level reaches the controllers
+   through a two-stage synchronizer into ``clk_core``. From the start of
+   the run until the next ``rst_core_n`` the probe input accepts nothing.
+#. Read the 10-bit data register through Capture-DR and Shift-DR until
+   every done bit is set. The status reaches ``tck`` through a synchronizer,
+   so a Capture-DR sees it three to four ``tck`` edges late.
+#. The run passes when done is 0x1F and fail is 0.
+#. Load another instruction, which stops the controllers and clears their
+   status, and then apply ``rst_core_n`` before traffic.
+
+.. list-table:: MBIST data register
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - [4:0]
+     - done, bit 0 the top's controller and bit k+1 slice k's
+   * - [9:5]
+     - fail, in the same order, set only with its done bit
+
+Bit 0 is shifted out first. A run takes less than 20,000 ``clk_core``
+cycles, and the testbench fails a run that takes longer. Bench run
+``+test=mbist`` on the RTL found every done bit set at its second status
+read, about 3,640 ``clk_core`` cycles after the instruction was loaded.
+
+A run that ends with done set and fail clear leaves every filter block at
+0, so with ``CTRL.bypass`` at 0 no probe passes until keys are inserted. A
+run stopped before done leaves the filter unknown, and it must be cleared.
+A ``rst_core_n`` while MBIST is the instruction clears the status and starts
+a new run when the reset ends.
+
+TAP
+~~~
+
+The TAP is an IEEE 1149.1 port on ``tck``. The instruction register is
+4 bits, captures 0b0001 in Capture-IR and holds IDCODE after
+Test-Logic-Reset. ``tdo`` changes on the falling edge of ``tck`` and is
+driven at all times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0x1
+     - IDCODE
+     - 32 bits, 0x04A50001
+   * - 0x8
+     - MBIST
+     - 10 bits, status above
+   * - 0xF and every other code
+     - BYPASS
+     - 1 bit
