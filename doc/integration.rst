@@ -633,3 +633,41 @@ driven at all times.
    * - 0xF and every other code
      - BYPASS
      - 1 bit
+
+Known weaknesses
+----------------
+
+The design is not signed off. These are the misses and thin margins that
+the die level should know:
+
+- Throughput at 128 cycles of memory latency is 1.959 probes a cycle
+  against 2.0 (bench run ``+test=workload``). The cause is the 64-entry
+  scoreboard and the 131-cycle hold of an entry (Memory latency). It stands
+  in ``signoff/pending``.
+- Slice run 14 fails its static IR check on VDD: 0.421% against the slice's
+  share of 0.4% (2.94 mV at the row macro ``u_row_ram``). VSS is 0.389%.
+  This is the only failing check of that whole sign-off. The engine's
+  whole sign-off of engine run 11 was not available for these notes.
+- Setup and hold margins at sign-off timing are thin. The engine has
+  +15.0 ps of setup at the slow corner (``m_axi_mem0_rvalid`` into
+  ``u_mem_port0``) and +7.8 ps of hold at the fast corner (``ring_in_ack``
+  into the top ring node), both on paths from the pins. Read through the
+  views, the same ports give +12.2 ps (slow) and +9.0 ps (fast). A die
+  whose tree misses the reference arrival, or whose inputs come later than
+  their budget or change before the edge, loses these first. The slice has
+  +14.7 ps of setup (``probe_valid[0]`` into the probe queue) and +10.3 ps
+  of hold (a scan path in the issue stage).
+- Flat timing across the levels was last run on engine run 10 with slice
+  run 11 (hold +6.9 ps at the fast corner). It has not been run on the
+  current layouts.
+- There is no engine timing view in shift mode, and the slices' chain
+  outputs have no arcs in the views, so die-level shift timing is not
+  covered. Shift and mbist were not read back, and no die-level tool has
+  read the views.
+- The power and IR figures are estimates (Power).
+- Mutants survive the bench. Slice run 14 keeps two (the row macro's read
+  gate held open and a probe-queue gate's reset term), which change only
+  the macro's clock and the storage of a free place. The engine's survivors
+  in its sign-off of engine run 10 change only power, except the issue
+  stage's idle term for a waiting read, which a busy entry covers while the
+  memory port keeps the protocol. The arguments are in the Design review.
