@@ -182,7 +182,7 @@ at the die edge.
      - scan (34: ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``),
        result output (260), probe input (261), from south to north
 
-The usual pitch is every second track (0.064 um on M7, 0.048 um on M4).
+The usual pitch is two tracks (0.064 um on M7, 0.048 um on M4).
 Wider gaps stand where a strap crosses the pin region, and on M4 some pins
 are three tracks apart. The centre channel is the 4.23 um gap between the
 two slices of a row, at x 163.15 to 167.38. The clock pins are at x 164.43
@@ -237,7 +237,7 @@ M6 supply pins, and the die's bumps land on its M9 straps.
      - 8.0
      - the whole block, 41 VDD and 41 VSS straps
 
-A slice carries its own rails and straps up to M6 (0.12 um on M5 and
+A slice carries its rails and straps up to M6 (0.12 um on M5 and
 0.288 um on M6, at a 4.32 um pair pitch), with its supply pins on M6.
 
 Sign-off assumes bumps on a 50 um pitch over the whole block, VDD and VSS
@@ -385,8 +385,8 @@ so it can lie below the late figures. The last column is
 the mean over the port registers in the engine's sign-off timing, and the
 port budgets count from it. The die's tree should therefore balance each
 clock pin of the engine to that figure, so that the die's registers on each
-interface see the edge when the engine's port registers do. Every port
-register is within 10.0 ps of the mean (sign-off timing, against a limit of
+interface see the edge when the engine's port registers do. All port
+registers are within 10.0 ps of the mean (sign-off timing, against a limit of
 50 ps on ``clk_core``).
 
 In scan shift ``clk_core`` and ``clk_ring`` run at 100 MHz from one source
@@ -438,9 +438,9 @@ Port budgets
 Each budget is the die's share of a path, as a delay counted from the
 reference arrival (Clocks). An input delay is the time from the clock edge
 to the data at the engine's pin, and an output delay is the time from the
-pin to the die's capturing edge. Every input is driven by a
-``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. Minimum delays are 0
-on every interface.
+pin to the die's capturing edge. The inputs are driven by a
+``BUFx2_ASAP7_75t_R`` and the outputs drive 4 fF. Minimum delays are 0
+on all interfaces.
 
 .. list-table:: Port budgets (ps)
    :header-rows: 1
@@ -482,7 +482,7 @@ on every interface.
      - 4,000
 
 The periods are 1.0 ns on ``clk_core`` and 4.0 ns on ``clk_ring`` in func and
-mbist, and 10 ns on both in shift. ``tck`` is 20 ns in every mode. Each
+mbist, and 10 ns on both in shift. ``tck`` is 20 ns in all modes. Each
 ``clk_core`` path has 30 ps of setup uncertainty, so the engine's share of a
 probe input path is 570 ps.
 
@@ -583,7 +583,7 @@ filter macros and one in each slice for its five macros. The sequence is:
    through a two-stage synchronizer into ``clk_core``. From the start of
    the run until the next ``rst_core_n`` the probe input accepts nothing.
 #. Read the 10-bit data register through Capture-DR and Shift-DR until
-   every done bit is set. The status reaches ``tck`` through a synchronizer,
+   all five done bits are set. The status reaches ``tck`` through a synchronizer,
    so a Capture-DR sees it three to four ``tck`` edges late.
 #. The run passes when done is 0x1F and fail is 0.
 #. Load another instruction, which stops the controllers and clears their
@@ -601,7 +601,7 @@ filter macros and one in each slice for its five macros. The sequence is:
 
 Bit 0 is shifted out first. A run takes less than 20,000 ``clk_core``
 cycles, and the testbench fails a run that takes longer. Bench run
-``+test=mbist`` on the RTL found every done bit set at its second status
+``+test=mbist`` on the RTL found all done bits set at its second status
 read, about 3,640 ``clk_core`` cycles after the instruction was loaded.
 
 A run that ends with done set and fail clear leaves every filter block at
