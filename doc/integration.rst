@@ -1,11 +1,16 @@
 Kiln-HJP integration notes
 ==========================
 
-The engine is delivered as one hardened block, ``hjp_engine``, which holds
-four copies of the hardened slice ``hjp_slice``. The accelerator places eight
-engines. These notes cover what the die level needs to place, supply,
-clock, constrain and test one engine. The ports, formats and registers are
-specified in the Kiln-HJP interface document.
+The engine is delivered as one hardened block, ``hjp_engine``, of 330.48 by
+213.57 um. It holds four copies of the hardened slice ``hjp_slice``, the
+top's logic in the spine between them and the four filter macros at the east
+end of the spine. The accelerator places eight engines on each die. These
+notes give what the die level needs to place, supply, clock, constrain and
+test one engine. The ports, formats and registers are specified in the
+Kiln-HJP interface document.
+
+The figures are those of engine run 11 and slice run 14, the layouts from
+which the views in ``views/`` were written, unless another run is named.
 
 Views
 -----
@@ -13,8 +18,9 @@ Views
 ``make handoff`` collects the views of both levels in ``build/handoff/``.
 The abstracts, the slice's timing views and the engine's constraints for
 each mode are also committed in ``views/``, and each level's sign-off shows
-them equal to the ones just built. The engine's timing views are about
-5 MB each and are not committed.
+them equal to the ones just built. Every view starts with a comment that
+names the target which wrote it, and ``make views`` copies new ones into
+``views/`` after a new layout.
 
 .. list-table::
    :header-rows: 1
@@ -40,20 +46,16 @@ them equal to the ones just built. The engine's timing views are about
      - ``make slice-final``
      - no
 
-Every view starts with a comment that names the target which wrote it.
-After a new layout, ``make views`` copies the new ones into ``views/``.
-
-The views in ``views/`` were written from engine run 10 and slice run 11.
+The engine's Liberty views are about 5 MB each, so they come only with
+``make handoff``.
 
 Engine abstract
 ~~~~~~~~~~~~~~~
 
-The abstract is written from the routed engine. Its outline is the die,
-330.48 by 213.57 um, and it has ``SYMMETRY X Y`` for mirrored copies. Each of
-the 1,796 signal pins keeps the shape, layer and edge that it has in the
-DEF. VDD and VSS are power pins made of the engine's own straps, 26 and 27
-on M8 and 41 each on M9, where the die's bumps land. M1 to M7 are closed
-over the whole block, and M8 and M9 carry only the supply pins.
+The abstract is written from the routed engine. Its outline is the die
+area, and it has ``SYMMETRY X Y`` for mirrored copies. Each of the 1,796
+signal pins keeps the shape, layer and edge that it has in the DEF. VDD and
+VSS are power pins made of the engine's M8 and M9 straps (Supply).
 
 Engine timing views
 ~~~~~~~~~~~~~~~~~~~
@@ -62,43 +64,48 @@ Each Liberty view is written in a session that loads only its own corner,
 because with several corners loaded the fast view takes the slow
 clock-to-output delays and hides hold at the die. The session reads the
 routed engine, the slices' timing views of the same corner and the
-engine's SPEF. Its constraints are the layout flow's set, with
-``scan_en`` and ``test_mode`` free, so that the view holds the functional
-and the scan arcs. The port driving cells are left out, because the timing
-model would otherwise count the clock port's driver into every arc.
-Derates of 5% are inside every arc.
+engine's SPEF. Its constraints are the layout flow's set, with ``scan_en``
+and ``test_mode`` free, so that the view holds the functional and the scan
+arcs. The port driving cells are left out, because the timing model would
+otherwise count the clock port's driver into every arc. Derates of 5% are
+inside every arc. Each clock pin has minimum and maximum clock tree path
+arcs, which a die-level clock tree can take as the pin's insertion delay.
 
 Every input has its setup and hold checks against its clock, except where
 the constraints cut them: setup from ``scan_en``, ``test_mode`` and the scan
 inputs, and hold from the three raw resets. Every output has its
 clock-to-output arcs except ``scan_out[4]`` to ``scan_out[15]``, the slices'
 chains, because the flow constraints hold the slices' scan outputs constant
-outside shift. Scan shift at the die level therefore needs a view written
-in shift mode, which is not built yet. Path exceptions that name ``-through`` or ``-to``
-points are left out of the model, so the view is tighter there (for
-example from ``test_mode`` to the scan outputs).
+outside shift. Path exceptions that name ``-through`` or ``-to`` points are
+left out of the model, so the view is tighter there (for example from
+``test_mode`` to the scan outputs).
 
 Engine constraints
 ~~~~~~~~~~~~~~~~~~
 
 ``views/hjp_engine/hjp_engine_MODE.sdc`` constrains the engine's ports when
 the engine is read by its views. The files are cut from the engine's flow
-constraints, so clocks, modes, budgets, drivers, loads and exceptions are
-the same, with three changes:
+constraints, so clocks, budgets, drivers, loads and exceptions are the same,
+with three changes:
 
 - The mode is fixed in each file.
-- The budgets count from the mean clock arrival at the engine's registers,
-  while the Liberty arcs start at the clock ports. Each file therefore holds
-  the early and late arrival at the register nearest the mean for each
-  corner and clock, sets each clock's source latency back by it, and gives
-  the port delays with ``-source_latency_included``. The die level must set
-  ``hjp_engine_corner`` to ``slow``, ``typical`` or ``fast`` before it sources
-  a file, and time one corner in each session.
+- The budgets count from the mean clock arrival at the engine's port
+  registers, while the Liberty arcs start at the clock ports. Each file
+  therefore holds the early and late arrival at the register nearest the
+  mean for each corner and clock, sets each clock's source latency back by
+  it, and gives the port delays with ``-source_latency_included``.
 - The engine's own cell derate is 1.0, since its arcs are already derated,
   and the scan outputs are false paths outside shift, since ``test_mode``
   gates them inside the engine.
 
-.. list-table:: Reference arrivals of engine run 10 (ps, early and late)
+The die level must set the corner before it sources a file, and time one
+corner in each session. The file stops with an error if the variable is
+missing::
+
+    set hjp_engine_corner slow
+    source views/hjp_engine/hjp_engine_func.sdc
+
+.. list-table:: Reference arrivals of engine run 11 (ps, early and late)
    :header-rows: 1
 
    * - Corner
@@ -106,17 +113,17 @@ the same, with three changes:
      - ``clk_ring``
      - ``tck``
    * - slow
-     - 388.8, 453.7
-     - 425.2, 483.3
-     - 154.1, 177.3
+     - 395.92, 457.80
+     - 420.17, 482.85
+     - 156.22, 179.23
    * - typical
-     - 280.7, 325.0
-     - 308.9, 350.8
-     - 111.6, 128.4
+     - 284.89, 329.18
+     - 304.78, 348.65
+     - 113.24, 129.56
    * - fast
-     - 217.7, 252.5
-     - 237.9, 270.5
-     - 87.7, 100.7
+     - 223.05, 254.76
+     - 239.53, 271.39
+     - 88.88, 101.59
 
 Read-back
 ~~~~~~~~~
@@ -125,65 +132,370 @@ Read-back
 wrapper that holds one engine and passes every port out, under the func
 constraints and at each corner in its own session. It compares the slack at
 every port with the engine's sign-off in func mode, which
-``make views-expected`` extracts into ``tests/cases/``. Against engine run
-10, every input agrees within 3 ps at the median and no port reads more
-than 15 ps better than sign-off. Outputs read 3 to 45 ps worse, because
-sign-off credits the clock tree that the launch register shares with the
-reference register, which a view cannot. The comparison is recorded in the
-views read-back record in ``runs/``.
+``make views-expected`` extracts into ``tests/cases/``. On engine run 11
+the check passed with 26 items. No port read more than 15 ps (or 5% of its
+slack) better than sign-off. Outputs read up to the spread of early and late
+arrival at the reference register worse (62.7, 44.3 and 31.9 ps at slow,
+typical and fast), because sign-off credits the clock tree that the launch
+register shares with the reference register, which a view cannot. The
+comparison is recorded in the views read-back record in ``runs/``.
 
 Outline and pins
 ----------------
 
-The engine is 330.48 by 213.57 um (engine run 10). It routes
-signals on M1 to M7, and M8 and M9 carry power only. Pins stand on three
-edges: the probe input, result output and scan ports at the west end of the
-spine on M4, the memory ports and ``clk_core`` on the north edge on M7, and
-the ring, the TAP and ``clk_ring`` on the south edge on M7. Nothing of the
-die level may route over the block below M8.
+The outline is 330.48 by 213.57 um. The engine routes signals on M1 to M7,
+and M8 and M9 carry only its supply. Pins stand on three edges and none on
+the east edge. They are spread evenly over the free tracks of their region,
+clear of the supply straps on their layer and of the first track beside
+each strap. An M7 pin is 0.032 by 0.4 um and an M4 pin 0.4 by 0.024 um, both
+at the die edge.
+
+.. list-table:: Signal pins in R0, counted from the engine's LEF
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Usual pitch (um)
+     - Ports, in order along the edge
+   * - north
+     - M7
+     - 1,146
+     - x 82.19 to 248.34
+     - 0.128
+     - ``m_axi_mem0_*`` (572), ``clk_core`` and ``rst_core_n`` in the
+       centre channel, ``m_axi_mem1_*`` (572)
+   * - south
+     - M7
+     - 95
+     - x 157.46 to 173.07
+     - 0.128
+     - ``ring_in_*`` (44), ``ring_out_*`` (44), ``tms``, ``tdi``, ``tdo``,
+       with ``clk_ring``, ``rst_ring_n``, ``tck`` and ``trst_n`` among them
+       in the centre channel
+   * - west
+     - M4
+     - 555
+     - y 90.11 to 155.24
+     - 0.096
+     - scan (34: ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``),
+       result output (260), probe input (261), from south to north
+
+The usual pitch is two tracks (0.064 um on M7, 0.048 um on M4).
+Wider gaps stand where a strap crosses the pin region, and on M4 some pins
+are three tracks apart. The centre channel is the 4.23 um gap between the
+two slices of a row, at x 163.15 to 167.38. The clock pins are at x 164.43
+(``clk_core``) and 163.92 (``clk_ring``).
+
+The abstract obstructs M1 to M7 over the whole outline and has no
+obstruction on M8 or M9. The die level must route no signal over the block,
+and uses M8 and M9 there only to bring the supply to the engine's straps.
 
 Supply
 ------
 
-The block takes its supply from bumps on a 50 um pitch over its whole area,
-VDD and VSS alternating, which land on its M9 straps. Sign-off models them
-as source points on those straps. The static drop is shared between the
-levels as 2.0% for the engine's own grid and 0.4% for a slice, and the die's
-bump and package drop comes on top of both.
+The engine has one supply, VDD and VSS. Its grid joins the slices at their
+M6 supply pins, and the die's bumps land on its M9 straps.
+
+.. list-table:: Engine grid, from the flow's grid script
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Extent
+   * - M1, M2
+     - along the rows
+     - 0.018
+     - 0.54 (two rows)
+     - the spine's cells
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - the spine
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - the spine
+   * - M7
+     - vertical
+     - 0.544
+     - 12.8
+     - the whole block, onto the slices' M6 pins
+   * - M8
+     - horizontal
+     - 1.6
+     - 8.0
+     - the whole block, 26 VDD and 27 VSS straps
+   * - M9
+     - vertical
+     - 1.6
+     - 8.0
+     - the whole block, 41 VDD and 41 VSS straps
+
+A slice carries its rails and straps up to M6 (0.12 um on M5 and
+0.288 um on M6, at a 4.32 um pair pitch), with its supply pins on M6.
+
+Sign-off assumes bumps on a 50 um pitch over the whole block, VDD and VSS
+alternating in both directions. There are 7 columns and 4 rows, centred on
+the outline, so 14 VDD and 14 VSS bumps, with the first (VDD) at (15.24,
+31.785) um. Each bump has a 16 um square landing and feeds the one or two
+M9 straps of its net under it, which gives 24 source points for each net.
+A die whose bump grid falls differently on an engine must check that
+engine's drop again.
+
+The IR-drop limit is 3% per rail at 1.25 times full-load power, which is
+2.4% at full load because static drop scales with current. The drops of the
+levels add, so the limit is shared as 2.0% for the engine's own grid and
+0.4% for a slice. The die's bump and package drop comes on top of both.
+The analysis takes 1.5 mW for each 1R1W macro and 4 mW for each 256x128
+macro, the requirement's figures. The drops of engine run 11 come from its
+whole sign-off and ``make check-ir-sum``. Slice run 14 exceeds its share on
+VDD (Known weaknesses).
+
+Power
+-----
+
+``make check-power`` simulates the final netlists of both levels through
+three bench runs, records their activity over a window that the bench
+prints, and computes power at the typical corner with the engine's and the
+slices' SPEF.
+
+.. list-table:: Power of engine run 11 with slice run 14, typical corner
+   :header-rows: 1
+
+   * - Load
+     - Bench run and window
+     - Total (mW)
+     - Standard cells (mW)
+     - Share of full load
+     - Limit
+   * - full load
+     - ``+test=workload``, ``steady_start_ns`` to ``steady_end_ns``
+     -
+     -
+     -
+     -
+   * - idle, clocks running
+     - ``+test=idle``, ``idle_start_ns`` to ``idle_end_ns``
+     -
+     -
+     -
+     - 15% of full load, standard cells
+   * - one slice at quarter rate
+     - ``+test=one_slice``, ``steady_start_ns`` to ``steady_end_ns``
+     -
+     -
+     -
+     - 40% of full load, whole engine
+
+The figures rest on the SRAMs' typical views and on the requirement's macro
+power, so they are estimates.
+
+Clocks
+------
+
+``clk_core`` (1.0 GHz), ``clk_ring`` (250 MHz) and ``tck`` (50 MHz) are
+asynchronous to each other. Each has its own tree inside the block, rooted
+at the centre of the spine, and ``clk_core`` and ``clk_ring`` each reach the
+four slice clock pins at equal distance. The clock pins load the die's tree
+with about 7.3 fF each (Liberty views of engine run 11).
+
+.. list-table:: Insertion delay of engine run 11 (ps, rising edge)
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Slice clock pins
+     - Slice registers
+     - Top registers, late
+     - Mean, top registers
+     - Mean, port registers
+   * - slow
+     - ``clk_core``
+     - 138.6 to 139.5
+     - 419.2 to 420.4
+     - 403.0 to 468.6
+     - 426.9
+     - 425.2
+   * - slow
+     - ``clk_ring``
+     - 141.3 to 144.2
+     - 439.8 to 444.0
+     - 481.6 to 483.8
+     - 452.3
+     - 452.6
+   * - slow
+     - ``tck``
+     -
+     -
+     - 177.4 to 184.9
+     - 167.7
+     - 169.9
+   * - typical
+     - ``clk_core``
+     - 99.1 to 99.9
+     - 304.7 to 305.8
+     - 293.7 to 335.9
+     - 307.0
+     - 306.1
+   * - typical
+     - ``clk_ring``
+     - 102.0 to 104.4
+     - 322.7 to 325.9
+     - 347.3 to 350.5
+     - 327.5
+     - 328.0
+   * - typical
+     - ``tck``
+     -
+     -
+     - 127.9 to 134.4
+     - 121.4
+     - 123.2
+   * - fast
+     - ``clk_core``
+     - 76.9 to 77.6
+     - 240.2 to 241.2
+     - 229.8 to 263.2
+     - 238.9
+     - 238.5
+   * - fast
+     - ``clk_ring``
+     - 79.6 to 81.7
+     - 254.0 to 256.8
+     - 269.4 to 273.1
+     - 254.9
+     - 255.3
+   * - fast
+     - ``tck``
+     -
+     -
+     - 99.9 to 105.2
+     - 95.2
+     - 96.8
+
+All but the last column come from the engine's route clock reports. Each
+mean is taken over the midpoint of each register's early and late arrival,
+so it can lie below the late figures. The last column is
+the mean over the port registers in the engine's sign-off timing, and the
+port budgets count from it. The die's tree should therefore balance each
+clock pin of the engine to that figure, so that the die's registers on each
+interface see the edge when the engine's port registers do. All port
+registers are within 10.0 ps of the mean (sign-off timing, against a limit of
+50 ps on ``clk_core``).
+
+In scan shift ``clk_core`` and ``clk_ring`` run at 100 MHz from one source
+and in phase at the engine's pins, because the shift constraints time every
+path between them.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released
+synchronously inside the engine. The raw resets go only to reset
+synchronizers and to the TAP's clear.
 
 .. list-table::
    :header-rows: 1
 
-   * - Load
-     - Power
-     - Source
-   * - full load (workload run)
-     - 115.1 mW, of which 54.2 mW in standard cells
-     - ``make check-power`` on engine run 10
-   * - idle, clocks running
-     - 7.0 mW, of which 3.9 mW in standard cells
-     - the same check
-   * - one slice at quarter rate
-     - 34.7 mW, of which 17.1 mW in standard cells
-     - the same check
+   * - Reset
+     - Clock
+     - Minimum length
+     - Port constraint
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 16 ``clk_core`` cycles
+     - 1,000 ps maximum delay from the port, no hold
+   * - ``rst_ring_n``
+     - ``clk_ring``
+     - 8 ``clk_ring`` cycles
+     - 4,000 ps, no hold
+   * - ``trst_n``
+     - ``tck``
+     - 20 ns, with or without ``tck`` edges
+     - 20,000 ps, no hold
 
-These are estimates at the typical corner, with the macros' power from their
-typical views and activity from the bench's runs without cell delays.
-
-Clocks and resets
------------------
-
-``clk_core`` (1.0 GHz), ``clk_ring`` (250 MHz) and ``tck`` (50 MHz) are
-asynchronous to each other. Each has its own tree inside the block, rooted
-at the centre of the spine. The budgets of the ports count from the mean
-arrival of each clock at the block's registers, so the die level should
-balance its tree to the block's insertion delay (about 130 ps to the slice
-clock pins and 300 ps to 480 ps to the registers at the slow corner).
+Resets may be applied in any order and with any overlap. What each one
+clears alone is given in the interface document, section "Clocks and
+resets".
 
 ``rst_core_n`` is also ARESETn of both memory ports and both streams. The
 memory network and the stream partners must be reset with it, because the
-engine drops every read in flight on this reset. Each reset must be held
-for the minimum length that the interface document gives.
+engine drops every read in flight on this reset and no read may be
+outstanding after it. From the assertion of ``rst_core_n``,
+``s_axis_probe_tready``, ``m_axis_result_tvalid``, ``m_axi_mem*_arvalid``
+and ``m_axi_mem*_rready`` are low. ``rready`` rises within four
+``clk_core`` cycles after the reset ends.
+
+Port budgets
+------------
+
+Each budget is the die's share of a path, as a delay counted from the
+reference arrival (Clocks). An input delay is the time from the clock edge
+to the data at the engine's pin, and an output delay is the time from the
+pin to the die's capturing edge. The inputs are driven by a
+``BUFx2_ASAP7_75t_R`` and the outputs drive 4 fF. Minimum delays are 0
+on all interfaces.
+
+.. list-table:: Port budgets (ps)
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - func and mbist
+     - shift
+   * - probe input
+     - ``s_axis_probe_*``, in and out
+     - ``clk_core``
+     - 400
+     - 400
+   * - result output
+     - ``m_axis_result_*``, out and in
+     - ``clk_core``
+     - 500
+     - 500
+   * - memory ports
+     - ``m_axi_mem0_*``, ``m_axi_mem1_*``, both ways
+     - ``clk_core``
+     - 550
+     - 550
+   * - register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring``
+     - 1,600
+     - 1,600
+   * - TAP
+     - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 8,000
+     - 8,000
+   * - scan
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - ``clk_core``
+     - 400
+     - 4,000
+
+The periods are 1.0 ns on ``clk_core`` and 4.0 ns on ``clk_ring`` in func and
+mbist, and 10 ns on both in shift. ``tck`` is 20 ns in all modes. Each
+``clk_core`` path has 30 ps of setup uncertainty, so the engine's share of a
+probe input path is 570 ps.
+
+The modes differ in their test controls:
+
+- func and mbist hold ``scan_en`` and ``test_mode`` at 0. The scan outputs
+  are not timed, and the scan inputs are timed for hold only.
+- shift holds ``scan_en`` and ``test_mode`` at 1 and times every path
+  between ``clk_core`` and ``clk_ring``.
+
+The engine's flow constraints (``constraints/hjp_engine/flow.sdc``) take the
+mode from ``SIGNOFF_MODE`` and rely on the sign-off command's budget
+reference, so the die level sources the view constraints instead.
 
 Memory latency
 --------------
@@ -192,33 +504,170 @@ The engine's latency tolerance at full rate is 125 ``clk_core`` cycles
 between the AR and R handshakes at its pins. Up to that latency it takes two
 probes a cycle when they spread evenly over the slices and each has one
 bucket. Each cycle beyond it costs about 1/128 of the rate, so at 128 cycles
-it takes 1.954 (1.959 measured). The figure is ``full_rate_latency`` of the bench run
-``+test=workload``, which holds ``arready`` high and returns reads in order.
-
-Constraints
------------
-
-The constraints of each level are in ``constraints/NAME/flow.sdc``. The file
-takes the mode from the environment variable ``SIGNOFF_MODE`` (``func``,
-``shift`` or ``mbist``), and gives the layout flow's set without it. The
-port budgets are the interface's: 400 ps each way on the probe input, 500 ps
-on the result output, 550 ps on the memory ports, 1.6 ns on the ring and
-8 ns on the TAP, each with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
-The flow file relies on the sign-off command's budget reference and names
-the engine's inner pins, so the die level sources the engine's files for
-each mode in ``views/hjp_engine/`` instead (Views, Engine constraints).
+it takes 1.954 (1.959 measured). The figure is ``full_rate_latency`` of the
+bench run ``+test=workload``, which holds ``arready`` high and returns reads
+in order.
 
 Test
 ----
 
-``scan_en`` and ``test_mode`` are low in functional use. With both high the
-flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at
-100 MHz on ``clk_core`` and ``clk_ring``. Chains 0 to 3 are the top's, of
-1,466 to 1,467 flops, and chains 4 to 15 are the slices', three of 1,607
-flops in each. The scan flops pass data on from their inverting output, so
-a chain gives out its input or its complement, and the scan check reports
-which. The TAP's flops and the reset synchronizers are on no chain.
+Scan
+~~~~
 
-The TAP starts the memory BIST of all 24 macros with the MBIST instruction
-and reads each controller's done and fail bits. After a run ``rst_core_n``
-must be applied before traffic.
+``scan_en`` and ``test_mode`` are low in functional use. With both high the
+flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain's
+``clk_core`` flops come first, and where a chain changes to ``clk_ring`` a
+lockup latch on ``clk_core`` follows the last of them. The TAP's flops and
+the reset synchronizers are on no chain.
+
+.. list-table:: Scan chains, from the chain records of engine run 11 and slice run 14
+   :header-rows: 1
+
+   * - Chain (``scan_in``, ``scan_out`` bit)
+     - Partition
+     - Flops
+     - ``clk_core`` flops, then ``clk_ring`` flops
+     - Lockup latches
+   * - 0
+     - top
+     - 1,466
+     - 1,466
+     - 0
+   * - 1, 2
+     - top
+     - 1,467 each
+     - 1,467
+     - 0
+   * - 3
+     - top
+     - 1,467
+     - 1,291, then 176
+     - 1
+   * - 4+3k, 5+3k (slice k, k = 0 to 3)
+     - slice k
+     - 1,607 each
+     - 1,607
+     - 0
+   * - 6+3k
+     - slice k
+     - 1,607
+     - 1,519, then 88
+     - 1
+
+The chains hold 25,151 flops. The longest holds 1,607, so a load or an
+unload takes 1,607 shift cycles. The scan flops pass data on from their
+inverting output, so a chain gives out its input or its complement, and the
+scan check (``make check-scan``) reports which.
+
+Shift protocol:
+
+- Hold ``scan_en`` and ``test_mode`` high for the whole shift.
+- Run ``clk_core`` and ``clk_ring`` at 100 MHz, in phase. ``tck`` is not
+  used by the chains.
+- ``test_mode`` holds every clock gate open, including each slice's root
+  gate, so the chains shift from any state.
+- Shift takes priority over the synchronous resets, and the scan check
+  shifts with the resets released and with them asserted.
+- Each ``scan_out`` bit is an AND with ``test_mode`` and reads 0 in
+  functional use.
+
+Memory BIST
+~~~~~~~~~~~
+
+The TAP starts the memory BIST of all 24 macros with the MBIST instruction.
+Five March C- controllers run at ``clk_core``, one at the top for the four
+filter macros and one in each slice for its five macros. The sequence is:
+
+#. Bring the TAP to Test-Logic-Reset.
+#. Load the MBIST instruction (0x8). Its level reaches the controllers
+   through a two-stage synchronizer into ``clk_core``. From the start of
+   the run until the next ``rst_core_n`` the probe input accepts nothing.
+#. Read the 10-bit data register through Capture-DR and Shift-DR until
+   all five done bits are set. The status reaches ``tck`` through a synchronizer,
+   so a Capture-DR sees it three to four ``tck`` edges late.
+#. The run passes when done is 0x1F and fail is 0.
+#. Load another instruction, which stops the controllers and clears their
+   status, and then apply ``rst_core_n`` before traffic.
+
+.. list-table:: MBIST data register
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - [4:0]
+     - done, bit 0 the top's controller and bit k+1 slice k's
+   * - [9:5]
+     - fail, in the same order, set only with its done bit
+
+Bit 0 is shifted out first. A run takes less than 20,000 ``clk_core``
+cycles, and the testbench fails a run that takes longer. Bench run
+``+test=mbist`` on the RTL found all done bits set at its second status
+read, about 3,640 ``clk_core`` cycles after the instruction was loaded.
+
+A run that ends with done set and fail clear leaves every filter block at
+0, so with ``CTRL.bypass`` at 0 no probe passes until keys are inserted. A
+run stopped before done leaves the filter unknown, and it must be cleared.
+A ``rst_core_n`` while MBIST is the instruction clears the status and starts
+a new run when the reset ends.
+
+TAP
+~~~
+
+The TAP is an IEEE 1149.1 port on ``tck``. The instruction register is
+4 bits, captures 0b0001 in Capture-IR and holds IDCODE after
+Test-Logic-Reset. ``tdo`` changes on the falling edge of ``tck`` and is
+driven at all times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0x1
+     - IDCODE
+     - 32 bits, 0x04A50001
+   * - 0x8
+     - MBIST
+     - 10 bits, status above
+   * - 0xF and every other code
+     - BYPASS
+     - 1 bit
+
+Known weaknesses
+----------------
+
+The design is not signed off. These are the misses and thin margins that
+the die level should know:
+
+- Throughput at 128 cycles of memory latency is 1.959 probes a cycle
+  against 2.0 (bench run ``+test=workload``). The cause is the 64-entry
+  scoreboard and the 131-cycle hold of an entry (Memory latency). It stands
+  in ``signoff/pending``.
+- Slice run 14 fails its static IR check on VDD: 0.421% against the slice's
+  share of 0.4% (2.94 mV at the row macro ``u_row_ram``). VSS is 0.389%.
+  This is the only failing check of that whole sign-off. The engine's
+  whole sign-off of engine run 11 was not available for these notes.
+- Setup and hold margins at sign-off timing are thin. The engine has
+  +15.0 ps of setup at the slow corner (``m_axi_mem0_rvalid`` into
+  ``u_mem_port0``) and +7.8 ps of hold at the fast corner (``ring_in_ack``
+  into the top ring node), both on paths from the pins. Read through the
+  views, the same ports give +12.2 ps (slow) and +9.0 ps (fast). A die
+  whose tree misses the reference arrival, or whose inputs come later than
+  their budget or change before the edge, loses these first. The slice has
+  +14.7 ps of setup (``probe_valid[0]`` into the probe queue) and +10.3 ps
+  of hold (a scan path in the issue stage).
+- Flat timing across the levels was last run on engine run 10 with slice
+  run 11 (hold +6.9 ps at the fast corner). It has not been run on the
+  current layouts.
+- There is no engine timing view in shift mode, and the slices' chain
+  outputs have no arcs in the views, so die-level shift timing is not
+  covered. Shift and mbist were not read back, and no die-level tool has
+  read the views.
+- The power and IR figures are estimates (Power).
+- Mutants survive the bench. Slice run 14 keeps two (the row macro's read
+  gate held open and a probe-queue gate's reset term), which change only
+  the macro's clock and the storage of a free place. The engine's survivors
+  in its sign-off of engine run 10 change only power, except the issue
+  stage's idle term for a waiting read, which a busy entry covers while the
+  memory port keeps the protocol. The arguments are in the Design review.
