@@ -51,9 +51,9 @@ if {![info exists hjp_engine_corner] || $hjp_engine_corner ni {slow typical fast
   error "hjp_engine constraints: set hjp_engine_corner to slow, typical or fast"
 }
 set reference_arrival {
-  slow {clk_core {395.92 457.80} clk_ring {420.17 482.85} tck {156.22 179.23}}
-  typical {clk_core {284.89 329.18} clk_ring {304.78 348.65} tck {113.24 129.56}}
-  fast {clk_core {223.05 254.76} clk_ring {239.53 271.39} tck {88.88 101.59}}
+  slow {clk_core {393.38 455.08} clk_ring {421.14 478.89} tck {145.07 166.35}}
+  typical {clk_core {283.32 327.57} clk_ring {306.89 348.51} tck {104.01 119.52}}
+  fast {clk_core {221.49 254.66} clk_ring {240.00 272.00} tck {80.96 92.82}}
 }
 foreach clock {clk_core clk_ring tck} {
   lassign [dict get $reference_arrival $hjp_engine_corner $clock] early late
