@@ -184,12 +184,22 @@ specifies.
        different clock gates.
      - moderate
      - Scan inputs are repaired to a hold margin of their own, and the
-       chains are stitched by clock gate. The repeaters of the top (15,194
-       in engine run 11) carry the buses between the pin edges and the
+       chains are stitched by clock gate. The repeaters of the top (14,948
+       in engine run 12) carry the buses between the pin edges and the
        slices, and timing repair put 7,489 of them back in a run whose
        placement kept none, so they stay.
-     - slice runs 12 to 14 and engine run 11: 129,025 placed cells, 928
-       hold buffers in the top and 493 in each slice
+     - slice runs 12 to 16 and engine runs 11 and 12: 128,847 placed
+       cells, 1,442 hold buffers in the top and 343 in each slice
+   * - Sign-off took power for the IR drop over the whole workload run,
+       whose set-up and drain cycles put it at about 72% of full load. Once
+       the run held full rate for longer, the slice read 0.42% against its
+       0.4% and the engine 2.40% against its 2.0%.
+     - serious
+     - Power and IR take the workload's steady window at both levels. The
+       slice has M5 straps every 2.16 um, every 1.08 um over the regfiles,
+       and each bump feeds its M9 straps over the pad's length.
+     - ``runs/slice_route_16.rst``; the IR items of both levels' whole
+       sign-offs
    * - Mutant in ``ring_node.sv`` line 85 of slice 1's node: the synchronized
        acknowledge inverted as the ``NODE_ARM`` condition of
        ``node_state <= NODE_REQUEST``. The node waits in ``NODE_ARM`` until

@@ -36,7 +36,7 @@ Levels
      - M1 to M9
      - 17,000 own
      - 22,935 own
-     - 39,725 own
+     - 39,979 own
    * - slice
      - ``hjp_slice``
      - ``u_slice0`` to ``u_slice3``
@@ -44,7 +44,7 @@ Levels
      - M1 to M6
      - 26,000 each
      - 19,031 each
-     - 22,325 each
+     - 22,217 each
 
 The first synthesis (``make synth-slice`` and ``make synth-engine`` at the
 slow corner, macros not counted) corrects the estimates. The slice came out
@@ -55,18 +55,18 @@ with a skid buffer and the tuples wait in a five-entry delay line while the
 filter is read (5,959 flops). The unique total, 41,966 cells, is within 3%
 of the first 43,000. Scan flops and repair add to both levels in layout.
 
-Placed, the engine holds 4 x 22,325 + 39,725 = 129,025 cells (slice run 14
-and engine run 11, counted by ``scripts/cell_classes.py`` from the final
+Placed, the engine holds 4 x 22,217 + 39,979 = 128,847 cells (slice run 16
+and engine run 12, counted by ``scripts/cell_classes.py`` from the final
 DEFs, fill, taps and decaps apart). This is the corrected estimate against
-the 121,000 planned. A slice adds 3,449 cells to its 18,876 synthesized, of
-them 1,295 repeaters, 973 port buffers, 493 hold buffers and 302 clock tree
-cells. The top adds 16,980 to its 22,745. Of these 15,194 are repeaters, and
+the 121,000 planned. A slice adds 3,330 cells to its 18,887 synthesized, of
+them 1,329 repeaters, 974 port buffers, 343 hold buffers and 283 clock tree
+cells. The top adds 17,242 to its 22,737. Of these 14,948 are repeaters, and
 two thirds of them carry the wide buses from the pin edges to the slices'
 pins at the centre channel: the R data of both memory ports from the north
 edge and on to two slices each, the probes from the west edge to four
-slices, and the results back. The runs that took the hold buffers from
-9,205 to 2,900 over both levels are recorded in ``runs/slice_route_14.rst``
-and ``runs/engine_route_11.rst``.
+slices, and the results back. The runs that took the hold buffers of both
+levels from 9,205 to 2,814 are recorded in ``runs/slice_route_14.rst`` and
+``runs/engine_route_11.rst``.
 
 Slice k takes the probes whose steering value (hash bits [1:0]) is k. Slices
 0 and 1 share memory port 0, slices 2 and 3 share memory port 1. The slice is
