@@ -147,11 +147,13 @@ VIEWS_STA_EXE ?= $(PNR_EXE)
 CHECK_VIEWS_DIR ?= $(CHECK_ROOT)/build/hjp_engine/views
 CHECK_VIEWS_EXPECTED ?= tests/cases/hjp_engine_port_slack.tsv
 CHECK_VIEWS_TOLERANCE_PS ?= 15
-CHECK_VIEWS_TOLERANCE_SHARE ?= 0.05
+CHECK_VIEWS_TOLERANCE_SHARE ?= 0
 CHECK_VIEWS_SIGNOFF ?= $(CHECK_ROOT)/build/signoff/hjp_engine
 check_view_corner = $(1)=$(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(2)_nldm_220122.lib.gz
 
 .PHONY: check-views views-expected
+# The views hold the functional mode, in which scan_en keeps every scan mux on
+# its functional input, so the scan ports' figures are not compared.
 check-views:
 	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_views.py --sta '$(VIEWS_STA_EXE)' \
 	  --script scripts/views_readback.tcl --def $(CHECK_ENGINE_DEF) \
@@ -161,7 +163,7 @@ check-views:
 	  --kit-lib $(call check_view_corner,fast,FF) --sdc $(CHECK_VIEWS_DIR)/hjp_engine_func.sdc \
 	  --expected $(CHECK_VIEWS_EXPECTED) --tolerance-ps $(CHECK_VIEWS_TOLERANCE_PS) \
 	  --tolerance-share $(CHECK_VIEWS_TOLERANCE_SHARE) \
-	  --asynchronous rst_core_n rst_ring_n trst_n \
+	  --asynchronous rst_core_n rst_ring_n trst_n --unused 'scan_in*' 'scan_out*' \
 	  --work $(CHECK_WORK)/views
 
 views-expected:

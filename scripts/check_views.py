@@ -1,5 +1,6 @@
 """Read the engine's abstract and timing views back against its layout and sign-off."""
 import argparse
+import fnmatch
 import math
 import re
 from pathlib import Path
@@ -256,6 +257,8 @@ def body(results):
     parser.add_argument("--tolerance-ps", type=float, required=True)
     parser.add_argument("--tolerance-share", type=float, default=0.0,
                         help="share of a figure allowed where it exceeds --tolerance-ps")
+    parser.add_argument("--unused", nargs="*", default=[],
+                        help="port patterns that the views' mode does not use, left out of the comparison")
     parser.add_argument("--asynchronous", nargs="*", default=[],
                         help="resets whose bound ignores the clock latency, which a view cannot hold")
     parser.add_argument("--work", required=True)
@@ -340,6 +343,8 @@ def body(results):
         for (port, figure_corner, check), figure in sorted(expected.items()):
             if figure_corner != corner or port not in slack or port in args.asynchronous:
                 continue
+            if any(fnmatch.fnmatchcase(port, pattern) for pattern in args.unused):
+                continue
             direction, setup, hold = slack[port]
             value = setup if check == "setup" else hold
             compared += 1
@@ -373,7 +378,7 @@ def body(results):
         results.figure(f"{corner}_ports_below", below)
         results.note(f"{corner}: {below} port figures read more than {args.tolerance_ps:g} ps worse than sign-off,"
                      " within the bounds above; asynchronous resets "
-                     f"{' '.join(args.asynchronous)} are not compared")
+                     f"{' '.join(args.asynchronous)} and ports {' '.join(args.unused)} are not compared")
         unjudged = sum(1 for port in def_pins if not any((port, corner, check) in expected for check in ("setup", "hold")))
         results.note(f"{corner}: {unjudged} ports have no figure in sign-off's report and are not compared")
 
