@@ -37,7 +37,9 @@ class ChainTracer:
             if isinstance(source, str):
                 return source == port
             instance, pin = source
-            if cell_kind(instance.cell) not in ("buffer",) or "A" not in instance.pins:
+            # Repair may drive a net through a pair of inverters, so both
+            # kinds are followed. The shift simulation judges the polarity.
+            if cell_kind(instance.cell) not in ("buffer", "inverter") or "A" not in instance.pins:
                 return False
             bit = instance.pins["A"][0]
         return False
