@@ -24,28 +24,29 @@ hjp_engine,setup_slack_ns,0.032934
 hjp_engine,synth_cells,22562
 hjp_engine,timed_endpoints,47921
 hjp_engine,wire_length_um,658770
-hjp_slice,bench_cycles,5530
+hjp_slice,bench_cycles,9862
+hjp_slice,bench_full_rate_latency,125
 hjp_slice,bench_idle_end_ns,2171.8
 hjp_slice,bench_idle_start_ns,171.8
 hjp_slice,bench_one_slice_probes_per_cycle,0.5
-hjp_slice,bench_probes_per_cycle,1.939
-hjp_slice,bench_random_probes_per_cycle,1.079
-hjp_slice,bench_replays,3012
+hjp_slice,bench_probes_per_cycle,1.959
+hjp_slice,bench_random_probes_per_cycle,1.086
+hjp_slice,bench_replays,3070
 hjp_slice,bench_sram_window_cycles,2000
 hjp_slice,bench_sram_window_enable_cycles,0
 hjp_slice,bench_sram_window_idle_cycles,2000
 hjp_slice,bench_steady_end_ns,2871.8
 hjp_slice,bench_steady_start_ns,1847.8
-hjp_slice,cell_area_um2,3540.04
+hjp_slice,cell_area_um2,3428.33
 hjp_slice,core_area_um2,8608.03
 hjp_slice,die_area_um2,9097.92
 hjp_slice,excepted_endpoints,560
 hjp_slice,exceptions,10
-hjp_slice,hold_slack_ns,0.008829
+hjp_slice,hold_slack_ns,0.007863
 hjp_slice,max_delays_ns,5
 hjp_slice,period_ns,1
-hjp_slice,power_mw,13.8917
-hjp_slice,setup_slack_ns,0.013554
+hjp_slice,power_mw,26.7249
+hjp_slice,setup_slack_ns,0.015453
 hjp_slice,synth_cells,18887
 hjp_slice,timed_endpoints,30950
-hjp_slice,wire_length_um,193489
+hjp_slice,wire_length_um,198291
