@@ -1,15 +1,13 @@
 Kiln-HJP integration notes
 ==========================
 
-The engine is delivered as one hardened block, ``hjp_engine``, of 330.48 by
-213.57 um. It holds four copies of the hardened slice ``hjp_slice``, the
-top's logic in the spine between them and the four filter macros at the east
-end of the spine. The accelerator places eight engines on each die. These
-notes give what the die level needs to place, supply, clock, constrain and
-test one engine. The ports, formats and registers are specified in the
-Kiln-HJP interface document.
+The engine is delivered as one hardened block, ``hjp_engine``. It holds
+four copies of the hardened slice ``hjp_slice``, the top's logic in the
+spine between them and the four filter macros at the east end of the spine.
+The accelerator places eight engines on each die. The ports, formats and
+registers are specified in the Kiln-HJP interface document.
 
-The figures are those of engine run 11 and slice run 14, the layouts from
+The figures are those of engine run 12 and slice run 16, the layouts from
 which the views in ``views/`` were written, unless another run is named.
 
 Views
@@ -98,14 +96,16 @@ with three changes:
   and the scan outputs are false paths outside shift, since ``test_mode``
   gates them inside the engine.
 
-The die level must set the corner before it sources a file, and time one
-corner in each session. The file stops with an error if the variable is
-missing::
+The engine's flow constraints (``constraints/hjp_engine/flow.sdc``) take the
+mode from ``SIGNOFF_MODE`` and rely on the sign-off command's budget
+reference, so the die level must source the view constraints instead. It
+sets the corner first and times one corner in each session. The file stops
+with an error if the variable is missing::
 
     set hjp_engine_corner slow
     source views/hjp_engine/hjp_engine_func.sdc
 
-.. list-table:: Reference arrivals of engine run 11 (ps, early and late)
+.. list-table:: Reference arrivals (ps, early and late)
    :header-rows: 1
 
    * - Corner
@@ -113,17 +113,17 @@ missing::
      - ``clk_ring``
      - ``tck``
    * - slow
-     - 395.92, 457.80
-     - 420.17, 482.85
-     - 156.22, 179.23
+     - 393.38, 455.08
+     - 421.14, 478.89
+     - 145.07, 166.35
    * - typical
-     - 284.89, 329.18
-     - 304.78, 348.65
-     - 113.24, 129.56
+     - 283.32, 327.57
+     - 306.89, 348.51
+     - 104.01, 119.52
    * - fast
-     - 223.05, 254.76
-     - 239.53, 271.39
-     - 88.88, 101.59
+     - 221.49, 254.66
+     - 240.00, 272.00
+     - 80.96, 92.82
 
 Read-back
 ~~~~~~~~~
@@ -132,13 +132,19 @@ Read-back
 wrapper that holds one engine and passes every port out, under the func
 constraints and at each corner in its own session. It compares the slack at
 every port with the engine's sign-off in func mode, which
-``make views-expected`` extracts into ``tests/cases/``. On engine run 11
-the check passed with 26 items. No port read more than 15 ps (or 5% of its
-slack) better than sign-off. Outputs read up to the spread of early and late
-arrival at the reference register worse (62.7, 44.3 and 31.9 ps at slow,
-typical and fast), because sign-off credits the clock tree that the launch
-register shares with the reference register, which a view cannot. The
-comparison is recorded in the views read-back record in ``runs/``.
+``make views-expected`` extracts into ``tests/cases/``. The scan ports are
+not compared, because in func mode ``scan_en`` holds every scan multiplexer
+on its functional input, and neither are the three raw resets.
+
+A port fails when it reads more than 15 ps better than sign-off. An output
+also fails when it reads worse by more than 15 ps plus the spread of early
+and late arrival at the reference register (61.7, 44.2 and 33.2 ps at slow,
+typical and fast). Outputs are allowed that spread because sign-off credits
+the clock tree that the launch register shares with the reference register,
+which a view cannot. The check also holds the abstract to the DEF in pins,
+layers, edges and obstructions. On engine run 12 it passed with 26 items.
+The comparison on engine run 10 is recorded in the views read-back record
+in ``runs/``.
 
 Outline and pins
 ----------------
@@ -237,25 +243,32 @@ M6 supply pins, and the die's bumps land on its M9 straps.
      - 8.0
      - the whole block, 41 VDD and 41 VSS straps
 
-A slice carries its rails and straps up to M6 (0.12 um on M5 and
-0.288 um on M6, at a 4.32 um pair pitch), with its supply pins on M6.
+A slice carries its rails and straps up to M6, with its supply pins on M6.
+Its M5 straps are 0.12 um wide at a 2.16 um pair pitch, and a second set
+between them halves that pitch to 1.08 um over the regfiles. Its M6 straps
+are 0.288 um wide at a 4.32 um pair pitch.
 
 Sign-off assumes bumps on a 50 um pitch over the whole block, VDD and VSS
 alternating in both directions. There are 7 columns and 4 rows, centred on
 the outline, so 14 VDD and 14 VSS bumps, with the first (VDD) at (15.24,
-31.785) um. Each bump has a 16 um square landing and feeds the one or two
-M9 straps of its net under it, which gives 24 source points for each net.
-A die whose bump grid falls differently on an engine must check that
-engine's drop again.
+31.785) um. Each bump has a 16 um square pad that lands on the one or two
+M9 straps of its net under it. The analysis feeds each such strap at points
+3 um apart over the pad's length, five to a strap and 120 for each net. A
+die whose bump grid falls differently on an engine must check that engine's
+drop again.
 
 The IR-drop limit is 3% per rail at 1.25 times full-load power, which is
 2.4% at full load because static drop scales with current. The drops of the
 levels add, so the limit is shared as 2.0% for the engine's own grid and
 0.4% for a slice. The die's bump and package drop comes on top of both.
-The analysis takes 1.5 mW for each 1R1W macro and 4 mW for each 256x128
-macro, the requirement's figures. The drops of engine run 11 come from its
-whole sign-off and ``make check-ir-sum``. Slice run 14 exceeds its share on
-VDD (Known weaknesses).
+Both levels take power for the drop over the steady window of bench run
+``+test=workload``, in which every slice is busy and every probe passes the
+filter. The macros are taken at 1.5 mW for each 1R1W and 4 mW for each
+256x128, the specification's figures, so the drops are estimates.
+
+Slice run 16 drops 0.314% on VDD and 0.265% on VSS at 26.7 mW, both worst at
+the row macro ``u_row_ram``. The engine's own drop and the sum of both
+levels (``make check-ir-sum``) come from the engine's whole sign-off.
 
 Power
 -----
@@ -265,7 +278,7 @@ three bench runs, records their activity over a window that the bench
 prints, and computes power at the typical corner with the engine's and the
 slices' SPEF.
 
-.. list-table:: Power of engine run 11 with slice run 14, typical corner
+.. list-table:: Power of engine run 12 with slice run 16, typical corner
    :header-rows: 1
 
    * - Load
@@ -293,7 +306,7 @@ slices' SPEF.
      -
      - 40% of full load, whole engine
 
-The figures rest on the SRAMs' typical views and on the requirement's macro
+The figures rest on the SRAMs' typical views and on the specification's macro
 power, so they are estimates.
 
 Clocks
@@ -303,9 +316,9 @@ Clocks
 asynchronous to each other. Each has its own tree inside the block, rooted
 at the centre of the spine, and ``clk_core`` and ``clk_ring`` each reach the
 four slice clock pins at equal distance. The clock pins load the die's tree
-with about 7.3 fF each (Liberty views of engine run 11).
+with about 7.3 fF each (Liberty views).
 
-.. list-table:: Insertion delay of engine run 11 (ps, rising edge)
+.. list-table:: Insertion delay (ps, rising edge)
    :header-rows: 1
 
    * - Corner
@@ -314,84 +327,80 @@ with about 7.3 fF each (Liberty views of engine run 11).
      - Slice registers
      - Top registers, late
      - Mean, top registers
-     - Mean, port registers
+     - Mean, port registers (engine run 11)
    * - slow
      - ``clk_core``
-     - 138.6 to 139.5
-     - 419.2 to 420.4
-     - 403.0 to 468.6
-     - 426.9
+     - 137.9 to 138.7
+     - 422.3 to 423.5
+     - 405.4 to 465.8
+     - 424.2
      - 425.2
    * - slow
      - ``clk_ring``
-     - 141.3 to 144.2
-     - 439.8 to 444.0
-     - 481.6 to 483.8
-     - 452.3
+     - 140.4 to 143.9
+     - 442.9 to 448.0
+     - 477.9 to 480.9
+     - 449.3
      - 452.6
    * - slow
      - ``tck``
      -
      -
-     - 177.4 to 184.9
-     - 167.7
+     - 165.3 to 169.8
+     - 155.7
      - 169.9
    * - typical
      - ``clk_core``
-     - 99.1 to 99.9
-     - 304.7 to 305.8
-     - 293.7 to 335.9
-     - 307.0
+     - 98.5 to 99.2
+     - 307.6 to 308.7
+     - 295.4 to 334.5
+     - 305.4
      - 306.1
    * - typical
      - ``clk_ring``
-     - 102.0 to 104.4
-     - 322.7 to 325.9
-     - 347.3 to 350.5
-     - 327.5
+     - 101.4 to 104.2
+     - 325.2 to 329.2
+     - 344.8 to 350.2
+     - 326.2
      - 328.0
    * - typical
      - ``tck``
      -
      -
-     - 127.9 to 134.4
-     - 121.4
+     - 118.3 to 123.1
+     - 111.8
      - 123.2
    * - fast
      - ``clk_core``
-     - 76.9 to 77.6
-     - 240.2 to 241.2
-     - 229.8 to 263.2
-     - 238.9
+     - 76.3 to 77.0
+     - 242.4 to 243.4
+     - 231.0 to 262.9
+     - 238.1
      - 238.5
    * - fast
      - ``clk_ring``
-     - 79.6 to 81.7
-     - 254.0 to 256.8
-     - 269.4 to 273.1
-     - 254.9
+     - 79.1 to 81.6
+     - 256.3 to 259.7
+     - 267.6 to 273.8
+     - 254.5
      - 255.3
    * - fast
      - ``tck``
      -
      -
-     - 99.9 to 105.2
-     - 95.2
+     - 91.5 to 96.3
+     - 86.9
      - 96.8
 
 All but the last column come from the engine's route clock reports. Each
 mean is taken over the midpoint of each register's early and late arrival,
-so it can lie below the late figures. The last column is
-the mean over the port registers in the engine's sign-off timing, and the
-port budgets count from it. The die's tree should therefore balance each
-clock pin of the engine to that figure, so that the die's registers on each
-interface see the edge when the engine's port registers do. All port
-registers are within 10.0 ps of the mean (sign-off timing, against a limit of
-50 ps on ``clk_core``).
-
-In scan shift ``clk_core`` and ``clk_ring`` run at 100 MHz from one source
-and in phase at the engine's pins, because the shift constraints time every
-path between them.
+so it can lie below the late figures. The last column is the mean over the
+port registers in the engine's sign-off timing, and the port budgets count
+from it. The die's tree should therefore balance each clock pin of the
+engine to that figure, so that the die's registers on each interface see the
+edge when the engine's port registers do. In the sign-off timing of engine
+run 11 all port registers were within 10.0 ps of the mean, against a limit
+of 50 ps on ``clk_core``.
 
 Resets
 ------
@@ -436,11 +445,11 @@ Port budgets
 ------------
 
 Each budget is the die's share of a path, as a delay counted from the
-reference arrival (Clocks). An input delay is the time from the clock edge
-to the data at the engine's pin, and an output delay is the time from the
-pin to the die's capturing edge. The inputs are driven by a
-``BUFx2_ASAP7_75t_R`` and the outputs drive 4 fF. Minimum delays are 0
-on all interfaces.
+reference arrival (Engine constraints). An input delay is the time from the
+clock edge to the data at the engine's pin, and an output delay is the time
+from the pin to the die's capturing edge. The inputs are driven by a
+``BUFx2_ASAP7_75t_R`` and the outputs drive 4 fF. Minimum delays are 0 on
+all interfaces.
 
 .. list-table:: Port budgets (ps)
    :header-rows: 1
@@ -481,10 +490,10 @@ on all interfaces.
      - 400
      - 4,000
 
-The periods are 1.0 ns on ``clk_core`` and 4.0 ns on ``clk_ring`` in func and
-mbist, and 10 ns on both in shift. ``tck`` is 20 ns in all modes. Each
-``clk_core`` path has 30 ps of setup uncertainty, so the engine's share of a
-probe input path is 570 ps.
+In shift ``clk_core`` and ``clk_ring`` both have a 10 ns period, and
+``tck`` is 20 ns in every mode. Each ``clk_core`` path has 30 ps of setup
+uncertainty, so the engine's share of a probe input path at 1.0 GHz is
+570 ps.
 
 The modes differ in their test controls:
 
@@ -492,10 +501,6 @@ The modes differ in their test controls:
   are not timed, and the scan inputs are timed for hold only.
 - shift holds ``scan_en`` and ``test_mode`` at 1 and times every path
   between ``clk_core`` and ``clk_ring``.
-
-The engine's flow constraints (``constraints/hjp_engine/flow.sdc``) take the
-mode from ``SIGNOFF_MODE`` and rely on the sign-off command's budget
-reference, so the die level sources the view constraints instead.
 
 Memory latency
 --------------
@@ -517,10 +522,11 @@ Scan
 ``scan_en`` and ``test_mode`` are low in functional use. With both high the
 flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain's
 ``clk_core`` flops come first, and where a chain changes to ``clk_ring`` a
-lockup latch on ``clk_core`` follows the last of them. The TAP's flops and
-the reset synchronizers are on no chain.
+lockup latch on ``clk_core`` follows the last of them. Within a clock the
+flops are stitched by clock gate, so the flops behind one gate stand
+together. The TAP's flops and the reset synchronizers are on no chain.
 
-.. list-table:: Scan chains, from the chain records of engine run 11 and slice run 14
+.. list-table:: Scan chains, from the chain records
    :header-rows: 1
 
    * - Chain (``scan_in``, ``scan_out`` bit)
@@ -562,8 +568,9 @@ scan check (``make check-scan``) reports which.
 Shift protocol:
 
 - Hold ``scan_en`` and ``test_mode`` high for the whole shift.
-- Run ``clk_core`` and ``clk_ring`` at 100 MHz, in phase. ``tck`` is not
-  used by the chains.
+- Run ``clk_core`` and ``clk_ring`` at 100 MHz from one source and in phase
+  at the engine's pins, because the shift constraints time every path
+  between them. ``tck`` is not used by the chains.
 - ``test_mode`` holds every clock gate open, including each slice's root
   gate, so the chains shift from any state.
 - Shift takes priority over the synchronous resets, and the scan check
@@ -583,8 +590,8 @@ filter macros and one in each slice for its five macros. The sequence is:
    through a two-stage synchronizer into ``clk_core``. From the start of
    the run until the next ``rst_core_n`` the probe input accepts nothing.
 #. Read the 10-bit data register through Capture-DR and Shift-DR until
-   all five done bits are set. The status reaches ``tck`` through a synchronizer,
-   so a Capture-DR sees it three to four ``tck`` edges late.
+   all five done bits are set. The status reaches ``tck`` through a
+   synchronizer, so a Capture-DR sees it three to four ``tck`` edges late.
 #. The run passes when done is 0x1F and fail is 0.
 #. Load another instruction, which stops the controllers and clears their
    status, and then apply ``rst_core_n`` before traffic.
@@ -641,30 +648,26 @@ The design is not signed off. These are the misses and thin margins that
 the die level should know:
 
 - Throughput at 128 cycles of memory latency is 1.959 probes a cycle
-  against 2.0 (bench run ``+test=workload``). The cause is the 64-entry
-  scoreboard and the 131-cycle hold of an entry (Memory latency). It stands
-  in ``signoff/pending``.
-- Slice run 14 fails its static IR check on VDD: 0.421% against the slice's
-  share of 0.4% (2.94 mV at the row macro ``u_row_ram``). VSS is 0.389%.
-  This is the only failing check of that whole sign-off. The engine's
-  whole sign-off of engine run 11 was not available for these notes.
-- Setup and hold margins at sign-off timing are thin. The engine has
+  against 2.0 (Memory latency), because the 64-entry scoreboard holds an
+  entry for 131 cycles. It stands in ``signoff/pending``.
+- Setup and hold margins at sign-off timing are thin. Engine run 11 had
   +15.0 ps of setup at the slow corner (``m_axi_mem0_rvalid`` into
   ``u_mem_port0``) and +7.8 ps of hold at the fast corner (``ring_in_ack``
   into the top ring node), both on paths from the pins. Read through the
-  views, the same ports give +12.2 ps (slow) and +9.0 ps (fast). A die
-  whose tree misses the reference arrival, or whose inputs come later than
-  their budget or change before the edge, loses these first. The slice has
-  +14.7 ps of setup (``probe_valid[0]`` into the probe queue) and +10.3 ps
-  of hold (a scan path in the issue stage).
+  views of engine run 12, the worst input setup is +28.0 ps at the slow
+  corner (``m_axi_mem0_rvalid``) and the worst input hold +12.0 ps at the
+  fast corner (``ring_in_data[19]``). A die whose tree misses the reference
+  arrival, or whose inputs come later than their budget or change before the
+  edge, loses these first. Slice run 14 had +14.7 ps of setup
+  (``probe_valid[0]`` into the probe queue) and +10.3 ps of hold (a scan
+  path in the issue stage).
 - Flat timing across the levels was last run on engine run 10 with slice
   run 11 (hold +6.9 ps at the fast corner). It has not been run on the
   current layouts.
 - There is no engine timing view in shift mode, and the slices' chain
   outputs have no arcs in the views, so die-level shift timing is not
-  covered. Shift and mbist were not read back, and no die-level tool has
-  read the views.
-- The power and IR figures are estimates (Power).
+  covered. The read-back leaves out the scan ports, shift and mbist were not
+  read back, and no die-level tool has read the views.
 - Mutants survive the bench. Slice run 14 keeps two (the row macro's read
   gate held open and a probe-queue gate's reset term), which change only
   the macro's clock and the storage of a free place. The engine's survivors
