@@ -113,11 +113,13 @@ reason = "outside shift scan_en holds every scan mux on its functional input, so
 # ALIGNED ADDRESS BITS
 # Each slice ties bits 5 to 0 of its read address low, so its timing view
 # has no arc on them, and the top's registers that carry them to the ports
-# take a value that never changes.
+# (the request buffers and, through their pass-through, the AR pin
+# registers) take a value that never changes.
 [[crossing]]
 scheme = "static"
 from = ["u_slice*.ar_addr"]
-to = ["u_mem_port0.g_request[*].u_skid.main_data", "u_mem_port0.g_request[*].u_skid.skid_data", "u_mem_port1.g_request[*].u_skid.main_data", "u_mem_port1.g_request[*].u_skid.skid_data"]
+to = ["u_mem_port0.g_request[*].u_skid.main_data", "u_mem_port0.g_request[*].u_skid.skid_data", "u_mem_port1.g_request[*].u_skid.main_data", "u_mem_port1.g_request[*].u_skid.skid_data",
+      "u_mem_port0.araddr_q", "u_mem_port1.araddr_q"]
 reason = "bucket reads are 64-byte aligned, so bits 5 to 0 of each slice's read address are tied low"
 
 # POWER
