@@ -41,7 +41,7 @@ ENGINE_ORFS = env -u MAKEFLAGS -u MFLAGS QT_QPA_PLATFORM=offscreen $(MAKE) --no-
 # first stage also hashes the version of the place-and-route tool.
 ENGINE_FLOORPLAN_INPUTS = $(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_SLICE_LEF) \
   $(ENGINE_SLICE_LIB_SLOW) $(ENGINE_SLICE_LIB_FAST) \
-  $(ENGINE_FLOW_DIR)/floorplan.py $(ENGINE_FLOW_DIR)/config.mk $(ENGINE_FLOW_DIR)/macros.tcl \
+  $(ENGINE_FLOW_DIR)/floorplan.py $(ENGINE_FLOW_DIR)/bumps.py $(ENGINE_FLOW_DIR)/config.mk $(ENGINE_FLOW_DIR)/macros.tcl \
   $(ENGINE_FLOW_DIR)/tapcell.tcl $(ENGINE_FLOW_DIR)/pdn.tcl $(ENGINE_FLOW_DIR)/post_pdn.tcl \
   $(ENGINE_FLOW_DIR)/pins.tcl $(ENGINE_FLOW_DIR)/blockages.tcl $(ENGINE_FLOW_DIR)/fastroute.tcl \
   $(ENGINE_FLOW_DIR)/write_def.tcl $(ENGINE_FLOW_DIR)/layer_rc.tcl $(ENGINE_FLOW_DIR)/pin_tracks.tcl \

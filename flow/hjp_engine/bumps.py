@@ -11,6 +11,16 @@ PAD_POINT_STEP = 3.0  # um, between source points along a strap under a pad
 TOP_LAYER = "M9"
 
 
+# As many bumps as fit with their pads inside the die, centred on it.
+def bump_array(die):
+    width, height = die[2] - die[0], die[3] - die[1]
+    columns = math.floor((width - PAD_SIZE) / BUMP_PITCH) + 1
+    rows = math.floor((height - PAD_SIZE) / BUMP_PITCH) + 1
+    x0 = die[0] + (width - (columns - 1) * BUMP_PITCH) / 2
+    y0 = die[1] + (height - (rows - 1) * BUMP_PITCH) / 2
+    return columns, rows, x0, y0
+
+
 def read_def(def_path):
     text = Path(def_path).read_text()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -51,11 +61,7 @@ def main():
     width, height = die[2] - die[0], die[3] - die[1]
 
     # BUMP ARRAY
-    # As many bumps as fit with their pads inside the die, centred on it.
-    columns = math.floor((width - PAD_SIZE) / BUMP_PITCH) + 1
-    rows = math.floor((height - PAD_SIZE) / BUMP_PITCH) + 1
-    x0 = die[0] + (width - (columns - 1) * BUMP_PITCH) / 2
-    y0 = die[1] + (height - (rows - 1) * BUMP_PITCH) / 2
+    columns, rows, x0, y0 = bump_array(die)
     bumps = []
     for row in range(rows):
         for column in range(columns):

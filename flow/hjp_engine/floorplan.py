@@ -5,6 +5,8 @@ import re
 import sys
 from pathlib import Path
 
+from bumps import BUMP_PITCH, PAD_SIZE, bump_array
+
 # PLAN SETTINGS
 ASPECT_TARGET = 1.6
 ASPECT_RANGE = (1.45, 1.75)
@@ -22,9 +24,10 @@ STRAPS = {
     "M5": (0.12, 5.4, 0.04),
     "M6": (0.288, 5.4, 0.072),
     "M7": (0.544, 12.8, 0.072),
-    "M8": (1.6, 8.0, 1.0),
-    "M9": (1.6, 8.0, 1.0),
+    "M8": (2.0, 6.4, 1.0),
+    "M9": (2.0, 6.25, 1.0),
 }
+STRAP_OFFSETS = {"M5": 1.2, "M6": 1.2, "M7": 2.0, "M8": 2.0}  # um, core edge to the first strap's centre
 
 FILTER_MASTER = "fakeram_256x128"
 SLICE_MASTER = "hjp_slice"
@@ -324,6 +327,23 @@ def main():
         sys.exit("west pins overflow the spine")
     log.append(f"  west: {spine_hi - 1.0 - y - 2.0:.3f} of {spine_h} um used")
 
+    # M9 UNDER THE BUMPS
+    # The M9 pitch divides the bump pitch, and the straps are placed so that
+    # every pad, VDD or VSS, covers two straps of its own net. Each bump then
+    # feeds the grid through two straps wherever it falls.
+    width, strap_pitch, spacing = STRAPS["M9"]
+    if (BUMP_PITCH / strap_pitch) % 1:
+        sys.exit(f"M9 pitch {strap_pitch} does not divide the bump pitch {BUMP_PITCH}")
+    columns, rows, bump_x0, bump_y0 = bump_array((0, 0, die_w, die_h))
+    ground_x = bump_x0 - strap_pitch / 4
+    m9_offset = round((ground_x - core[0]) % strap_pitch, 4)
+    if m9_offset < width:
+        m9_offset += strap_pitch
+    if 3 * strap_pitch / 4 > PAD_SIZE / 2 - width / 2:
+        sys.exit(f"a {PAD_SIZE} um pad cannot cover two M9 straps of its net at a pitch of {strap_pitch}")
+    log.append(f"M9: {width} um straps every {strap_pitch} um, VSS from x = {core[0] + m9_offset:.4f}, "
+               f"bump columns from x = {bump_x0:.3f}")
+
     # OUTPUTS
     (out / "floorplan.mk").write_text(
         f"export DIE_AREA = 0 0 {die_w} {die_h}\n"
@@ -337,7 +357,8 @@ def main():
              f"set ::fp(ram_halo_y) {RAM_HALO_Y}",
              f"set ::fp(ram_pin_channel) {RAM_PIN_CHANNEL}"]
     for layer, (width, strap_pitch, spacing) in STRAPS.items():
-        lines.append(f"set ::fp(strap,{layer}) {{{width} {strap_pitch}}}")
+        offset = m9_offset if layer == "M9" else STRAP_OFFSETS[layer]
+        lines.append(f"set ::fp(strap,{layer}) {{{width} {strap_pitch} {offset}}}")
     for name, (x, y, orient) in places.items():
         lines.append(f"set ::fp(slice,{name}) {{{x} {y} {orient}}}")
     lines.append("set ::fp(ram_slots) {" + " ".join(f"{{{pair} {orient} {x} {ram_y}}}" for pair, orient, x in slots) + "}")

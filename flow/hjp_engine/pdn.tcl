@@ -6,8 +6,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-proc pair_stripe { grid layer offset args } {
-  lassign $::fp(strap,$layer) width pitch
+proc pair_stripe { grid layer args } {
+  lassign $::fp(strap,$layer) width pitch offset
   add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch \
     -spacing [expr { $pitch / 2.0 - $width }] -offset $offset {*}$args
 }
@@ -18,11 +18,11 @@ proc pair_stripe { grid layer offset args } {
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-pair_stripe core M5 1.2
-pair_stripe core M6 1.2
-pair_stripe core M7 2.0
-pair_stripe core M8 2.0
-pair_stripe core M9 2.0
+pair_stripe core M5
+pair_stripe core M6
+pair_stripe core M7
+pair_stripe core M8
+pair_stripe core M9
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

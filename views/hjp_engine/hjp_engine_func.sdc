@@ -51,9 +51,9 @@ if {![info exists hjp_engine_corner] || $hjp_engine_corner ni {slow typical fast
   error "hjp_engine constraints: set hjp_engine_corner to slow, typical or fast"
 }
 set reference_arrival {
-  slow {clk_core {393.38 455.08} clk_ring {421.14 478.89} tck {145.07 166.35}}
-  typical {clk_core {283.32 327.57} clk_ring {306.89 348.51} tck {104.01 119.52}}
-  fast {clk_core {221.49 254.66} clk_ring {240.00 272.00} tck {80.96 92.82}}
+  slow {clk_core {413.00 476.06} clk_ring {427.07 486.04} tck {185.15 211.96}}
+  typical {clk_core {295.13 340.35} clk_ring {310.77 352.58} tck {132.49 149.13}}
+  fast {clk_core {229.48 261.83} clk_ring {242.90 275.10} tck {101.12 115.54}}
 }
 foreach clock {clk_core clk_ring tck} {
   lassign [dict get $reference_arrival $hjp_engine_corner $clock] early late
