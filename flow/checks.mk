@@ -95,6 +95,7 @@ check-ir-sum:
 	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_ir_sum.py $(CHECK_SIGNOFF_REPORTS)
 
 # FLAT TIMING
+CHECK_ENGINE_REFERENCE ?= $(CHECK_ROOT)/build/hjp_engine/views.work
 check-flat-timing:
 	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_flat_timing.py --sta '$(FLAT_STA_EXE)' \
 	  --script scripts/flat_timing.tcl --top hjp_engine \
@@ -103,6 +104,7 @@ check-flat-timing:
 	  $(addprefix --instance ,$(CHECK_SLICES)) --sdc constraints/hjp_engine/flow.sdc --mode func \
 	  --corner slow=$(call check_list,$(call check_libs,SS)) \
 	  --corner fast=$(call check_list,$(call check_libs,FF)) \
+	  $(foreach corner,slow fast,--reference $(corner)=$(CHECK_ENGINE_REFERENCE)/reference_$(corner).tsv) \
 	  --work $(CHECK_WORK)/flat_timing --threads $(CHECK_THREADS)
 
 # SCAN SHIFT

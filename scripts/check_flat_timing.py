@@ -57,6 +57,8 @@ def body(results):
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", action="append", required=True, metavar="NAME=LIB,LIB,...")
+    parser.add_argument("--reference", action="append", required=True, metavar="NAME=TSV",
+                        help="the engine's reference register of each clock at this corner")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -77,6 +79,24 @@ def body(results):
             need(lib, "Liberty")
         corners.append((name, libs))
 
+    references = {}
+    for item in args.reference:
+        name, path = item.split("=", 1)
+        need(path, "reference registers")
+        pins = {}
+        for line in Path(path).read_text().splitlines():
+            fields = line.split("\t")
+            if len(fields) != 4:
+                raise Failure(f"{path}: unparsed line '{line}'")
+            pins[fields[0]] = fields[1]
+        for clock in ("clk_core", "clk_ring", "tck"):
+            if clock not in pins:
+                raise Failure(f"{path}: no reference register for {clock}")
+        references[name] = " ".join(f"{clock} {{{pin}}}" for clock, pin in pins.items())
+    for name, libs in corners:
+        if name not in references:
+            raise Failure(f"corner {name} has no reference registers")
+
     modules = read_netlists([args.top_netlist, args.block_netlist])
     if args.top not in modules:
         raise Failure(f"no module {args.top} in {args.top_netlist}")
@@ -94,6 +114,7 @@ def body(results):
                            FLAT_BLOCK_SPEF=str(Path(args.block_spef).resolve()),
                            FLAT_BLOCK_INSTANCES=" ".join(args.instance),
                            FLAT_SDC=str(Path(args.sdc).resolve()),
+                           FLAT_REFERENCE=references[name],
                            SIGNOFF_MODE=args.mode)
         command = [args.sta, "-threads", str(args.threads), "-exit", str(Path(args.script).resolve())]
         status, log, seconds = run(command, work / f"{name}.log", args.timeout, cwd=work, env=environment)

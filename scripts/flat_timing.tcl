@@ -16,9 +16,13 @@ foreach instance $::env(FLAT_BLOCK_INSTANCES) {
 report_parasitic_annotation
 
 # CONSTRAINTS
-# The tree is built in both levels, so the port budgets count from the mean
-# arrival over every register of the flat design.
+# The port budgets count from the engine's reference registers of this
+# corner, as in the engine's sign-off and views.
 set ::clock_tree_built 1
+set ::budget_reference {}
+foreach {clock pin} $::env(FLAT_REFERENCE) {
+  dict set ::budget_reference $clock $pin
+}
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 

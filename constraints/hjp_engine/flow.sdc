@@ -47,9 +47,22 @@ set_load 4 [all_outputs]
 
 # BUDGET REFERENCE
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk_core]
-set ring [at_mean_arrival clk_ring]
-set tap [at_mean_arrival tck]
+if {[info exists ::budget_reference]} {
+  # Flat timing of both levels names the engine's own reference registers,
+  # from which its sign-off and its views count the port budgets. The mean
+  # over the flat design would take in the slices' registers as well.
+  foreach {name clock} {core clk_core ring clk_ring tap tck} {
+    set pin [get_pins [string map {[ \\[ ] \\]} [dict get $::budget_reference $clock]]]
+    if {[llength $pin] != 1} {
+      error "hjp_engine constraints: no single reference pin for $clock"
+    }
+    set $name [list -clock $clock -reference_pin $pin]
+  }
+} else {
+  set core [at_mean_arrival clk_core]
+  set ring [at_mean_arrival clk_ring]
+  set tap [at_mean_arrival tck]
+}
 
 # PROBE INPUT
 set probe_inputs [get_ports {s_axis_probe_tvalid s_axis_probe_tdata* s_axis_probe_tuser*}]
