@@ -14,11 +14,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 DRIVING_CELL = re.compile(r"^set_driving_cell .*\n", re.M)
 
-BUDGET_REFERENCE = """source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk_core]
-set ring [at_mean_arrival clk_ring]
-set tap [at_mean_arrival tck]
-"""
+# From the helper's source line to the end of the block that sets core, ring
+# and tap, the flat timing check's branch included.
+BUDGET_REFERENCE = re.compile(r"^source /opt/signoff/sdc\.tcl\n.*?^  set tap \[at_mean_arrival tck\]\n\}\n", re.M | re.S)
 
 FILTER_DERATE = """# The filter macros have a typical view only, so they take twice the derate
 # of the standard cells.
@@ -38,7 +36,7 @@ def replace_once(text, old, new, what):
         sys.exit(f"views_sdc: {what} found {count} times in the flow SDC, expected once")
     if isinstance(old, str):
         return text.replace(old, new)
-    return old.sub(new, text)
+    return old.sub(lambda match: new, text)
 
 
 def read_references(paths):
