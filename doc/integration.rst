@@ -7,7 +7,7 @@ spine between them and the four filter macros at the east end of the spine.
 The accelerator places eight engines on each die. The ports, formats and
 registers are specified in the Kiln-HJP interface document.
 
-The figures are those of engine run 12 and slice run 16, the layouts from
+The figures are those of engine run 13 and slice run 16, the layouts from
 which the views in ``views/`` were written, unless another run is named.
 
 Views
@@ -142,7 +142,7 @@ and late arrival at the reference register (61.7, 44.2 and 33.2 ps at slow,
 typical and fast). Outputs are allowed that spread because sign-off credits
 the clock tree that the launch register shares with the reference register,
 which a view cannot. The check also holds the abstract to the DEF in pins,
-layers, edges and obstructions. On engine run 12 it passed with 26 items.
+layers, edges and obstructions. On engine run 13 it passed with 26 items.
 The comparison on engine run 10 is recorded in the views read-back record
 in ``runs/``.
 
@@ -234,14 +234,14 @@ M6 supply pins, and the die's bumps land on its M9 straps.
      - the whole block, onto the slices' M6 pins
    * - M8
      - horizontal
-     - 1.6
-     - 8.0
-     - the whole block, 26 VDD and 27 VSS straps
+     - 2.0
+     - 6.4
+     - the whole block, 33 VDD and 33 VSS straps
    * - M9
      - vertical
-     - 1.6
-     - 8.0
-     - the whole block, 41 VDD and 41 VSS straps
+     - 2.0
+     - 6.25
+     - the whole block, 52 VDD and 52 VSS straps, placed on the bump grid
 
 A slice carries its rails and straps up to M6, with its supply pins on M6.
 Its M5 straps are 0.12 um wide at a 2.16 um pair pitch, and a second set
@@ -251,11 +251,14 @@ are 0.288 um wide at a 4.32 um pair pitch.
 Sign-off assumes bumps on a 50 um pitch over the whole block, VDD and VSS
 alternating in both directions. There are 7 columns and 4 rows, centred on
 the outline, so 14 VDD and 14 VSS bumps, with the first (VDD) at (15.24,
-31.785) um. Each bump has a 16 um square pad that lands on the one or two
-M9 straps of its net under it. The analysis feeds each such strap at points
-3 um apart over the pad's length, five to a strap and 120 for each net. A
-die whose bump grid falls differently on an engine must check that engine's
-drop again.
+31.785) um. The M9 pitch of 6.25 um divides the bump pitch, and the straps
+are placed so that each 16 um square pad covers two straps of its net, 1.6
+and 4.7 um from its centre. The analysis feeds each such strap at points 3
+um apart over the pad's length, five to a strap, ten to a bump and 140 for
+each net. A die whose bump grid falls differently on an engine must place
+the engine so that its bumps keep that phase, or check the drop again: with
+the M9 straps of engine run 12, which took one strap under four of the
+bumps, the drop read 2.57% against 1.94%.
 
 The IR-drop limit is 3% per rail at 1.25 times full-load power, which is
 2.4% at full load because static drop scales with current. The drops of the
@@ -278,7 +281,7 @@ three bench runs, records their activity over a window that the bench
 prints, and computes power at the typical corner with the engine's and the
 slices' SPEF.
 
-.. list-table:: Power of engine run 12 with slice run 16, typical corner
+.. list-table:: Power of engine run 13 with slice run 16, typical corner
    :header-rows: 1
 
    * - Load
@@ -289,22 +292,29 @@ slices' SPEF.
      - Limit
    * - full load
      - ``+test=workload``, ``steady_start_ns`` to ``steady_end_ns``
-     -
-     -
+     - 116.0
+     - 54.6
      -
      -
    * - idle, clocks running
      - ``+test=idle``, ``idle_start_ns`` to ``idle_end_ns``
-     -
-     -
-     -
+     - 6.98
+     - 3.89
+     - 7.1% of the cells' full load
      - 15% of full load, standard cells
    * - one slice at quarter rate
      - ``+test=one_slice``, ``steady_start_ns`` to ``steady_end_ns``
-     -
-     -
-     -
+     - 34.74
+     - 17.06
+     - 29.9% of the whole engine's full load
      - 40% of full load, whole engine
+
+The macros take the rest of each total, 61.4 mW at full load. These are
+``make check-power`` figures from the final netlists with the activity of
+each run and the typical corner. The sign-off's own power figure at full
+load, from which the IR drop is taken, counts each slice at the 26.7 mW of
+the slice's own sign-off and each filter macro at the specification's 4 mW,
+so it is higher (161 mW, engine run 13).
 
 The figures rest on the SRAMs' typical views and on the specification's macro
 power, so they are estimates.
@@ -318,7 +328,7 @@ at the centre of the spine, and ``clk_core`` and ``clk_ring`` each reach the
 four slice clock pins at equal distance. The clock pins load the die's tree
 with about 7.3 fF each (Liberty views).
 
-.. list-table:: Insertion delay (ps, rising edge)
+.. list-table:: Insertion delay (ps, rising edge), engine run 13
    :header-rows: 1
 
    * - Corner
@@ -327,80 +337,80 @@ with about 7.3 fF each (Liberty views).
      - Slice registers
      - Top registers, late
      - Mean, top registers
-     - Mean, port registers (engine run 11)
+     - Reference register, early / late
    * - slow
      - ``clk_core``
-     - 137.9 to 138.7
-     - 422.3 to 423.5
-     - 405.4 to 465.8
-     - 424.2
-     - 425.2
+     - 143.1 to 143.5
+     - 427.6 to 428.3
+     - 429.1 to 487.4
+     - 444.5
+     - 413.0 / 476.1
    * - slow
      - ``clk_ring``
-     - 140.4 to 143.9
-     - 442.9 to 448.0
-     - 477.9 to 480.9
-     - 449.3
-     - 452.6
+     - 146.5 to 148.7
+     - 449.4 to 452.3
+     - 485.6 to 487.5
+     - 456.2
+     - 427.1 / 486.0
    * - slow
      - ``tck``
      -
      -
-     - 165.3 to 169.8
-     - 155.7
-     - 169.9
+     - 210.0 to 213.4
+     - 198.6
+     - 185.1 / 212.0
    * - typical
      - ``clk_core``
-     - 98.5 to 99.2
-     - 307.6 to 308.7
-     - 295.4 to 334.5
-     - 305.4
-     - 306.1
+     - 101.3 to 101.6
+     - 310.5 to 311.0
+     - 313.0 to 345.4
+     - 317.7
+     - 295.1 / 340.3
    * - typical
      - ``clk_ring``
-     - 101.4 to 104.2
-     - 325.2 to 329.2
-     - 344.8 to 350.2
-     - 326.2
-     - 328.0
+     - 105.2 to 107.1
+     - 329.4 to 331.8
+     - 349.5 to 354.4
+     - 330.6
+     - 310.8 / 352.6
    * - typical
      - ``tck``
      -
      -
-     - 118.3 to 123.1
-     - 111.8
-     - 123.2
+     - 148.6 to 152.0
+     - 140.8
+     - 132.5 / 149.1
    * - fast
      - ``clk_core``
-     - 76.3 to 77.0
-     - 242.4 to 243.4
-     - 231.0 to 262.9
-     - 238.1
-     - 238.5
+     - 78.1 to 78.2
+     - 244.2 to 244.7
+     - 244.9 to 267.6
+     - 245.7
+     - 229.5 / 261.8
    * - fast
      - ``clk_ring``
-     - 79.1 to 81.6
-     - 256.3 to 259.7
-     - 267.6 to 273.8
-     - 254.5
-     - 255.3
+     - 81.9 to 83.7
+     - 259.4 to 261.6
+     - 270.7 to 277.2
+     - 257.6
+     - 242.9 / 275.1
    * - fast
      - ``tck``
      -
      -
-     - 91.5 to 96.3
-     - 86.9
-     - 96.8
+     - 113.7 to 117.4
+     - 108.3
+     - 101.1 / 115.5
 
 All but the last column come from the engine's route clock reports. Each
 mean is taken over the midpoint of each register's early and late arrival,
-so it can lie below the late figures. The last column is the mean over the
-port registers in the engine's sign-off timing, and the port budgets count
-from it. The die's tree should therefore balance each clock pin of the
-engine to that figure, so that the die's registers on each interface see the
-edge when the engine's port registers do. In the sign-off timing of engine
-run 11 all port registers were within 10.0 ps of the mean, against a limit
-of 50 ps on ``clk_core``.
+so it can lie below the late figures. The last column is the arrival at the
+top register nearest that mean, which the engine's sign-off and the views'
+constraints take as the reference of the port budgets (``reference_arrival``
+in each mode's SDC). The die's tree should therefore balance each clock pin
+of the engine so that its registers on each interface see the edge when the
+reference register does. The engine's port-register skew check passed in
+the whole sign-off of engine run 13.
 
 Resets
 ------
@@ -650,27 +660,25 @@ the die level should know:
 - Throughput at 128 cycles of memory latency is 1.959 probes a cycle
   against 2.0 (Memory latency), because the 64-entry scoreboard holds an
   entry for 131 cycles. It stands in ``signoff/pending``.
-- Setup and hold margins at sign-off timing are thin. Engine run 11 had
-  +15.0 ps of setup at the slow corner (``m_axi_mem0_rvalid`` into
-  ``u_mem_port0``) and +7.8 ps of hold at the fast corner (``ring_in_ack``
-  into the top ring node), both on paths from the pins. Read through the
-  views of engine run 12, the worst input setup is +28.0 ps at the slow
-  corner (``m_axi_mem0_rvalid``) and the worst input hold +12.0 ps at the
-  fast corner (``ring_in_data[19]``). A die whose tree misses the reference
-  arrival, or whose inputs come later than their budget or change before the
-  edge, loses these first. Slice run 14 had +14.7 ps of setup
-  (``probe_valid[0]`` into the probe queue) and +10.3 ps of hold (a scan
-  path in the issue stage).
-- Flat timing across the levels was last run on engine run 10 with slice
-  run 11 (hold +6.9 ps at the fast corner). It has not been run on the
-  current layouts.
+- Hold margins are thin. The engine's sign-off of engine run 13 has +33.2
+  ps of setup at the slow corner and +6.9 ps of hold at the fast corner.
+  Read through its views, the worst input setup is +31.3 ps at the slow
+  corner (``m_axi_mem0_arready``) and the worst input hold +7.5 ps at the
+  fast corner (``m_axi_mem1_rdata[404]``). A die whose tree misses the
+  reference arrival, or whose inputs change before the edge, loses these
+  first. Slice run 16 has +15.5 ps of setup and +7.9 ps of hold.
+- Flat timing across the levels (engine run 13 with slice run 16, port
+  budgets from the engine's reference registers) has +31.7 ps of setup at
+  the slow corner and +7.3 ps of hold at the fast corner.
+- The engine's full-load drop of 1.94% leaves 0.06 points of its 2.0%
+  share, and the sum with the slice's is 2.25% against 2.4%.
 - There is no engine timing view in shift mode, and the slices' chain
   outputs have no arcs in the views, so die-level shift timing is not
   covered. The read-back leaves out the scan ports, shift and mbist were not
   read back, and no die-level tool has read the views.
-- Mutants survive the bench. Slice run 14 keeps two (the row macro's read
+- Mutants survive the bench. Slice run 16 keeps two (the row macro's read
   gate held open and a probe-queue gate's reset term), which change only
-  the macro's clock and the storage of a free place. The engine's survivors
-  in its sign-off of engine run 10 change only power, except the issue
-  stage's idle term for a waiting read, which a busy entry covers while the
-  memory port keeps the protocol. The arguments are in the Design review.
+  the macro's clock and the storage of a free place. The engine's sign-off
+  of engine run 13 keeps one, the issue stage's idle term for a waiting
+  read, which a busy entry covers while the memory port keeps the
+  protocol. The arguments are in the Design review.

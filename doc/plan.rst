@@ -55,18 +55,19 @@ with a skid buffer and the tuples wait in a five-entry delay line while the
 filter is read (5,959 flops). The unique total, 41,966 cells, is within 3%
 of the first 43,000. Scan flops and repair add to both levels in layout.
 
-Placed, the engine holds 4 x 22,217 + 39,979 = 128,847 cells (slice run 16
-and engine run 12, counted by ``scripts/cell_classes.py`` from the final
+Placed, the engine holds 4 x 22,217 + 39,085 = 127,953 cells (slice run 16
+and engine run 13, counted by ``scripts/cell_classes.py`` from the final
 DEFs, fill, taps and decaps apart). This is the corrected estimate against
 the 121,000 planned. A slice adds 3,330 cells to its 18,887 synthesized, of
 them 1,329 repeaters, 974 port buffers, 343 hold buffers and 283 clock tree
-cells. The top adds 17,242 to its 22,737. Of these 14,948 are repeaters, and
+cells. The top adds 16,348 to its 22,737. Of these 14,465 are repeaters, and
 two thirds of them carry the wide buses from the pin edges to the slices'
 pins at the centre channel: the R data of both memory ports from the north
 edge and on to two slices each, the probes from the west edge to four
 slices, and the results back. The runs that took the hold buffers of both
 levels from 9,205 to 2,814 are recorded in ``runs/slice_route_14.rst`` and
-``runs/engine_route_11.rst``.
+``runs/engine_route_11.rst``. Engine run 13 has 1,001 hold buffers at the
+top, 2,373 in all.
 
 Slice k takes the probes whose steering value (hash bits [1:0]) is k. Slices
 0 and 1 share memory port 0, slices 2 and 3 share memory port 1. The slice is
@@ -362,7 +363,10 @@ For IR analysis a 1R1W macro draws 1.5 mW and a 256x128 macro 4 mW.
 A slice carries M1 and M2 rails and straps up to M6, with its supply pins on
 M6. The top adds straps on M7, M8 and M9 and joins the slices at M6. Supply
 enters from bumps on a 50 um pitch over the whole block, VDD and VSS
-alternating, and these are given to sign-off as the power sources.
+alternating, and these are given to sign-off as the power sources. M9 is
+thin (0.4 ohm a square), so its straps follow the bumps: their pitch of 6.25
+um divides the bump pitch, and they are placed so that every 16 um pad covers
+two straps of its net. M8 and M9 straps are 2.0 um wide, the layers' widest.
 
 Clock gating
 ------------

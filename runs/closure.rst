@@ -77,13 +77,34 @@ Violations by class
      - Each has an entry with its reason in the engine's sign-off
        configuration.
      - engine runs 8 and 9 (``engine_route_8.rst``, ``engine_signoff_4.rst``)
+   * - crossings
+     - With the request buffer's pass-through, the slices' tied address
+       bits also reached the AR pin registers (``u_mem_portN.araddr_q``)
+       without a scheme.
+     - The static entry for the tied bits names those registers too.
+     - engine run 13 (``engine_route_13.rst``)
+   * - hold
+     - Flat timing read -2.85 ps of slow-corner hold from
+       ``m_axi_mem1_rdata`` into ``u_mem_port1.r_data_q``, because it counted
+       the port budgets from the mean over every register of the flat
+       design, the slices' included, 89 ps before the port registers.
+     - Flat timing counts them from the engine's own reference register, as
+       the engine's sign-off and views do (+14.92 ps).
+     - engine run 13 (``engine_route_13.rst``)
    * - IR
      - The slice read 0.42% against 0.4% and the engine 2.40% against 2.0%
        once the workload held full rate for longer. Sign-off had taken power
        over the whole run, about 72% of full load.
      - Power over the steady window; the slice's M5 straps every 2.16 um
        and every 1.08 um over the regfiles; each bump fed over its pad.
-     - slice run 16 and engine run 12 (``slice_route_16.rst``)
+     - slice run 16 (``slice_route_16.rst``)
+   * - IR
+     - The engine read 2.57% against 2.0% at full load (161.5 mW). Four of
+       the 14 bumps of each net fed the grid through one M9 strap, because
+       the 8 um strap pitch did not divide the 50 um bump pitch.
+     - M9 every 6.25 um, placed so that every pad covers two straps of its
+       net; M8 and M9 straps 2.0 um wide.
+     - engine run 13 (``engine_route_13.rst``)
    * - test
      - Mutants 83.3% against 85%; surviving mutants that broke the idle
        SRAM enables, the ring latency and the BIST status reset unseen.

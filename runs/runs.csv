@@ -50,3 +50,16 @@ engine_r10,2026-12-23,hjp_engine,routed with GDS (TAP status capture after freez
 slice_signoff_13,2026-12-23,hjp_slice,whole sign-off in make signoff; SIGNOFF PASS with record compared,13.6,0.0,8.8,see record,0,3540,engine_route_10.rst
 engine_signoff_5,2026-12-23,hjp_engine,whole sign-off of route r10 in make signoff: 28 passed; record off by 21.9 ps of setup,32.9,0.0,8.5,0,0,5513,engine_route_10.rst
 engine_signoff_6,2026-12-23,hjp_engine,whole sign-off of route r10 with --record: SIGNOFF OPEN (goal pending),32.9,0.0,8.5,0,0,5513,engine_route_10.rst
+slice_route_12,2026-12-23,hjp_slice,routed (scan inputs repaired to 6 ps hold),9.5,0.0,8.1,0,0,not recorded,slice_route_14.rst
+slice_route_13,2026-12-23,hjp_slice,routed (and chains stitched by clock gate),-3.9,not recorded,10.5,0,0,not recorded,slice_route_14.rst
+slice_route_14,2026-12-23,hjp_slice,routed with GDS (and setup repair to 10 ps),8.9,0.0,10.5,0,0,not recorded,slice_route_14.rst
+engine_r11,2026-12-23,hjp_engine,routed with GDS (request buffer pass-through; hold by class),not recorded,0.0,not recorded,0,0,not recorded,engine_route_11.rst
+slice_route_15,2026-12-23,hjp_slice,routed (second M5 set over the regfiles),not recorded,not recorded,not recorded,0,0,not recorded,slice_route_16.rst
+slice_route_16,2026-12-23,hjp_slice,routed with GDS (M5 straps every 2.16 um),10.0,0.0,9.4,0,0,3428,slice_route_16.rst
+slice_signoff_14,2026-12-23,hjp_slice,whole sign-off of slice run 16 with --record; SIGNOFF PASS,15.5,0.0,7.9,see record,0,3428,slice_route_16.rst
+engine_r12,2026-12-23,hjp_engine,routed with GDS on slice run 16,28.0,0.0,12.4,0,0,not recorded,slice_route_16.rst
+engine_signoff_7,2026-12-23,hjp_engine,whole sign-off of route r12: FAIL crossings and IR (2.57%),31.2,0.0,11.3,0,0,not recorded,engine_route_13.rst
+engine_ir_b,2026-12-23,hjp_engine,global route with M7 straps every 6.4 um: stopped on M6 overflow (4 edges),not run,not run,not run,4,not run,not recorded,engine_route_13.rst
+engine_ir_b2,2026-12-23,hjp_engine,global route with M7 centred on the slices: stopped on M6 overflow (3 edges),not run,not run,not run,3,not run,not recorded,engine_route_13.rst
+engine_r13,2026-12-23,hjp_engine,routed with GDS (M9 on the bump grid; M8 and M9 at 2.0 um),31.9,0.0,8.6,0,0,5354,engine_route_13.rst
+engine_signoff_8,2026-12-23,hjp_engine,whole sign-off of route r13 with --record: stopped (SDC edited during the run; exceptions read shifted lines),not recorded,not recorded,not recorded,0,not run,not recorded,engine_route_13.rst
