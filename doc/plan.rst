@@ -632,7 +632,8 @@ synthesized netlists before the layout exists.
      - each level's sign-off report
      - the levels' static drops sum to at most 2.4% at full load
    * - ``check-flat-timing``
-     - final netlists and SPEF, func mode
+     - final netlists and SPEF, func mode, port budgets from the engine's
+       reference register of each clock (engine views)
      - setup and hold slack are not negative at the slow and fast corners
    * - ``check-scan``
      - final netlists
