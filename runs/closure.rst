@@ -119,3 +119,40 @@ Violations by class
      - 1.939 probes a cycle, an entry held 132 cycles.
      - The memory port's request buffer passes a read through when empty.
      - engine run 11; the goal stays open at 1.959 against 2.0
+
+Final figures
+-------------
+
+Slice run 16 and engine run 13, as the release run of commit 5bb844c gave
+them (``release_1_0.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice run 16
+     - Engine run 13
+   * - verdict at the release bars
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF FAIL on the throughput goal alone, 31 checks passed
+   * - setup at SS, hold at FF (ps)
+     - +15.5, +7.9
+     - +33.2, +6.9
+   * - flat timing, setup at SS, hold at FF (ps)
+     -
+     - +31.66, +7.30
+   * - static IR drop at full load
+     - 0.314% (26.7 mW)
+     - 1.939% (161.4 mW), sum of both 2.254% against 2.4%
+   * - placed cells
+     - 22,217
+     - 39,085 at the top, 127,953 with the slices
+   * - DRC, LVS
+     - pass
+     - pass
+   * - mutants, all and control
+     - 93.3%, 100%
+     - 100%, 95%
+   * - probes a cycle at 128 cycles of latency
+     -
+     - 1.959 against 2.0, open
