@@ -249,6 +249,17 @@ says = "FAIL slow: worst setup slack"
 needs = ["build/hjp_slice/final/hjp_slice.v", "build/hjp_engine/final/hjp_engine.v",
          "build/hjp_slice/final/hjp_slice.spef", "build/hjp_engine/final/hjp_engine.spef"]
 
+# A net across the partition boundary whose top half has no parasitics is
+# still counted as annotated by the timing engine, so the check compares both
+# SPEF files with the netlists and must fail on the missing half.
+[[fault]]
+name = "boundary_net_without_top_half"
+build = "python3 tests/faults/drop_boundary_net.py build/hjp_engine/final/hjp_engine.spef u_slice2 r_valid"
+command = "make check-flat-timing CHECK_THREADS=1"
+says = "FAIL slow: 1 driver carries timing without parasitics"
+needs = ["build/hjp_slice/final/hjp_slice.v", "build/hjp_engine/final/hjp_engine.v",
+         "build/hjp_slice/final/hjp_slice.spef", "build/hjp_engine/final/hjp_engine.spef"]
+
 [[fault]]
 name = "chains_crossed"
 build = "python3 tests/faults/scan_cross.py build/hjp_engine/final/hjp_engine.v build/hjp_engine/results/asap7/hjp_engine/base/scan_chains.json 2 3"
