@@ -193,18 +193,13 @@ $(SLICE_BUILD)/final.done: $(SLICE_BUILD)/stamps/final.hash $(SLICE_BUILD)/route
 	cp $< $@
 
 # HAND-OFF VIEWS
-# One session for each corner, so that each view has its own corner's
-# delays. The kit has one set of extraction rules, so the three SPEF files
-# hold the same extraction.
+# One session for each mode and corner (slice_write_views in flow/views.mk),
+# so that each view has its own corner's delays. The kit has one set of
+# extraction rules, so the three SPEF files hold the same extraction.
 $(SLICE_BUILD)/views.done: $(SLICE_BUILD)/stamps/views.hash $(SLICE_BUILD)/final.done
-	mkdir -p $(SLICE_BUILD)/views
-	STAGE_ODB=$(SLICE_RESULTS)/6_final.odb STAGE_LEF=$(SLICE_BUILD)/views/hjp_slice.lef \
-	  $(call slice_run,flow/common/write_stage.tcl,abstract_lef)
+	$(call slice_write_views,$(SLICE_RESULTS)/6_final.odb,$(SLICE_BUILD)/final/hjp_slice.spef,$(SLICE_BUILD)/views)
 	for corner in slow typical fast; do \
-	  STAGE_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=$(abspath $(SLICE_SDC)) STAGE_TREE=1 \
-	    STAGE_SPEF=$(SLICE_BUILD)/final/hjp_slice.spef VIEW_LIB=$(SLICE_BUILD)/views/hjp_slice_$$corner.lib \
-	    $(call slice_run,flow/common/write_views.tcl,abstract_$$corner) CORNERS=$$corner || exit 1; \
-	  cp $(SLICE_BUILD)/final/hjp_slice.spef $(SLICE_BUILD)/views/hjp_slice_$$corner.spef; \
+	  cp $(SLICE_BUILD)/final/hjp_slice.spef $(SLICE_BUILD)/views/hjp_slice_$$corner.spef || exit 1; \
 	done
 	cp $(SLICE_BUILD)/final/hjp_slice.v $(SLICE_BUILD)/final/hjp_slice.gds $(SLICE_BUILD)/views/
 	cp $< $@

@@ -219,7 +219,10 @@ def read_slack(path):
 
 def read_expected(path):
     expected = {}
+    source = None
     for line in need(path, "expected port slack").read_text().splitlines():
+        if line.startswith("#") and source is None:
+            source = line.lstrip("# ").strip()
         if line.startswith("#") or not line.strip():
             continue
         words = line.split("\t")
@@ -228,7 +231,7 @@ def read_expected(path):
         expected[(words[0], words[1], words[2])] = float(words[3])
     if not expected:
         raise Failure(f"{path} holds no figures")
-    return expected
+    return expected, source
 
 
 def reference_spread(path, corner):
@@ -253,12 +256,17 @@ def body(results):
     parser.add_argument("--lib", action="append", required=True, help="CORNER=engine view")
     parser.add_argument("--kit-lib", action="append", required=True, help="CORNER=kit Liberty with the port drivers")
     parser.add_argument("--sdc", required=True, help="the die-level constraints of the mode")
+    parser.add_argument("--mode", default="func", help="the mode of the views and constraints")
     parser.add_argument("--expected", required=True)
     parser.add_argument("--tolerance-ps", type=float, required=True)
     parser.add_argument("--tolerance-share", type=float, default=0.0,
                         help="share of a figure allowed where it exceeds --tolerance-ps")
     parser.add_argument("--unused", nargs="*", default=[],
                         help="port patterns that the views' mode does not use, left out of the comparison")
+    parser.add_argument("--uncredited", action="store_true",
+                        help="the expected figures give no common clock path credit at the outputs")
+    parser.add_argument("--required", nargs="*", default=[],
+                        help="port patterns that need a setup and a hold figure at every corner")
     parser.add_argument("--asynchronous", nargs="*", default=[],
                         help="resets whose bound ignores the clock latency, which a view cannot hold")
     parser.add_argument("--work", required=True)
@@ -275,7 +283,8 @@ def body(results):
 
     views = dict(item.split("=", 1) for item in args.lib)
     kit = dict(item.split("=", 1) for item in args.kit_lib)
-    expected = read_expected(args.expected)
+    expected, source = read_expected(args.expected)
+    results.note(f"{args.mode}: expected figures from {args.expected}: {source or 'no header'}")
     top = "hjp_engine_wrapper"
     instance = "u_engine"
     wrapper = work / f"{top}.v"
@@ -284,15 +293,27 @@ def body(results):
     for corner in CORNERS:
         if corner not in views or corner not in kit:
             raise Failure(f"no view or kit Liberty given for the {corner} corner")
+        label = f"{args.mode} {corner}"
+        prefix = corner if args.mode == "func" else f"{args.mode}_{corner}"
 
         # TIMING VIEW
         pins = read_liberty(views[corner], "hjp_engine")
         missing = sorted(set(def_pins) - set(pins))
-        results.check(not missing, f"{corner}: every signal pin of the DEF is in the Liberty"
+        results.check(not missing, f"{label}: every signal pin of the DEF is in the Liberty"
                       + (f", missing {', '.join(missing[:5])}" if missing else ""))
         turned = sorted(name for name in def_pins if name in pins and pins[name]["direction"] != def_pins[name][0])
-        results.check(not turned, f"{corner}: every Liberty pin has the DEF's direction"
+        results.check(not turned, f"{label}: every Liberty pin has the DEF's direction"
                       + (f", not {', '.join(turned[:5])}" if turned else ""))
+
+        # A port that must be judged in this mode may not lack a figure, or
+        # its comparison would be skipped without a word.
+        if args.required:
+            unfigured = sorted(f"{port} {check}" for port in def_pins for check in ("setup", "hold")
+                               if any(fnmatch.fnmatchcase(port, pattern) for pattern in args.required)
+                               and (port, corner, check) not in expected)
+            results.check(not unfigured, f"{label}: every port of {' '.join(args.required)} has an expected"
+                          " setup and hold figure"
+                          + (f", {len(unfigured)} lack one: {', '.join(unfigured[:4])}" if unfigured else ""))
 
         # Each check that sign-off timed at a port needs its arc in the view.
         absent = []
@@ -305,7 +326,7 @@ def body(results):
             if def_pins[port][0] == "output" and not any(kind in ("rising_edge", "falling_edge") for _, kind in arcs):
                 absent.append(f"no clock-to-output arc at {port}")
         absent = sorted(set(absent))
-        results.check(not absent, f"{corner}: every port check of sign-off has its arc in the view"
+        results.check(not absent, f"{label}: every port check with an expected figure has its arc in the view"
                       + (f": {'; '.join(absent[:4])}" if absent else ""))
 
         # READ-BACK
@@ -318,13 +339,13 @@ def body(results):
                                    work / f"readback_{corner}.log", args.timeout, env=env)
         if status != 0 or not out.is_file():
             tail = " | ".join(log.strip().splitlines()[-3:])
-            raise Failure(f"{corner}: the views could not be read back (exit {status}): {tail}")
+            raise Failure(f"{label}: the views could not be read back (exit {status}): {tail}")
         errors = [line for line in log.splitlines() if line.startswith("[ERROR") or line.startswith("Error")]
         if errors:
-            raise Failure(f"{corner}: the read-back reports {errors[0][:100]}")
+            raise Failure(f"{label}: the read-back reports {errors[0][:100]}")
         slack = read_slack(out)
         gone = sorted(set(def_pins) - set(slack))
-        results.check(not gone, f"{corner}: every port of the engine is a port of the wrapper"
+        results.check(not gone, f"{label}: every port of the engine is a port of the wrapper"
                       + (f", missing {', '.join(gone[:5])}" if gone else ""))
 
         # COMPARISON
@@ -349,7 +370,7 @@ def body(results):
             value = setup if check == "setup" else hold
             compared += 1
             if math.isinf(value):
-                optimistic.append(f"{port} {check}: no check in the read-back, sign-off {figure:.1f} ps")
+                optimistic.append(f"{port} {check}: no check in the read-back, expected {figure:.1f} ps")
                 continue
             side = f"{direction}_{check}"
             if value < worst.get(side, (math.inf, ""))[0]:
@@ -358,29 +379,36 @@ def body(results):
             # read-back's error grows with the path: a port with hundreds of
             # ps of slack may read a few percent better than sign-off.
             allowance = max(args.tolerance_ps, args.tolerance_share * abs(figure))
+            # Figures from the layout's own timing lack sign-off's credit for
+            # the tree that an output's launch register shares with the
+            # reference register, so an output may read up to the spread
+            # better than them. In func they read 10 to 51 ps below sign-off.
+            if args.uncredited and direction == "output":
+                allowance = spread + args.tolerance_ps
             if value > figure + allowance:
-                optimistic.append(f"{port} {check}: {value:.1f} ps against sign-off {figure:.1f} ps")
+                optimistic.append(f"{port} {check}: {value:.1f} ps against expected {figure:.1f} ps")
             elif direction == "output" and value < figure - spread - args.tolerance_ps:
-                pessimistic.append(f"{port} {check}: {value:.1f} ps against sign-off {figure:.1f} ps")
+                pessimistic.append(f"{port} {check}: {value:.1f} ps against expected {figure:.1f} ps")
             elif value < figure - args.tolerance_ps:
                 below += 1
         if not compared:
-            raise Failure(f"{corner}: no port figure of sign-off to compare")
+            raise Failure(f"{label}: no expected port figure to compare")
         for side, (value, port) in sorted(worst.items()):
-            results.figure(f"{corner}_{side}_ps", round(value, 1))
-            results.note(f"{corner}: worst {side.replace('_', ' ')} {value:.1f} ps at {port}")
-        results.check(not optimistic, f"{corner}: no port of {compared} reads more than {args.tolerance_ps:g} ps"
-                      f" (or {100 * args.tolerance_share:g}% of its slack) better than sign-off" + (f", {len(optimistic)} do: " + "; ".join(optimistic[:3])
+            results.figure(f"{prefix}_{side}_ps", round(value, 1))
+            results.note(f"{label}: worst {side.replace('_', ' ')} {value:.1f} ps at {port}")
+        results.check(not optimistic, f"{label}: no port of {compared} reads more than {args.tolerance_ps:g} ps"
+                      f" (or {100 * args.tolerance_share:g}% of its slack) better than expected"
+                      + (f", outputs {spread + args.tolerance_ps:.1f} ps" if args.uncredited else "") + (f", {len(optimistic)} do: " + "; ".join(optimistic[:3])
                                                   if optimistic else ""))
-        results.check(not pessimistic, f"{corner}: no output reads worse than sign-off by more than the "
+        results.check(not pessimistic, f"{label}: no output reads worse than expected by more than the "
                       f"reference spread of {spread:.1f} ps and {args.tolerance_ps:g} ps"
                       + (f", {len(pessimistic)} do: " + "; ".join(pessimistic[:3]) if pessimistic else ""))
-        results.figure(f"{corner}_ports_below", below)
-        results.note(f"{corner}: {below} port figures read more than {args.tolerance_ps:g} ps worse than sign-off,"
+        results.figure(f"{prefix}_ports_below", below)
+        results.note(f"{label}: {below} port figures read more than {args.tolerance_ps:g} ps worse than expected,"
                      " within the bounds above; asynchronous resets "
                      f"{' '.join(args.asynchronous)} and ports {' '.join(args.unused)} are not compared")
         unjudged = sum(1 for port in def_pins if not any((port, corner, check) in expected for check in ("setup", "hold")))
-        results.note(f"{corner}: {unjudged} ports have no figure in sign-off's report and are not compared")
+        results.note(f"{label}: {unjudged} ports have no expected figure and are not compared")
 
 
 if __name__ == "__main__":

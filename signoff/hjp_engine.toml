@@ -186,7 +186,22 @@ name = "view_without_setup_check"
 build = "python3 tests/faults/drop_view_arc.py build/hjp_engine/views/hjp_engine_slow.lib m_axi_mem0_arready setup_rising"
 command = "make check-views"
 says = "no setup check at m_axi_mem0_arready"
-needs = ["build/hjp_engine/views/hjp_engine_slow.lib", "build/hjp_engine/views/hjp_engine_typical.lib", "build/hjp_engine/views/hjp_engine_fast.lib", "build/hjp_engine/views/hjp_engine.lef", "build/hjp_engine/views/hjp_engine_func.sdc", "build/hjp_engine/final/hjp_engine.def"]
+needs = ["build/hjp_engine/views/hjp_engine_slow.lib", "build/hjp_engine/views/hjp_engine_typical.lib", "build/hjp_engine/views/hjp_engine_fast.lib",
+         "build/hjp_engine/views/hjp_engine_shift_slow.lib", "build/hjp_engine/views/hjp_engine_shift_typical.lib", "build/hjp_engine/views/hjp_engine_shift_fast.lib",
+         "build/hjp_engine/views/hjp_engine.lef", "build/hjp_engine/views/hjp_engine_func.sdc", "build/hjp_engine/views/hjp_engine_mbist.sdc",
+         "build/hjp_engine/views/hjp_engine_shift.sdc", "build/hjp_engine/views.work/port_slack_shift.tsv", "build/hjp_engine/final/hjp_engine.def"]
+
+# A shift view whose chain output lost its clock-to-output arc must fail
+# the read-back in shift mode.
+[[fault]]
+name = "shift_view_without_scan_out_arcs"
+build = "python3 tests/faults/drop_pin_arcs.py build/hjp_engine/views/hjp_engine_shift_slow.lib 'scan_out[5]'"
+command = "make check-views"
+says = "no clock-to-output arc at scan_out[5]"
+needs = ["build/hjp_engine/views/hjp_engine_slow.lib", "build/hjp_engine/views/hjp_engine_typical.lib", "build/hjp_engine/views/hjp_engine_fast.lib",
+         "build/hjp_engine/views/hjp_engine_shift_slow.lib", "build/hjp_engine/views/hjp_engine_shift_typical.lib", "build/hjp_engine/views/hjp_engine_shift_fast.lib",
+         "build/hjp_engine/views/hjp_engine.lef", "build/hjp_engine/views/hjp_engine_func.sdc", "build/hjp_engine/views/hjp_engine_mbist.sdc",
+         "build/hjp_engine/views/hjp_engine_shift.sdc", "build/hjp_engine/views.work/port_slack_shift.tsv", "build/hjp_engine/final/hjp_engine.def"]
 
 # An SRAM enable held high on idle cycles changes nothing at the pins, so
 # only the bench's idle-cycle check and the check on the final netlists see it.

@@ -1,6 +1,8 @@
 """Constraint sets of the engine's views, cut from the layout flow's SDC."""
 import argparse
+import os
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -93,22 +95,62 @@ def reference_block(table):
     return "\n".join(lines)
 
 
+# Every SDC command is logged with its arguments and the helper is not read,
+# so that two modes compare by what they apply, not by their text.
+TRACE = """
+rename source tcl_source
+proc source {path} {}
+proc unknown {args} {
+  puts [join $args " "]
+  return "\\[[join $args " "]\\]"
+}
+tcl_source [lindex $argv 0]
+"""
+
+
+def applied(flow_sdc, mode):
+    environment = dict(os.environ, SIGNOFF_MODE=mode)
+    result = subprocess.run(["tclsh", "/dev/stdin", flow_sdc], input=TRACE, capture_output=True,
+                            text=True, env=environment)
+    if result.returncode != 0:
+        sys.exit(f"views_sdc: the flow SDC stops in {mode} mode: {result.stderr.strip()[:200]}")
+    return result.stdout.splitlines()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow-sdc", required=True)
     parser.add_argument("--mode", required=True, choices=["views", "func", "shift", "mbist"])
+    parser.add_argument("--view-mode", default="flow", choices=["flow", "shift"],
+                        help="mode of the timing views' constraints (--mode views)")
+    parser.add_argument("--same-as", help="with --mode, check that the mode applies this mode's constraints")
     parser.add_argument("--reference", action="append", default=[], help="CORNER=FILE of reference arrivals")
-    parser.add_argument("--header", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--header")
+    parser.add_argument("--out")
     args = parser.parse_args()
+
+    # A mode that applies another's constraints is timed by that mode's views.
+    if args.same_as:
+        ours = applied(args.flow_sdc, args.mode)
+        theirs = applied(args.flow_sdc, args.same_as)
+        if ours != theirs:
+            changed = [line for line in ours if line not in theirs] + [line for line in theirs if line not in ours]
+            sys.exit(f"views_sdc: {args.mode} applies other constraints than {args.same_as} "
+                     f"({len(changed)} commands, first '{changed[0][:100] if changed else 'order'}'), "
+                     f"so it needs timing views of its own")
+        print(f"views_sdc: {args.mode} applies the {len(ours)} SDC commands of {args.same_as}")
+        return
+    if not (args.header and args.out):
+        parser.error("--header and --out are needed")
 
     text = Path(args.flow_sdc).read_text()
     header = "".join(f"# {line}\n" for line in args.header.split("\n"))
 
     if args.mode == "views":
-        # Layout flow's set, without port drivers, for write_timing_model.
-        text = replace_once(text, MODE_SWITCH, "# The layout flow's set, with scan_en and test_mode left free.\nset sdc_mode flow\n",
-                            "the mode switch")
+        # Layout flow's set, or shift, without port drivers, for write_timing_model.
+        fixed = {"flow": "# The layout flow's set, with scan_en and test_mode left free.\nset sdc_mode flow\n",
+                 "shift": "# Shift, with scan_en and test_mode held high.\nset sdc_mode shift\n"}
+        text = replace_once(text, MODE_SWITCH, fixed[args.view_mode], "the mode switch")
         text = replace_once(text, DRIVING_CELL, "", "set_driving_cell")
     else:
         table = read_references(args.reference)

@@ -22,7 +22,25 @@ if {[info exists ::env(VIEW_REFERENCE)]} {
   close $file
 }
 
+# PORT SLACK
+# The routed engine's own slack at each port, in the read-back's table
+# format. An input counts at the port, so its figure is the worst path that
+# starts there. Clock ports and unconstrained ports are left out.
+if {[info exists ::env(VIEW_PORT_SLACK)]} {
+  set file [open $::env(VIEW_PORT_SLACK) w]
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    foreach {check property} {setup slack_max hold slack_min} {
+      set slack [get_property $port $property]
+      if {$slack ne "" && abs($slack) < 1e20} {
+        puts $file [format "%s\t%s\t%s\t%.1f" $name $corner $check $slack]
+      }
+    }
+  }
+  close $file
+}
+
 # TIMING VIEW
 if {[info exists ::env(VIEW_LIB)]} {
-  write_timing_model -corner $corner -library_name hjp_engine_$corner $::env(VIEW_LIB)
+  write_timing_model -corner $corner -library_name [file rootname [file tail $::env(VIEW_LIB)]] $::env(VIEW_LIB)
 }
