@@ -28,7 +28,9 @@ check_space := $(check_empty) $(check_empty)
 check_list = $(subst $(check_space),$(check_comma),$(strip $(1)))
 
 CHECK_MODELS := $(addprefix $(CHECK_ROOT)/models/,macro_enables_pkg.sv fakeram_256x128.v fakeregfile_64x64.v fakeregfile_128x64.v)
-CHECK_BENCH := $(addprefix $(CHECK_ROOT)/tb/,hjp_tb_pkg.sv hjp_tb_memory.sv hjp_engine_tb.sv)
+CHECK_BENCH_DIR ?= $(CHECK_ROOT)/tb
+CHECK_BENCH ?= $(addprefix $(CHECK_BENCH_DIR)/,hjp_tb_pkg.sv hjp_tb_memory.sv hjp_engine_tb.sv)
+CHECK_DESIGN ?= design.json
 CHECK_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 
 # NETLISTS
@@ -80,7 +82,7 @@ check-power:
 	  $(addprefix --block-instance ,$(CHECK_SLICES)) \
 	  $(if $(CHECK_ENGINE_SPEF),--top-spef $(CHECK_ENGINE_SPEF) --block-spef $(CHECK_SLICE_SPEF)) \
 	  $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --bench ,$(CHECK_BENCH)) --bench-top hjp_engine_tb \
-	  --dump-top tests/netlist/hjp_power_tb.sv --include tb \
+	  --dump-top tests/netlist/hjp_power_tb.sv --include $(CHECK_BENCH_DIR) \
 	  --run workload=+test=workload:steady_start_ns:steady_end_ns \
 	  --run idle=+test=idle:idle_start_ns:idle_end_ns \
 	  --run one_slice=+test=one_slice:steady_start_ns:steady_end_ns \
@@ -128,7 +130,7 @@ CHECK_XPROP_SLICE_NETLIST ?= $(CHECK_ROOT)/build/synth/hjp_slice/hjp_slice.v
 CHECK_XPROP_ENGINE_NETLIST ?= $(CHECK_ROOT)/build/synth/hjp_engine/hjp_engine.v
 check-xprop:
 	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_xprop.py --simulator '$(FOUR_STATE_SIM)' \
-	  --design design.json --bench tests/netlist/hjp_engine_xprop_tb.sv \
+	  --design $(CHECK_DESIGN) --bench tests/netlist/hjp_engine_xprop_tb.sv \
 	  --netlist $(CHECK_XPROP_ENGINE_NETLIST) --netlist $(CHECK_XPROP_SLICE_NETLIST) \
 	  $(addprefix --model ,$(CHECK_MODELS)) --kit-verilog $(CHECK_KIT_VERILOG) --work $(CHECK_WORK)/xprop
 
@@ -137,14 +139,14 @@ check-bist:
 	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_bist.py --simulator '$(FOUR_STATE_SIM)' \
 	  --stage '$(CHECK_STAGE_NAME)' --netlist $(CHECK_ENGINE_NETLIST) --netlist $(CHECK_SLICE_NETLIST) \
 	  $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --bench ,$(CHECK_BENCH)) --bench-top hjp_engine_tb \
-	  --include tb --run +test=mbist --run '+test=mbist +mbist_stuck' \
+	  --include $(CHECK_BENCH_DIR) --run +test=mbist --run '+test=mbist +mbist_stuck' \
 	  --kit-verilog $(CHECK_KIT_VERILOG) --work $(CHECK_WORK)/bist/$(CHECK_STAGE)
 
 # READ-BACK OF THE ENGINE'S VIEWS
 # A wrapper with one engine, read by its abstract and timing views under the
-# die-level constraints, one session a corner, against the port figures of
-# the engine's last sign-off. views-expected writes those figures after a new
-# sign-off.
+# die-level constraints of each mode, one session a corner, against the port
+# figures of the engine's last sign-off. views-expected writes those figures
+# after a new sign-off.
 VIEWS_STA_EXE ?= $(PNR_EXE)
 CHECK_VIEWS_DIR ?= $(CHECK_ROOT)/build/hjp_engine/views
 CHECK_VIEWS_EXPECTED ?= tests/cases/hjp_engine_port_slack.tsv
@@ -153,31 +155,56 @@ CHECK_VIEWS_TOLERANCE_SHARE ?= 0
 CHECK_VIEWS_SIGNOFF ?= $(CHECK_ROOT)/build/signoff/hjp_engine
 check_view_corner = $(1)=$(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(2)_nldm_220122.lib.gz
 
+# Shift is compared with sign-off's shift figures once views-expected has
+# written them. Until then it is compared with the routed engine's own shift
+# timing from make engine-views, whose header the check prints. Those
+# figures give the outputs no credit for the clock tree shared with the
+# reference register, so outputs may read up to that spread better.
+CHECK_VIEWS_SIGNOFF_SHIFT ?= tests/cases/hjp_engine_port_slack_shift.tsv
+CHECK_VIEWS_SHIFT_SIGNOFF := $(wildcard $(CHECK_VIEWS_SIGNOFF_SHIFT))
+CHECK_VIEWS_EXPECTED_SHIFT ?= $(or $(CHECK_VIEWS_SHIFT_SIGNOFF),$(CHECK_ENGINE_REFERENCE)/port_slack_shift.tsv)
+CHECK_VIEWS_SHIFT_CREDIT := $(if $(CHECK_VIEWS_SHIFT_SIGNOFF),,--uncredited)
+
+# $(1) mode, $(2) stem of its timing views, $(3) expected figures, $(4) ports
+# left out, $(5) ports that must have figures
+check_view_mode = $(CHECK_PYTHON) scripts/check_views.py --mode $(1) --sta '$(VIEWS_STA_EXE)' \
+  --script scripts/views_readback.tcl --def $(CHECK_ENGINE_DEF) \
+  --lef $(CHECK_VIEWS_DIR)/hjp_engine.lef --tech-lef $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach corner,slow typical fast,--lib $(corner)=$(CHECK_VIEWS_DIR)/$(2)_$(corner).lib) \
+  --kit-lib $(call check_view_corner,slow,SS) --kit-lib $(call check_view_corner,typical,TT) \
+  --kit-lib $(call check_view_corner,fast,FF) --sdc $(CHECK_VIEWS_DIR)/hjp_engine_$(1).sdc \
+  --expected $(3) --tolerance-ps $(CHECK_VIEWS_TOLERANCE_PS) \
+  --tolerance-share $(CHECK_VIEWS_TOLERANCE_SHARE) --asynchronous rst_core_n rst_ring_n trst_n \
+  $(if $(4),--unused $(4)) $(if $(5),--required $(5)) --work $(CHECK_WORK)/views/$(1)
+
 .PHONY: check-views views-expected
-# The views hold the functional mode, in which scan_en keeps every scan mux on
-# its functional input, so the scan ports' figures are not compared.
+# In func and mbist scan_en keeps every scan mux on its functional input, so
+# the scan ports are left out there. MBIST is read with the functional views
+# and figures only while its constraints apply exactly those of func. In
+# shift scan_en and test_mode are constant, and every scan port must have
+# its figures. Every mode runs, and any failure fails the target.
 check-views:
-	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_views.py --sta '$(VIEWS_STA_EXE)' \
-	  --script scripts/views_readback.tcl --def $(CHECK_ENGINE_DEF) \
-	  --lef $(CHECK_VIEWS_DIR)/hjp_engine.lef --tech-lef $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
-	  $(foreach corner,slow typical fast,--lib $(corner)=$(CHECK_VIEWS_DIR)/hjp_engine_$(corner).lib) \
-	  --kit-lib $(call check_view_corner,slow,SS) --kit-lib $(call check_view_corner,typical,TT) \
-	  --kit-lib $(call check_view_corner,fast,FF) --sdc $(CHECK_VIEWS_DIR)/hjp_engine_func.sdc \
-	  --expected $(CHECK_VIEWS_EXPECTED) --tolerance-ps $(CHECK_VIEWS_TOLERANCE_PS) \
-	  --tolerance-share $(CHECK_VIEWS_TOLERANCE_SHARE) \
-	  --asynchronous rst_core_n rst_ring_n trst_n --unused 'scan_in*' 'scan_out*' \
-	  --work $(CHECK_WORK)/views
+	cd $(CHECK_ROOT) && status=0; \
+	$(call check_view_mode,func,hjp_engine,$(CHECK_VIEWS_EXPECTED),'scan_in*' 'scan_out*',) || status=1; \
+	{ $(CHECK_PYTHON) flow/hjp_engine/views_sdc.py --flow-sdc constraints/hjp_engine/flow.sdc \
+	    --mode mbist --same-as func && \
+	  $(call check_view_mode,mbist,hjp_engine,$(CHECK_VIEWS_EXPECTED),'scan_in*' 'scan_out*',); } || status=1; \
+	$(call check_view_mode,shift,hjp_engine_shift,$(CHECK_VIEWS_EXPECTED_SHIFT),scan_en test_mode,'scan_in*' 'scan_out*') \
+	  $(CHECK_VIEWS_SHIFT_CREDIT) || status=1; \
+	exit $$status
 
 views-expected:
 	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/port_slack.py --signoff $(CHECK_VIEWS_SIGNOFF) \
 	  --def $(CHECK_ENGINE_DEF) --mode func --out $(CHECK_VIEWS_EXPECTED)
+	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/port_slack.py --signoff $(CHECK_VIEWS_SIGNOFF) \
+	  --def $(CHECK_ENGINE_DEF) --mode shift --out $(CHECK_VIEWS_SIGNOFF_SHIFT)
 
 # SRAM ENABLES ON IDLE CYCLES
 check-sram-idle:
 	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_sram_idle.py --simulator '$(FOUR_STATE_SIM)' \
 	  --stage '$(CHECK_STAGE_NAME)' --netlist $(CHECK_ENGINE_NETLIST) --netlist $(CHECK_SLICE_NETLIST) \
 	  $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --bench ,$(CHECK_BENCH)) --bench-top hjp_engine_tb \
-	  --include tb --run +test=idle \
+	  --include $(CHECK_BENCH_DIR) --run +test=idle \
 	  --kit-verilog $(CHECK_KIT_VERILOG) --work $(CHECK_WORK)/sram_idle/$(CHECK_STAGE)
 
 # SLICE FLOORPLAN AND CHAINS
@@ -188,3 +215,35 @@ CHECK_FLOORPLAN_PLAN ?= $(CHECK_ROOT)/build/hjp_slice/floorplan/floorplan.json
 check-floorplan:
 	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_floorplan.py --def $(CHECK_FLOORPLAN_DEF) \
 	  $(addprefix --lef ,$(SLICE_CHECK_LEFS)) --config $(SLICE_CONFIG) --plan $(CHECK_FLOORPLAN_PLAN)
+
+# CHECKS OF THE ECO
+# The same checks on the netlists, layouts, views and sign-off reports of
+# the ECO of release 1.1, with the patched bench. eco-check-NAME runs one
+# of them. A setting given on the command line, as a planted fault gives
+# it, stands.
+ECO_CHECK_VIEWS ?= $(CHECK_ROOT)/build/eco/hjp_engine/views
+eco_check_setting = $(if $(filter command line,$(origin $(1))),,$(1)='$(2)')
+ECO_CHECK_SETTINGS = \
+  $(call eco_check_setting,CHECK_SLICE_FINAL,$(CHECK_ROOT)/build/eco/hjp_slice/final) \
+  $(call eco_check_setting,CHECK_ENGINE_FINAL,$(CHECK_ROOT)/build/eco/hjp_engine/final) \
+  $(call eco_check_setting,CHECK_XPROP_SLICE_NETLIST,$(CHECK_ROOT)/build/eco/synth/hjp_slice/hjp_slice.v) \
+  $(call eco_check_setting,CHECK_BENCH_DIR,$(CHECK_ROOT)/build/eco/src/tb) \
+  $(call eco_check_setting,CHECK_DESIGN,designs/hjp_engine_eco.json) \
+  $(call eco_check_setting,CHECK_WORK,$(CHECK_ROOT)/build/checks-eco) \
+  $(call eco_check_setting,CHECK_SIGNOFF_REPORTS,$(CHECK_ROOT)/build/signoff/hjp_engine_eco/report.json $(CHECK_ROOT)/build/signoff/hjp_slice_eco/report.json) \
+  $(call eco_check_setting,CHECK_ENGINE_REFERENCE,$(ECO_CHECK_VIEWS).work) \
+  $(call eco_check_setting,CHECK_VIEWS_DIR,$(ECO_CHECK_VIEWS)) \
+  $(call eco_check_setting,CHECK_VIEWS_SIGNOFF,$(CHECK_ROOT)/build/signoff/hjp_engine_eco) \
+  $(call eco_check_setting,CHECK_VIEWS_EXPECTED,tests/cases/hjp_engine_eco_port_slack.tsv) \
+  $(call eco_check_setting,CHECK_VIEWS_SIGNOFF_SHIFT,tests/cases/hjp_engine_eco_port_slack_shift.tsv)
+
+ECO_CHECKS := check-slvt check-gating check-power check-ir-sum check-flat-timing check-scan-slice \
+  check-scan-engine check-xprop check-bist check-views check-sram-idle
+.PHONY: checks-eco eco-views-expected $(addprefix eco-,$(ECO_CHECKS))
+checks-eco: $(addprefix eco-,$(ECO_CHECKS))
+
+$(addprefix eco-,$(ECO_CHECKS)): eco-%:
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_SETTINGS)
+
+eco-views-expected:
+	$(MAKE) --no-print-directory views-expected $(ECO_CHECK_SETTINGS)

@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-NETLIST = Path("build/hjp_engine/final/hjp_engine.v")
+NETLIST = Path(sys.argv[1] if len(sys.argv) > 1 else "build/hjp_engine/final/hjp_engine.v")
 MACRO_CE = re.compile(r"(fakeram_256x128\s+\S+\s*\(.*?\.ce_in\()([^()]*)(\))", re.S)
 
 
