@@ -43,6 +43,18 @@ SYNTH_DIR := $(BUILD)/synth
 SLICE_NETLIST := $(SYNTH_DIR)/hjp_slice/hjp_slice.v
 ENGINE_NETLIST := $(SYNTH_DIR)/hjp_engine/hjp_engine.v
 
+# ECO OF RELEASE 1.1
+# Patched copies of the sources, the synthesis of the patched slice and of
+# the ECO's added logic, and the ECO's layouts, all under build/eco.
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_SOURCES_STAMP := $(ECO_BUILD)/sources.sha256
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_SLICE_RTL := $(addprefix $(ECO_SRC)/,$(SLICE_RTL))
+ECO_ENGINE_RTL := $(addprefix $(ECO_SRC)/,$(ENGINE_RTL))
+ECO_CELL_RTL := $(ECO_SRC)/rtl/common/hjp_pkg.sv $(ECO_SRC)/rtl/common/clock_gate.sv eco/entry_waits.sv
+ECO_CELL_SDC := eco/entry_waits.sdc
+
 .PHONY: all synth eq early check-lock ci
 all: synth
 
@@ -50,6 +62,7 @@ include tools/tools.mk
 include flow/slice.mk
 include flow/engine.mk
 include flow/views.mk
+include flow/eco.mk
 include flow/checks.mk
 
 synth: synth-slice synth-engine
@@ -66,19 +79,24 @@ early: $(SLICE_NETLIST) $(ENGINE_NETLIST)
 	signoff run signoff/hjp_engine.toml --early $(ENGINE_NETLIST) --out $(BUILD)/signoff/early/hjp_engine
 
 # SIGN-OFF
-# Every level from RTL to GDS in order, the sign-off command on each level
-# in turn, and the project's own checks on the final netlists. Every step
-# runs, and the target fails if any of them failed.
+# Every level from RTL to GDS in order, release 1.0 and then its ECO, the
+# sign-off command on each configuration in turn, and the project's own
+# checks on the final netlists of both. Every step runs, and the target
+# fails if any of them failed.
 .PHONY: signoff handoff
 signoff:
 	$(MAKE) synth
 	$(MAKE) slice-final
 	$(MAKE) engine-sources
 	$(MAKE) slice-views engine-views
+	$(MAKE) eco eco-engine-views
 	status=0; \
 	signoff run signoff/hjp_slice.toml || status=1; \
 	signoff run signoff/hjp_engine.toml || status=1; \
+	signoff run signoff/hjp_slice_eco.toml || status=1; \
+	signoff run signoff/hjp_engine_eco.toml || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

@@ -29,6 +29,12 @@ step model-tests python3 -m pytest -q tests/test_model.py
 step engine-function signoff run signoff/hjp_engine.toml --only "$ENGINE_FUNCTION_CHECKS" --out build/signoff/ci/hjp_engine
 step slice-function signoff run signoff/hjp_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci/hjp_slice
 
+# FUNCTION OF THE ECO, BOTH LEVELS
+# The patches of release 1.1 are applied to copies of rtl/ and tb/.
+step eco-sources make eco-sources
+step eco-engine-function signoff run signoff/hjp_engine_eco.toml --only lock,design,bench,mutants --out build/signoff/ci/hjp_engine_eco
+step eco-slice-function signoff run signoff/hjp_slice_eco.toml --only lock,design,bench,mutants --out build/signoff/ci/hjp_slice_eco
+
 # SLICE FLOW THROUGH PLACEMENT
 step slice-place make slice-place
 step slice-floorplan-check make slice-check
