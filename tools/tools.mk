@@ -27,47 +27,55 @@ FORCE:
 # first, so that the netlist, the reference and the hash all see one text
 # while the RTL is being edited. The stamp is rewritten only when its content
 # differs, so make sees it as unchanged otherwise.
-# $(1) level, $(2) sources, $(3) other inputs, $(4) settings
+# $(1) level, $(2) sources, $(3) other inputs, $(4) settings, $(5) output root
 define stage_inputs
-	@rm -rf $(SYNTH_DIR)/$(1)/rtl.new
-	@mkdir -p $(SYNTH_DIR)/$(1)/rtl.new
-	@cp --parents $(2) $(SYNTH_DIR)/$(1)/rtl.new/
-	@{ printf '%s\n' $(4); $(GATESYN) --version; cd $(SYNTH_DIR)/$(1)/rtl.new && sha256sum $(2); } > $@.list
+	@rm -rf $(5)/$(1)/rtl.new
+	@mkdir -p $(5)/$(1)/rtl.new
+	@cp --parents $(2) $(5)/$(1)/rtl.new/
+	@{ printf '%s\n' $(4); $(GATESYN) --version; cd $(5)/$(1)/rtl.new && sha256sum $(2); } > $@.list
 	@sha256sum $(3) >> $@.list
 	@sha256sum < $@.list > $@.new
-	@if cmp -s $@.new $@ && [ -d $(SYNTH_DIR)/$(1)/rtl ]; then \
-	  rm -rf $@.new $(SYNTH_DIR)/$(1)/rtl.new; \
+	@if cmp -s $@.new $@ && [ -d $(5)/$(1)/rtl ]; then \
+	  rm -rf $@.new $(5)/$(1)/rtl.new; \
 	else \
-	  rm -rf $(SYNTH_DIR)/$(1)/rtl; mv $(SYNTH_DIR)/$(1)/rtl.new $(SYNTH_DIR)/$(1)/rtl; mv $@.new $@; \
+	  rm -rf $(5)/$(1)/rtl; mv $(5)/$(1)/rtl.new $(5)/$(1)/rtl; mv $@.new $@; \
 	  echo "$(1): inputs changed"; \
 	fi
 endef
 
 # SYNTHESIS
-# $(1) level, $(2) sources, $(3) constraints, $(4) macros, $(5) black boxes
+# $(1) level, $(2) sources, $(3) constraints, $(4) macros, $(5) black boxes,
+# $(6) output root
 define synthesis_rules
-$(SYNTH_DIR)/$(1)/inputs.sha256: FORCE
-	$$(call stage_inputs,$(1),$(2),$(3) $(SLOW_LIBS) $(foreach m,$(4),$(LIB_DIR)/$(m).lib) tools/synth.tcl,'$(DONT_USE)' '$(SYNTH_EFFORT)' '$(5)')
+$(6)/$(1)/inputs.sha256: FORCE
+	$$(call stage_inputs,$(1),$(2),$(3) $(SLOW_LIBS) $(foreach m,$(4),$(LIB_DIR)/$(m).lib) tools/synth.tcl,'$(DONT_USE)' '$(SYNTH_EFFORT)' '$(5)',$(6))
 
-$(SYNTH_DIR)/$(1)/$(1).v: $(SYNTH_DIR)/$(1)/inputs.sha256
+$(6)/$(1)/$(1).v: $(6)/$(1)/inputs.sha256
 	@echo "synthesis of $(1)"
-	@rm -rf $(SYNTH_DIR)/$(1)/stages
-	@SYNTH_TOP=$(1) SYNTH_OUT=$(SYNTH_DIR)/$(1) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	@rm -rf $(6)/$(1)/stages
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(6)/$(1) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(foreach m,$(4),$(LIB_DIR)/$(m).lib)" \
 	SYNTH_LEFS="$(CELL_LEFS) $(foreach m,$(4),$(LEF_DIR)/$(m).lef)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(5)" \
-	SYNTH_RTL="$(addprefix $(SYNTH_DIR)/$(1)/rtl/,$(2))" \
+	SYNTH_RTL="$(addprefix $(6)/$(1)/rtl/,$(2))" \
 	SYNTH_SDC=$(3) SYNTH_SDC_HELPERS=/opt/signoff \
-	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
-	@grep -E 'FLOW-04[0-9]' $(SYNTH_DIR)/$(1)/synth.log
-	@cat $(SYNTH_DIR)/$(1)/$(1).stat
+	$(GATESYN) tools/synth.tcl > $(6)/$(1)/synth.log 2>&1 || { tail -20 $(6)/$(1)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-9]' $(6)/$(1)/synth.log
+	@cat $(6)/$(1)/$(1).stat
 endef
 
-$(eval $(call synthesis_rules,hjp_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLICE_MACROS),))
-$(eval $(call synthesis_rules,hjp_engine,$(ENGINE_RTL),$(ENGINE_SDC),$(ENGINE_MACROS),hjp_slice))
+$(eval $(call synthesis_rules,hjp_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLICE_MACROS),,$(SYNTH_DIR)))
+$(eval $(call synthesis_rules,hjp_engine,$(ENGINE_RTL),$(ENGINE_SDC),$(ENGINE_MACROS),hjp_slice,$(SYNTH_DIR)))
 
 synth-slice: $(SLICE_NETLIST)
 synth-engine: $(ENGINE_NETLIST)
+
+# ECO SYNTHESIS
+# The patched slice, as the reference of the ECO's equivalence, and the
+# ECO's added logic alone, from the patched sources under build/eco/src.
+$(eval $(call synthesis_rules,hjp_slice,$(ECO_SLICE_RTL),$(SLICE_SDC),$(SLICE_MACROS),,$(ECO_SYNTH_DIR)))
+$(eval $(call synthesis_rules,entry_waits,$(ECO_CELL_RTL),$(ECO_CELL_SDC),,,$(ECO_SYNTH_DIR)))
+$(ECO_SYNTH_DIR)/hjp_slice/inputs.sha256 $(ECO_SYNTH_DIR)/entry_waits/inputs.sha256: $(ECO_SOURCES_STAMP)
 
 # EQUIVALENCE
 # The reference is written from the sources that synthesis read. The checker
