@@ -291,3 +291,86 @@ specifies.
      - ``one_slice +then=gates_open`` run (bursts of beats to one slice with
        every clock gate open), which fails on this mutant with unexpected
        results
+
+Entry-wait counter of release 1.1
+---------------------------------
+
+The plan of the ECO (plan, Entry-wait counter) was reviewed before any
+layout work by a reader with no part in it, given the requirements, the plan
+and the change. The reader worked each case below cycle by cycle in
+simulations of the patched RTL and of the release 1.0 RTL with the ECO's
+logic wired to its taps, over about 5,300 cycles with every kind of
+release, a core reset, an MBIST run and reads of all 64 addresses. The two
+gave the same ring and read traces. The bench's own writer, working from the
+interface text alone, added the last two rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The Taps table named the output of ``u_core_reset`` as the active-high
+       reset. That output is ``rst_n``, active low. Wired so, ``entry_wait``
+       is always 0, the counter's gate is always open and every read of
+       0x0F returns 0.
+     - serious
+     - The table names the QN of ``u_core_reset.stage[1]``, which is the
+       active-high reset, and the ECO script taps its nearest copy of the
+       same polarity. The plan's formula reads ``!reset`` where it read
+       ``!rst_n``.
+     - ``equiv`` and ``rtl`` of the ECO's sign-off; ``entry_waits`` and
+       ``entry_resets`` runs on the ECO's netlist
+   * - Full traffic at 130 cycles with 7 probes queued, then MBIST starts.
+       ``ENTRY_WAITS`` reads 99 before the run and 126 during it, where the
+       interface said it keeps its value in a run.
+     - moderate
+     - The interface says that probes already in the slice go on and their
+       waits count, and that the value holds once they are done.
+     - none in the bench; the MBIST runs start from an empty slice
+   * - At 125 cycles one cycle of ``arready`` low adds a wait that recurs
+       every 128 cycles, so "at most a few cycles" does not follow.
+     - moderate
+     - The interface gives the recurrence and the measured figures at 125
+       and 128 cycles for both ways that the probes of a port's slices meet.
+     - ``entry_waits`` run (125 and 128 cycles, two beat patterns)
+   * - With chains (limit 2), 46 cycles with the scoreboard full and a probe
+       at the head are not counted because a chain update holds the
+       bucket-address write port. Neither that cycle nor the window in
+       which a queued re-issue blocks is given at the pins.
+     - moderate
+     - None in the design. The interface says that the count with chains
+       and replays follows stages that the pins show only in part, and that
+       its figures are for single-bucket probes.
+     - ``entry_waits`` checks single-bucket traffic, a chain limit of 1 and
+       error responses only (listed in Known weaknesses)
+   * - The tap on ``alloc_q``'s D adds a gate after the late grant, and the
+       plan did not time it.
+     - minor
+     - ``wait_q`` is clocked from ``alloc_q``'s leaf and its D is one NOR
+       after the grant; the issue request is tapped through a buffer beside
+       ``u_pend_gate``. The first ECO missed setup by 119 ps and 5 ps on
+       these two paths.
+     - the ECO's timing report and its sign-off (slack)
+   * - ``BUSY`` reads 65 for a cycle at 130 cycles, because an entry reused
+       in its release cycle is counted up one cycle before it is counted
+       down. This is in release 1.0.
+     - minor
+     - The interface gives the extra count. The RTL stays as released.
+     - none
+   * - The interface did not give the delay from the probe input to the
+       head of the slice's queue, and the count at 125 cycles moves between
+       0 and 736 with it.
+     - moderate
+     - The interface gives it as 7 cycles.
+     - ``entry_waits`` run, which measures it after each reset
+   * - A fault that also counts cycles in which the read register holds a
+       read that the port has not taken is caught by no run. With
+       ``arready`` high and a fixed latency a port never leaves such a read
+       while the scoreboard is full, and with ``arready`` low the count
+       cannot be derived from the pins.
+     - minor
+     - None. Listed in Known weaknesses.
+     - none

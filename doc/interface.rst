@@ -450,8 +450,8 @@ Slice node (nodes 1 to 4):
    * - 0x00
      - ``ID``
      - RO
-     - 0x484A0002
-     - slice identification
+     - 0x484A0102
+     - slice identification: [31:16] 0x484A, [15:8] revision, [7:0] 0x02
    * - 0x01
      - ``TABLE_BASE_LO``
      - RW
@@ -507,7 +507,78 @@ Slice node (nodes 1 to 4):
      - ``BUSY``
      - RO
      - 0
-     - [6:0] scoreboard entries busy now
+     - [6:0] scoreboard entries busy, one cycle behind; an entry reused in
+       its release cycle counts twice for one cycle, so it can read 65
+   * - 0x0F
+     - ``ENTRY_WAITS``
+     - RO
+     - 0
+     - ``clk_core`` cycles in which a new probe found no free entry
+
+The slice's revision is 1. Revision 0, the first release, reads ``ID`` as
+0x484A0002 and has no ``ENTRY_WAITS``, so a read of 0x0F returns 0 there.
+The top node's ``ID`` is the same in both.
+
+Entry waits
+~~~~~~~~~~~
+
+``ENTRY_WAITS`` shows whether a slice is limited by its 64 scoreboard
+entries, which is the case when the memory latency is longer than the entries
+can cover (see Throughput). A ``clk_core`` cycle counts when all of these hold
+in it:
+
+- the head of the slice's probe queue holds a probe that has no entry yet,
+- the slice's read request register can take a new read: it is empty or its
+  read is taken by the memory port in this cycle, no re-issue is waiting for
+  it, and no earlier allocation is waiting for the bucket-address write port,
+- no entry is free at the start of the cycle, and no entry is released in
+  the cycle for reuse.
+
+An entry released by the last bucket of its chain (next address 0) or by an
+error response is given to the waiting probe in the cycle of its release, so
+that cycle does not count. An entry released at the chain limit is free only
+from the next cycle, so its release cycle counts. A cycle in which the read
+register is held by an earlier read that the port has not taken, or in which
+a re-issue goes first, does not count, however full the scoreboard.
+
+A counted cycle appears in the register from the second rising edge of
+``clk_core`` after it. A read therefore returns the count of the cycles up
+to two cycles before the edge at which the slice's value is taken.
+
+``rst_core_n`` clears the counter and every probe in flight. A probe that is
+waiting when the reset is asserted is lost with the rest, no cycle is counted
+from the moment the reset is asserted until it ends, and a read in the first
+ring access after the reset returns the cycles counted since its end. The
+counter wraps from 0xFFFFFFFF to 0 like the other counters. ``rst_ring_n``
+and ``trst_n`` leave it unchanged. A memory BIST run stops the probe input,
+but probes already in the slice go on and their waits count, so the counter
+holds its value only once they are done. Scan shift loads it with chain
+data.
+
+A probe accepted at the input reaches the head of its slice's probe queue 7
+cycles later while nothing ahead of it is held. Seen at the pins while
+``arready`` is high, an entry is taken two cycles before the AR handshake of
+its read, or three when the other slice of the port has a read from the same
+cycle and is served first. The entry can be given to a waiting probe in the
+cycle after the R handshake of its read, and one cycle later when the read
+ends its probe at the chain limit.
+
+At full rate with 128 cycles of memory latency every entry is busy through
+the steady state, and 67 of every 131 cycles count in each slice (68 of 132
+when every probe ends at a chain limit of 1). At 125 cycles the count depends
+on how the probes of a port's two slices meet. When the two slices take
+probes in alternate cycles, every entry is free again when the next probe
+needs it and nothing counts. When both take a probe in the same cycle, the
+port serves the odd slice first, the even slice's entries are held 129
+cycles, and the even slice counts 64 of every 128 cycles while the rate
+stays at two probes a cycle. At 125 cycles an entry has no cycle to spare,
+so a probe that once waits a cycle (for ``arready`` or the port's choice)
+makes its entry's later probes wait a cycle too, and that wait recurs every
+128 cycles.
+
+With chains and replays the count also follows the re-issue queue and the
+chain updates of the bucket-address write port, which the pins show only in
+part. The figures above are for single-bucket probes.
 
 A configuration write takes effect for probes accepted at the input after its
 packet has left the ring. Probes accepted before the packet entered the ring

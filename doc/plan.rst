@@ -599,6 +599,129 @@ The engine is 1.55:1, a little under the plan's 1.6, because the spine
 grew to 99.09 um for the filter macros' halos and the channel between the
 slices of a row is 4.23 um.
 
+Entry-wait counter (release 1.1)
+--------------------------------
+
+Release 1.0 gives software no way to see that a slice runs out of
+scoreboard entries, which is what limits the rate at memory latencies over
+125 cycles. Release 1.1 adds ``ENTRY_WAITS`` to each slice node and sets the
+slice's revision to 1 in ``ID`` (interface specification, Register ring).
+The change is made as an ECO on the routed slice of release 1.0, so that
+``rtl/`` and ``tb/`` stay as released and make still rebuilds the 1.0
+databases. The RTL and bench changes are patches in ``eco/`` that make
+applies to copies under ``build/eco/``.
+
+In the RTL the slice registers ``request && !alloc`` (the issue unit's
+request for an entry, and the scoreboard's grant) into ``wait_q``, and a
+32-bit counter behind its own clock gate, enabled by ``wait_q``, counts it.
+The register is needed because ``alloc`` comes late from the 64-way
+free-entry picker and must not reach a clock gate enable. The read
+multiplexer takes the counter at address 0x0F.
+
+Taps
+~~~~
+
+Gate and net names of the routed slice are not those of the RTL, so the ECO
+taps pins of registers and clock gates, whose names synthesis keeps, and
+rebuilds the rest. The added logic is written as its own module
+(``eco/entry_waits.sv``) with these taps as ports, and synthesized alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Tapped at
+     - Function there
+   * - ``request_enable``
+     - enable of ``u_issue.u_pend_gate``
+     - ``request || !rst_n``
+   * - ``alloc_next``
+     - D of ``u_scoreboard.alloc_q``
+     - ``alloc && rst_n``
+   * - ``reset``
+     - QN of ``u_core_reset.stage[1]``, nearest buffered copy of the same
+       polarity
+     - ``!rst_n``, active high
+   * - ``clk``
+     - clock input of the existing counters' gates
+     - the slice's gated core clock
+   * - ``test_mode``, scan enable
+     - nearest buffered copy of the port
+     -
+   * - ``access_n``, ``shadow_write_n``, ``shadow_addr_n``
+     - QN of ``u_node.valid_q``, ``u_node.shadow_write``, ``u_node.shadow_addr``
+     - the access pulse and the held packet
+   * - ``snapshot_in``, ``snapshot_out``
+     - D of ``u_node.snapshot[31:0]``, cut and rejoined through the module
+     - the snapshot's load value
+
+``!reset && request_enable && !alloc_next`` is ``request && !alloc`` while
+``rst_n`` is high and 0 in reset, so ``wait_q`` is the RTL's register. Address
+0x0F read 0 in release 1.0 and the new ``ID`` differs from the old one in bit
+8 alone, so the snapshot's new load value is the old one ORed with the
+counter when the held address is 0x0F and with bit 8 when it is 0x00, both
+only in the cycle of the access. The snapshot stays as it was in every other
+cycle. The shadow address is held by the ring side through the handshake, so
+its new paths into the snapshot are the qualified crossing that the release
+1.0 read multiplexer already has.
+
+Cells and placement
+~~~~~~~~~~~~~~~~~~~
+
+The added logic is synthesized for a 650 ps clock, because no timing repair
+follows its placement and the routed slice leaves it the rest of the cycle
+for wires and the counter's clock gate. Its taps are register outputs
+except the grant and the issue request, which come late from the free-entry
+picker and are given 600 and 560 ps. Synthesized so, the logic is 204 cells
+and 23.5 um2: 33 flops, one clock gate, the 32-bit incrementer and its
+reset, the two address decodes, the read select with its buffers and 32
+AND-OR gates in front of the snapshot. The ECO adds a buffer on the
+counter's gated clock (32 sinks, as each release 1.0 counter has) and one
+on the tapped issue request, and may add hold buffers. We bound it at 235
+added cells, 15% over its synthesis, and no cell of release 1.0 may move or
+go. The slice has 8,608 um2 of core at 56% utilization, so the 24 um2 fit
+in free sites without moving a cell.
+
+Each new cell is placed at the mean position of the pins that it connects
+to, taken again over its new neighbours until the positions settle, and the
+detailed placer then legalizes the new cells alone, with every cell of
+release 1.0 locked. The counter lands beside the snapshot registers and
+``wait_q`` beside ``alloc_q``. Fill and decap cells nearest to each new cell
+give up one and a half times its width, and fill is placed again in what is
+left. The changed nets lose their wires and are routed again with the new
+ones, then extraction, the GDS and the slice's views follow as in the full
+flow.
+
+Timing and clock gate
+~~~~~~~~~~~~~~~~~~~~~
+
+The counter's gate hangs on the leaf net that clocks the existing counters'
+gates, and drives its 32 flops through a BUFx8, so its branch has the same
+insertion as theirs. ``wait_q`` is clocked from ``alloc_q``'s leaf, because
+the grant reaches ``alloc_q`` about 40 ps before its edge and the counters'
+leaf comes about 115 ps earlier. A first ECO with ``wait_q`` on that leaf
+missed setup by 119 ps. Its D is then one NOR gate after the grant. The
+issue request feeds ``u_pend_gate``'s enable with little slack, so it is
+tapped through a BUFx2 placed beside the gate. Tapped directly, the wire to
+the new logic cost that enable 15 ps and left it 5 ps short.
+
+The counter's gate is closed while no probe waits, so the idle slice
+sees one more clock pin on the gated branch and no toggling flop. ``wait_q``
+can be 1 only while a probe sits at the head of the probe queue, so the
+slice's root gate is open at the edge that adds it.
+
+Scan
+~~~~
+
+The 33 new flops are scan flops like every other flop. They join the chain
+at the link between two ``clk_core`` flops nearest to them, in order of
+place from the link's first flop, so that chain grows by 33 flops and the
+chain check traces the new length from the netlist. Each takes the copy of
+the scan enable nearest to it. The new links are timed in shift mode by
+sign-off. Shift, reset and load enable keep their priority,
+because the scan multiplexer is inside the flop ahead of the reset and
+enable logic.
+
 Project checks
 --------------
 
