@@ -66,7 +66,8 @@ def body(results):
     if "{files}" not in args.simulator or "{top}" not in args.simulator:
         raise Failure("the simulator command needs {files} and {top}; it is set in the tools' make include")
     design = json.loads(need(args.design).read_text())
-    rtl = [str(Path(args.design).parent / path) for path in design["files"]]
+    # Paths in a design file count from the project's root, where the check runs.
+    rtl = [str(Path(path)) for path in design["files"]]
     for path in [args.bench] + args.model + args.netlist:
         need(path)
     top = Path(args.bench).stem
