@@ -28,7 +28,8 @@ names the target which wrote it, and ``make views`` copies new ones into
      - Target
      - Committed
    * - ``hjp_engine``
-     - LEF, Liberty (slow, typical, fast), SDC (func, shift, mbist)
+     - LEF, Liberty (slow, typical, fast; func and shift), SDC (func, shift,
+       mbist)
      - ``make engine-views``
      - LEF and SDC
    * - ``hjp_engine``
@@ -36,7 +37,7 @@ names the target which wrote it, and ``make views`` copies new ones into
      - ``make engine-final``
      - no
    * - ``hjp_slice``
-     - LEF, Liberty (slow, typical, fast)
+     - LEF, Liberty (slow, typical, fast; func and shift)
      - ``make slice-views``
      - yes
    * - ``hjp_slice``
@@ -45,7 +46,35 @@ names the target which wrote it, and ``make views`` copies new ones into
      - no
 
 The engine's Liberty views are about 5 MB each, so they come only with
-``make handoff``.
+``make handoff``. The views of release 1.1 (Release 1.1 below) come the
+same way from ``make eco-views`` and ``make handoff-eco``, committed in
+``views/eco/`` and collected in ``build/handoff/eco/``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``ENTRY_WAITS`` at address 0x0F of each slice node and
+sets the slice's revision to 1 in ``ID`` (0x484A0102). The interface
+specification gives the exact condition (Register ring, Entry waits).
+Software can read it to see whether its tables are limited by the memory
+latency: at full rate it stays at 0 up to 125 cycles of latency and counts
+67 of every 131 cycles in each slice at 128. The top node and every other
+register are unchanged.
+
+The change is an ECO on the routed slice of release 1.0. The slice keeps
+its outline, pins, pin order and every placed cell, and 206 cells were
+added. The engine's own database is that of release 1.0, extracted and
+merged again with the new slice. For the die level:
+
+- The slice's and the engine's abstracts are the same as in release 1.0.
+- The slice's and the engine's timing views are written again, in func and
+  shift, and differ from release 1.0 only inside the slice.
+- The engine's constraints for each mode are the same, reference arrivals
+  included.
+- Slice chain 1 (engine chains 5, 8, 11 and 14) holds 1,640 flops, 33 more,
+  so a load or an unload takes 1,640 shift cycles. The chains hold 25,283
+  flops.
+
 
 Engine abstract
 ~~~~~~~~~~~~~~~
@@ -672,10 +701,26 @@ the die level should know:
   the slow corner and +7.3 ps of hold at the fast corner.
 - The engine's full-load drop of 1.94% leaves 0.06 points of its 2.0%
   share, and the sum with the slice's is 2.25% against 2.4%.
-- There is no engine timing view in shift mode, and the slices' chain
-  outputs have no arcs in the views, so die-level shift timing is not
-  covered. The read-back leaves out the scan ports, shift and mbist were not
-  read back, and no die-level tool has read the views.
+- The engine's shift read-back is compared with the routed engine's own
+  shift timing, not with sign-off, until ``make views-expected`` writes
+  sign-off's shift figures. Those own figures give outputs no credit for
+  the clock tree shared with the reference register, so outputs may read up
+  to that spread better (78 ps at slow).
+- The engine's sign-off times the slices by their functional views in
+  every mode, shift included, because a block's entry takes one Liberty per
+  corner. The slices' shift views serve ``make engine-views`` and the
+  read-back.
+- The thinnest scan figure through the views is the ``scan_in`` hold at the
+  fast corner, +22.7 ps. A die whose shift clock misses the reference
+  arrival loses that first.
+- MBIST is timed with the functional views. This holds while the mbist and
+  func constraints match command for command, which ``make engine-views``
+  and ``make check-views`` both check.
+- No die-level tool has read the views.
+- ``ENTRY_WAITS`` is checked by the bench for single-bucket probes, a chain
+  limit of 1 and error responses with ``arready`` high. With chains,
+  replays or ``arready`` low the count follows stages that the pins do not
+  show, and no run checks it. ``BUSY`` can read 65 for a cycle.
 - Mutants survive the bench. Slice run 16 keeps two (the row macro's read
   gate held open and a probe-queue gate's reset term), which change only
   the macro's clock and the storage of a free place. The engine's sign-off

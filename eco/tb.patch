@@ -184,10 +184,10 @@ diff -ruN a/tb/hjp_tb_model.svh b/tb/hjp_tb_model.svh
 +        busy[entry] = 1'b0;
 +        open_from[entry] = 1;
 +      end
-+      foreach (entry_events[slice ^ 1][index])
++      for (int index = 0; index < entry_events[slice ^ 1].size(); index++)
 +        if (entry_events[slice ^ 1][index].kind == ENTRY_READ)
 +          partner_read[entry_events[slice ^ 1][index].cycle] = 1'b1;
-+      foreach (entry_events[slice][index]) begin
++      for (int index = 0; index < entry_events[slice].size(); index++) begin
 +        entry_event_t item;
 +        longint open_to;
 +        item = entry_events[slice][index];
@@ -247,11 +247,11 @@ diff -ruN a/tb/hjp_tb_model.svh b/tb/hjp_tb_model.svh
 +      for (int slice = 0; slice < 4; slice++) begin
 +        bit partner_read[longint];
 +        int taken;
-+        foreach (entry_events[slice ^ 1][index])
++        for (int index = 0; index < entry_events[slice ^ 1].size(); index++)
 +          if (entry_events[slice ^ 1][index].kind == ENTRY_READ)
 +            partner_read[entry_events[slice ^ 1][index].cycle] = 1'b1;
 +        taken = 0;
-+        foreach (entry_events[slice][index]) begin
++        for (int index = 0; index < entry_events[slice].size(); index++) begin
 +          entry_event_t item;
 +          item = entry_events[slice][index];
 +          if (item.kind != ENTRY_READ)

@@ -37,15 +37,18 @@ eco-synth: $(ECO_SYNTH_DIR)/hjp_slice/hjp_slice.v $(ECO_CELL_NETLIST)
 # again. The flow's last step then extracts it and streams the GDS, as in the
 # full flow.
 ECO_SLICE_INPUTS := $(ECO_CELL_NETLIST) flow/eco/eco_cells.py flow/eco/slice_eco.tcl \
-  flow/common/scan.tcl flow/eco.mk $(SLICE_BUILD)/stamps/final.hash
+  flow/common/scan.tcl $(SLICE_BUILD)/stamps/final.hash
 ECO_SLICE_SETTINGS := ECO_PREFIX=eco_waits_ ECO_SCOPE=u_regs ECO_BUFFERED_TAPS=request_enable \
   ECO_TAP_BUFFER=BUFx2_ASAP7_75t_L ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L
 ECO_SLICE_ORFS = $(SLICE_ORFS) FLOW_VARIANT=eco
 
 eco-slice: $(ECO_SLICE)/final.done
 
+# The stamp hashes the inputs' content and the settings.
 $(ECO_SLICE)/stamps/eco.hash: $(ECO_SLICE_INPUTS) FORCE
-	$(slice_stamp)
+	@mkdir -p $(dir $@)
+	@{ cat $(ECO_SLICE_INPUTS); echo '$(ECO_SLICE_SETTINGS)'; $(PNR_EXE) -version; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SLICE)/final.done: $(ECO_SLICE)/stamps/eco.hash $(SLICE_BUILD)/final.done
 	rm -rf $(ECO_SLICE)/work $(ECO_SLICE)/final $(ECO_SLICE)/views.done $(ECO_SLICE_RESULTS)
@@ -74,9 +77,10 @@ $(ECO_SLICE)/final.done: $(ECO_SLICE)/stamps/eco.hash $(SLICE_BUILD)/final.done
 	    RUN_LOG_NAME_STEM=eco_clock_$$corner CORNERS=$$corner > $(ECO_SLICE)/final/clock_$$corner.rpt || exit 1; \
 	done
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_SLICE)/final/hjp_slice.def \
-	  PICTURE=$(ECO_SLICE)/final/eco_area.png PICTURE_RESOLUTION=0.01 $(ECO_SLICE_SETTINGS) \
+	  PICTURE=$(ECO_SLICE)/final/eco_area_rgb.png PICTURE_RESOLUTION=0.04 $(ECO_SLICE_SETTINGS) \
 	  $(SLICE_MAKE) FLOW_VARIANT=eco OPENROAD_EXE=openroad run RUN_SCRIPT=$(abspath flow/eco/eco_picture.tcl) \
 	  RUN_LOG_NAME_STEM=eco_picture
+	python3 flow/common/png_palette.py $(ECO_SLICE)/final/eco_area_rgb.png $(ECO_SLICE)/final/eco_area.png
 	cp $< $@
 
 # SLICE VIEWS
@@ -145,3 +149,17 @@ eco-views: eco-slice-views eco-engine-views
 	mkdir -p views/eco/hjp_slice views/eco/hjp_engine
 	cp $(addprefix $(ECO_SLICE)/handoff/,$(VIEWS_SLICE_FILES)) views/eco/hjp_slice/
 	cp $(addprefix $(ECO_ENGINE)/views/,$(VIEWS_ENGINE_FILES)) views/eco/hjp_engine/
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+.PHONY: handoff-eco
+handoff-eco: eco eco-engine-views
+	mkdir -p $(HANDOFF)/eco/hjp_slice $(HANDOFF)/eco/hjp_engine
+	cp $(ECO_SLICE)/handoff/hjp_slice.lef $(ECO_SLICE)/handoff/hjp_slice_*.lib \
+	  $(ECO_SLICE)/final/hjp_slice.v $(ECO_SLICE)/final/hjp_slice.spef \
+	  $(ECO_SLICE)/final/hjp_slice.gds $(ECO_SLICE)/final/hjp_slice.def \
+	  $(SLICE_SDC) $(HANDOFF)/eco/hjp_slice/
+	cp $(ECO_ENGINE)/views/hjp_engine.lef $(ECO_ENGINE)/views/hjp_engine_*.lib \
+	  $(ECO_ENGINE)/views/hjp_engine_*.sdc \
+	  $(ECO_ENGINE)/final/hjp_engine.v $(ECO_ENGINE)/final/hjp_engine.spef \
+	  $(ECO_ENGINE)/final/hjp_engine.gds $(ECO_ENGINE)/final/hjp_engine.def \
+	  $(HANDOFF)/eco/hjp_engine/

@@ -12,12 +12,10 @@ gds = "build/eco/hjp_slice/final/hjp_slice.gds"
 # counter's cells, rejoins the snapshot registers' D pins and one chain link
 # through them, and adds two loads to a clock leaf and one to the issue
 # request. Fill and decap cells beside the new cells make room for them and
-# are placed again round them.
+# are placed again round them, which placement does not count.
 [frozen]
 start = "build/hjp_slice/final/hjp_slice.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*", "DECAP*"]
-reason = "fill and decap cells give their sites to the ECO's cells and are placed again in the gaps left"
 
 # Synthesized alone, the added logic is 204 cells. The ECO adds a buffer on
 # the counter's gated clock and one on the tapped issue request, and may add

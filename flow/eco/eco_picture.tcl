@@ -32,11 +32,28 @@ set area [list [expr {$x_min / $dbu - 4.0}] [expr {max(0.0, $y_min / $dbu - 4.0)
                [expr {$x_max / $dbu + 4.0}] [expr {$y_max / $dbu + 4.0}]]
 puts "ECO window $area um, [llength $added] cells"
 
+# Only the wires of nets that reach an added cell are drawn, over every
+# placed cell, since a picture taken in batch cannot highlight.
+set keep [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set keep [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $keep [$net getName]] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 set options {}
 foreach {control visible} {
   Nets/Power false
   Nets/Ground false
   Instances/Physical/* false
+  Misc/Instances/Names true
 } {
   lappend options -display_option [list $control $visible]
 }

@@ -225,8 +225,11 @@ set vss [$block findNet VSS]
 set flops {}
 foreach cell $eco_cells {
   lassign $cell name master pins
+  # Brackets inside a name are escaped in the database, as in every
+  # register name that the flow read from the netlist. Unescaped, the
+  # extracted parasitics of the flops' pins were not found again.
   if {[regexp {\$_} $name] || [string match *u_icg $name]} {
-    set inst_name "$::env(ECO_SCOPE).$name"
+    set inst_name [string map {[ \\[ ] \\]} "$::env(ECO_SCOPE).$name"]
   } else {
     set inst_name "${prefix}$name"
   }
