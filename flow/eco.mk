@@ -39,7 +39,7 @@ eco-synth: $(ECO_SYNTH_DIR)/hjp_slice/hjp_slice.v $(ECO_CELL_NETLIST)
 ECO_SLICE_INPUTS := $(ECO_CELL_NETLIST) flow/eco/eco_cells.py flow/eco/slice_eco.tcl \
   flow/common/scan.tcl $(SLICE_BUILD)/stamps/final.hash
 ECO_SLICE_SETTINGS := ECO_PREFIX=eco_waits_ ECO_SCOPE=u_regs ECO_BUFFERED_TAPS=request_enable \
-  ECO_TAP_BUFFER=BUFx2_ASAP7_75t_L ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L
+  ECO_TAP_BUFFER=BUFx2_ASAP7_75t_L ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L
 ECO_SLICE_ORFS = $(SLICE_ORFS) FLOW_VARIANT=eco
 
 eco-slice: $(ECO_SLICE)/final.done

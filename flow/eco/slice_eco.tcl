@@ -358,55 +358,59 @@ for {set round 0} {$round < 60} {incr round} {
 }
 
 # Fill and decap cells nearest to each new cell give up one and a half times
-# its width, so that the placer finds sites beside it.
-set fill_cells {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    lappend fill_cells $inst
-  }
-}
+# its width, so that the placer finds sites beside it. Every other cell is
+# locked while the placer legalizes the new ones.
 set removed_fill {}
-foreach inst $new_insts {
-  lassign [dict get $place [$inst getName]] x y
-  set need [expr {1.5 * [[$inst getMaster] getWidth]}]
-  set ranked {}
-  foreach fill $fill_cells {
-    lassign [inst_xy $fill] fill_x fill_y
-    lappend ranked [list [expr {abs($fill_x - $x) + 4.0 * abs($fill_y - $y)}] $fill]
-  }
-  set freed 0
-  foreach item [lsort -real -index 0 $ranked] {
-    if {$freed >= $need} {
-      break
+proc place_new {insts} {
+  upvar #0 place place removed_fill removed_fill block block start_state start_state
+  set fill_cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      lappend fill_cells $inst
     }
-    set fill [lindex $item 1]
-    incr freed [[$fill getMaster] getWidth]
-    lappend removed_fill [$fill getName]
-    set fill_cells [lsearch -all -inline -not -exact $fill_cells $fill]
-    odb::dbInst_destroy $fill
+  }
+  foreach inst $insts {
+    lassign [dict get $place [$inst getName]] x y
+    set need [expr {1.5 * [[$inst getMaster] getWidth]}]
+    set ranked {}
+    foreach fill $fill_cells {
+      lassign [inst_xy $fill] fill_x fill_y
+      lappend ranked [list [expr {abs($fill_x - $x) + 4.0 * abs($fill_y - $y)}] $fill]
+    }
+    set freed 0
+    foreach item [lsort -real -index 0 $ranked] {
+      if {$freed >= $need} {
+        break
+      }
+      set fill [lindex $item 1]
+      incr freed [[$fill getMaster] getWidth]
+      lappend removed_fill [$fill getName]
+      set fill_cells [lsearch -all -inline -not -exact $fill_cells $fill]
+      odb::dbInst_destroy $fill
+    }
+  }
+
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $insts $inst] < 0} {
+      lappend held [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach inst $insts {
+    lassign [dict get $place [$inst getName]] x y
+    $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  check_placement -verbose
+  foreach item $held {
+    [lindex $item 0] setPlacementStatus [lindex $item 1]
   }
 }
+place_new $new_insts
 puts $report "FILL REMOVED [llength $removed_fill]"
 
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_insts $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-foreach inst $new_insts {
-  lassign [dict get $place [$inst getName]] x y
-  $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-}
-detailed_placement
-check_placement -verbose
-
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_state $name]} {
-    $inst setPlacementStatus [lindex [dict get $start_state $name] 2]
-  }
-}
 foreach inst $new_insts {
   lassign [inst_xy $inst] x y
   lassign [dict get $place [$inst getName]] want_x want_y
@@ -511,6 +515,37 @@ foreach inst $order {
 }
 [$successor findITerm SI] connect $previous
 puts $report "SCAN [llength $order] flops after [[scan_source [[lindex $order 0] findITerm SI]] getName], before [$successor getName]"
+
+# HOLD ON THE SCAN LINKS
+# A link from a counter flop, clocked behind the new gate, into a flop on an
+# earlier leaf is launched late. Sign-off read 2 and 4 ps of hold on the two
+# such links, so each gets a buffer beside the flop that it feeds.
+set chain [concat $order [list $successor]]
+set hold_buffers {}
+for {set index 1} {$index < [llength $chain]} {incr index} {
+  set launch [lindex $chain [expr {$index - 1}]]
+  set capture [lindex $chain $index]
+  if {$launch eq $wait_flop || $capture ne $wait_flop && $capture ne $successor} {
+    continue
+  }
+  set link [[$capture findITerm SI] getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_HOLD_BUFFER)] "${prefix}hold_$index"]
+  set delayed [odb::dbNet_create $block "${prefix}net_hold_$index"]
+  $delayed setSigType SIGNAL
+  [$capture findITerm SI] disconnect
+  [$capture findITerm SI] connect $delayed
+  [$buffer findITerm A] connect $link
+  [$buffer findITerm Y] connect $delayed
+  [$buffer findITerm VDD] connect $vdd
+  [$buffer findITerm VSS] connect $vss
+  dict set new_nets "hold_$index" $delayed
+  dict set touched_nets [$link getName] $link
+  dict set place [$buffer getName] [inst_xy $capture]
+  lappend hold_buffers $buffer
+  lappend new_insts $buffer
+}
+place_new $hold_buffers
+puts $report "HOLD BUFFERS [llength $hold_buffers], ADDED [llength $new_insts] cells in all"
 
 # ROUTING
 # The changed nets lose their wires and are routed again with the new ones.
