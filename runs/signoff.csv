@@ -51,3 +51,29 @@ hjp_slice,setup_slack_ns,0.015453
 hjp_slice,synth_cells,18887
 hjp_slice,timed_endpoints,30950
 hjp_slice,wire_length_um,198291
+hjp_slice_eco,bench_cycles,9862
+hjp_slice_eco,bench_full_rate_latency,125
+hjp_slice_eco,bench_idle_end_ns,2171.8
+hjp_slice_eco,bench_idle_start_ns,171.8
+hjp_slice_eco,bench_one_slice_probes_per_cycle,0.5
+hjp_slice_eco,bench_probes_per_cycle,1.959
+hjp_slice_eco,bench_random_probes_per_cycle,1.086
+hjp_slice_eco,bench_replays,3070
+hjp_slice_eco,bench_sram_window_cycles,2000
+hjp_slice_eco,bench_sram_window_enable_cycles,0
+hjp_slice_eco,bench_sram_window_idle_cycles,2000
+hjp_slice_eco,bench_steady_end_ns,2871.8
+hjp_slice_eco,bench_steady_start_ns,1847.8
+hjp_slice_eco,cell_area_um2,3454.59
+hjp_slice_eco,core_area_um2,8608.03
+hjp_slice_eco,die_area_um2,9097.92
+hjp_slice_eco,excepted_endpoints,560
+hjp_slice_eco,exceptions,10
+hjp_slice_eco,hold_slack_ns,0.007862
+hjp_slice_eco,max_delays_ns,5
+hjp_slice_eco,period_ns,1
+hjp_slice_eco,power_mw,26.7748
+hjp_slice_eco,setup_slack_ns,0.012968
+hjp_slice_eco,synth_cells,18973
+hjp_slice_eco,timed_endpoints,31151
+hjp_slice_eco,wire_length_um,200159
