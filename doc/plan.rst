@@ -717,8 +717,14 @@ The 33 new flops are scan flops like every other flop. They join the chain
 at the link between two ``clk_core`` flops nearest to them, in order of
 place from the link's first flop, so that chain grows by 33 flops and the
 chain check traces the new length from the netlist. Each takes the copy of
-the scan enable nearest to it. The new links are timed in shift mode by
-sign-off. Shift, reset and load enable keep their priority,
+the scan enable nearest to it. A link from a counter flop into a flop on an
+earlier leaf (``wait_q``, or the chain's next flop) is launched one gate and
+one buffer late, and sign-off read 2 and 4 ps of hold on the two such links
+of the fourth ECO run, so each gets a BUFx2 beside the flop that it feeds.
+
+The engine's own database does not change, so its DEF and netlist after the
+ECO must equal those of release 1.0 byte for byte, which
+``make eco-engine-same`` checks. Shift, reset and load enable keep their priority,
 because the scan multiplexer is inside the flop ahead of the reset and
 enable logic.
 

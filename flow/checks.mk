@@ -240,7 +240,7 @@ ECO_CHECK_SETTINGS = \
 ECO_CHECKS := check-slvt check-gating check-power check-ir-sum check-flat-timing check-scan-slice \
   check-scan-engine check-xprop check-bist check-views check-sram-idle
 .PHONY: checks-eco eco-views-expected $(addprefix eco-,$(ECO_CHECKS))
-checks-eco: $(addprefix eco-,$(ECO_CHECKS))
+checks-eco: $(addprefix eco-,$(ECO_CHECKS)) eco-engine-same
 
 $(addprefix eco-,$(ECO_CHECKS)): eco-%:
 	$(MAKE) --no-print-directory $* $(ECO_CHECK_SETTINGS)

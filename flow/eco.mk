@@ -128,10 +128,21 @@ $(ECO_ENGINE)/final.done: $(ECO_SLICE)/views.done $(ENGINE_WORK)/final/hjp_engin
 	cp $(ECO_ENGINE_RESULTS)/6_final.v $(ECO_ENGINE)/final/hjp_engine.v
 	cp $(ECO_ENGINE_RESULTS)/6_final.gds $(ECO_ENGINE)/final/hjp_engine.gds
 	cp $(ECO_ENGINE_RESULTS)/6_final.spef $(ECO_ENGINE)/final/hjp_engine.spef
+	$(MAKE) --no-print-directory eco-engine-same
 	$(ECO_ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_FLOW_DIR)/report_timing.tcl \
 	  ENGINE_STAGE=6_final ENGINE_REPORT_NAME=eco_final RUN_LOG_NAME_STEM=eco_final_timing
 	cp $(ENGINE_WORK)/reports/asap7/hjp_engine/eco/engine_eco_final_timing.rpt $(ECO_ENGINE)/final/timing.rpt
 	touch $@
+
+# The engine's layout and netlist after the ECO must equal those of release
+# 1.0. Sign-off's frozen check cannot judge this, since it refuses a start
+# that equals the final layout.
+ECO_ENGINE_START ?= $(ENGINE_WORK)/final
+.PHONY: eco-engine-same
+eco-engine-same:
+	cmp $(ECO_ENGINE_START)/hjp_engine.def $(ECO_ENGINE)/final/hjp_engine.def
+	cmp $(ECO_ENGINE_START)/hjp_engine.v $(ECO_ENGINE)/final/hjp_engine.v
+	@echo "PASS the engine's DEF and netlist after the ECO equal those of release 1.0"
 
 # ENGINE VIEWS
 # The engine's views as engine-views writes them, from the engine after the
