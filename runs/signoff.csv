@@ -25,6 +25,32 @@ hjp_engine,setup_slack_ns,0.033184
 hjp_engine,synth_cells,22737
 hjp_engine,timed_endpoints,47921
 hjp_engine,wire_length_um,653574
+hjp_engine_eco,bench_cycles,9862
+hjp_engine_eco,bench_full_rate_latency,125
+hjp_engine_eco,bench_idle_end_ns,2171.8
+hjp_engine_eco,bench_idle_start_ns,171.8
+hjp_engine_eco,bench_one_slice_probes_per_cycle,0.5
+hjp_engine_eco,bench_probes_per_cycle,1.959
+hjp_engine_eco,bench_random_probes_per_cycle,1.086
+hjp_engine_eco,bench_replays,3070
+hjp_engine_eco,bench_sram_window_cycles,2000
+hjp_engine_eco,bench_sram_window_enable_cycles,0
+hjp_engine_eco,bench_sram_window_idle_cycles,2000
+hjp_engine_eco,bench_steady_end_ns,2871.8
+hjp_engine_eco,bench_steady_start_ns,1847.8
+hjp_engine_eco,cell_area_um2,5354.56
+hjp_engine_eco,core_area_um2,31114.9
+hjp_engine_eco,die_area_um2,70580.6
+hjp_engine_eco,excepted_endpoints,516
+hjp_engine_eco,exceptions,18
+hjp_engine_eco,hold_slack_ns,0.006867
+hjp_engine_eco,max_delays_ns,25
+hjp_engine_eco,period_ns,1
+hjp_engine_eco,power_mw,161.639
+hjp_engine_eco,setup_slack_ns,0.033184
+hjp_engine_eco,synth_cells,22737
+hjp_engine_eco,timed_endpoints,47921
+hjp_engine_eco,wire_length_um,653574
 hjp_slice,bench_cycles,9862
 hjp_slice,bench_full_rate_latency,125
 hjp_slice,bench_idle_end_ns,2171.8

@@ -232,9 +232,12 @@ needs = ["build/eco/hjp_engine/views/hjp_engine_slow.lib", "build/eco/hjp_engine
 
 # An SRAM enable held high on idle cycles changes nothing at the pins, so
 # only the bench's idle-cycle check and the check on the final netlists see it.
+# The bench of the ECO reads the patched copies of the sources, so they are
+# made again from the damaged rtl/.
 [[fault]]
 name = "fifo_read_idle"
 patch = "tests/faults/fifo_read_idle.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
