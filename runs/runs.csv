@@ -63,3 +63,9 @@ engine_ir_b,2026-12-23,hjp_engine,global route with M7 straps every 6.4 um: stop
 engine_ir_b2,2026-12-23,hjp_engine,global route with M7 centred on the slices: stopped on M6 overflow (3 edges),not run,not run,not run,3,not run,not recorded,engine_route_13.rst
 engine_r13,2026-12-23,hjp_engine,routed with GDS (M9 on the bump grid; M8 and M9 at 2.0 um),31.9,0.0,8.6,0,0,5354,engine_route_13.rst
 engine_signoff_8,2026-12-23,hjp_engine,whole sign-off of route r13 with --record: stopped (SDC edited during the run; exceptions read shifted lines),not recorded,not recorded,not recorded,0,not run,not recorded,engine_route_13.rst
+eco_slice_1,2026-12-23,hjp_slice,ECO routed and extracted (logic built for 1000 ps; gated clock unbuffered),-451.1,-3243.6,-62.3,0,0,4771,eco_1_1.rst
+eco_slice_2,2026-12-23,hjp_slice,ECO routed and extracted (logic for 650 ps; clock buffer; wait_q on the counters' leaf),-118.7,-144.3,-24.3,0,0,4770,eco_1_1.rst
+eco_slice_3,2026-12-23,hjp_slice,ECO routed and extracted (wait_q on alloc_q's leaf),-5.1,-5.1,9.4,0,0,4770,eco_1_1.rst
+eco_slice_4,2026-12-23,hjp_slice,ECO routed and extracted (request tapped through a buffer); sign-off failed parasitics power ir (unescaped names),6.4,0.0,9.4,0,0,4770,eco_1_1.rst
+eco_slice_5,2026-12-23,hjp_slice,ECO routed and extracted (names escaped; hold buffers on two scan links); sign-off PASS 31 checks with setup +13.0 ps and hold +7.9 ps,6.8,0.0,9.4,0,0,4771,eco_1_1.rst
+eco_engine_1,2026-12-24,hjp_engine,release 1.0 database extracted and merged with the ECO slice; sign-off passed every check but the pending goal and frozen (tool: start equals final),31.9,0.0,8.6,0,0,5355,eco_1_1.rst
