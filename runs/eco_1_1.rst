@@ -67,3 +67,76 @@ written by ``make eco-slice`` as ``eco_area.png``) shows every placed cell of
 that part of the slice and only the wires of the nets that reach an added
 cell: the dense cluster at the lower left is the counter and its read
 select, and the long wires run to the tapped registers and the issue unit.
+
+Engine
+------
+
+The engine's ECO copies the routed database of release 1.0 into a flow
+variant of its own and runs the flow's last step on it with the new slice
+views, which extracts and times it again and merges its GDS with the new
+slice. Its DEF and netlist came out equal to release 1.0's byte for byte
+(``make eco-engine-same``). Sign-off's frozen check cannot judge that: it
+stops with "frozen.start is the final layout itself", and the goals on its
+figures (cells added, moved and removed, nets rerouted) then have no figure.
+These stand in ``signoff/pending`` with reasons that start with 'tool:',
+and ``make eco-engine-same`` stands in for them. It failed on a copy of the
+DEF with one line added.
+
+The first whole sign-off of the engine's ECO also failed the planted fault
+of an SRAM enable held high: the patch damages ``rtl/``, while the ECO's
+bench reads the patched copies under ``build/eco/src``. The fault now makes
+those copies again, and the faults check then caught 12 of 12.
+
+Sign-off of the ECO
+-------------------
+
+Both runs below are of this session's ECO build, with ``--record``.
+
+.. code-block:: text
+
+   SIGNOFF PASS hjp_slice_eco: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF FAIL hjp_engine_eco (not signed off): 29 passed; failed: frozen, goals, faults; not applicable: antenna, record
+
+The slice's frozen check passed with 208 cells added and none moved,
+removed or resized, and its goals (cells added at most 235, none moved or
+removed, die area) passed. The engine's goals failed on the pending
+throughput goal and on the four figures of the frozen check.
+
+.. list-table:: Before and after (sign-off of release 1.0 and of the ECO)
+   :header-rows: 1
+
+   * - Figure
+     - Slice 1.0
+     - Slice 1.1
+     - Engine 1.0
+     - Engine 1.1
+   * - placed cells
+     - 22,217
+     - 22,425
+     - 39,085 (127,953 in all)
+     - 39,085 (128,785 in all)
+   * - setup, SS / TT / FF (ps)
+     - +15.5 at SS
+     - +13.0 / +107.4 / +154.6
+     - +33.2 at SS
+     - +33.2 / +144.5 / +201.0
+   * - hold, SS / TT / FF (ps)
+     - +7.9 at FF
+     - +23.4 / +17.6 / +7.9
+     - +6.9 at FF
+     - +15.5 / +11.5 / +6.9
+   * - power at full load (sign-off, typical)
+     - 26.7 mW
+     - 26.8 mW
+     - 161.4 mW
+     - 161.6 mW
+   * - static IR drop at full load
+     - 0.314%
+     - 0.314%
+     - 1.939%
+     - 1.943% (sum 2.257%)
+
+The 1.0 figures are those of slice run 16 and engine run 13 as the release
+1.0 run reproduced them; sign-off recorded only the worst corner then. The
+idle and one-slice shares of power come from the project's power check in
+the release run (Release 1.1 in the README).
