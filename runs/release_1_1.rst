@@ -46,8 +46,8 @@ checkout of the same commit gives LOCK PASS.
      - 02:14:46 to 02:27:29
      - SIGNOFF PASS, 31 checks, record 28 of 28
    * - engine's ECO, ``--release``
-     - 02:27:29 to (running)
-     - still running when this was written; its checks up to the goals read as in ``make signoff``
+     - 02:27:29 to 03:53:44
+     - SIGNOFF FAIL on the items in ``signoff/pending`` alone (the throughput goal, the frozen check and its four goals); 30 checks passed, 13 of 13 faults caught with the release fault of the power check, record 28 of 28
 
 The engine's sign-offs took 38 and 39 minutes, against 17 in release 1.0,
 with two more planted faults in each configuration and the view read-back
