@@ -63,6 +63,7 @@ include flow/slice.mk
 include flow/engine.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/recovery.mk
 include flow/checks.mk
 
 synth: synth-slice synth-engine

@@ -11,7 +11,8 @@ REPEATER_PREFIXES = ("rebuffer", "max_length", "load_slew", "split")
 CLOCK_PREFIXES = ("clkbuf", "clkload", "clk_core_", "clk_ring_", "macro_clock_", "filter_clock_")
 
 CLASSES = ["logic", "flops", "clock gates", "clock tree", "repeaters", "hold buffers",
-           "tie cells", "port cells", "scan outputs", "macros", "fill, taps and decaps"]
+           "tie cells", "scan outputs", "macros", "fill, taps and decaps"]
+BUFFER_MASTERS = ("BUF", "INV", "HB")
 
 
 def fail(message):
@@ -72,15 +73,19 @@ def cell_class(name, master, blocks):
         return "flops"
     if name.startswith("hold"):
         return "hold buffers"
-    if name.startswith(REPEATER_PREFIXES):
-        return "repeaters"
     if name.startswith(CLOCK_PREFIXES) or "_balance" in name:
         return "clock tree"
-    if re.match(r"(input|output)\d+$", name):
-        return "port cells"
+    if inserted_buffer(name, master):
+        return "repeaters"
     if name.startswith("scan_out_gate"):
         return "scan outputs"
     return "logic"
+
+
+def inserted_buffer(name, master):
+    """A buffer or inverter that the layout flow put in, whatever its name:
+    synthesis names its cells _N_ or after their register ($)."""
+    return master.startswith(BUFFER_MASTERS) and not name.startswith("_") and "$" not in name
 
 
 def bus_name(name):
@@ -113,8 +118,8 @@ def repeater_buses(cells, nets, blocks):
     length = {net: wire for net, _, wire in nets}
 
     def passes(inst):
-        return (inst.startswith(REPEATER_PREFIXES) or inst.startswith("hold")
-                or re.match(r"(input|output)\d+$", inst) or cells[inst].startswith("INV"))
+        return (cell_class(inst, cells[inst], blocks) in ("repeaters", "hold buffers")
+                or cells[inst].startswith("INV"))
 
     def root(inst):
         for _ in range(200):
@@ -133,7 +138,7 @@ def repeater_buses(cells, nets, blocks):
 
     buses = collections.defaultdict(lambda: [0, 0.0, set()])
     for inst in cells:
-        if not inst.startswith(REPEATER_PREFIXES):
+        if cell_class(inst, cells[inst], blocks) != "repeaters":
             continue
         name, source = root(inst)
         if name is None:
@@ -149,7 +154,10 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="NAME=DEF")
     parser.add_argument("--block", action="append", default=[], help="master of a hardened block")
     parser.add_argument("--buses", type=int, default=12, help="buses to list for each level")
+    parser.add_argument("--max-repeaters", type=int, help="fail above this many repeaters")
+    parser.add_argument("--max-placed", type=int, help="fail above this many placed cells")
     args = parser.parse_args()
+    failed = []
     blocks = set(args.block)
 
     for level in args.level:
@@ -162,6 +170,13 @@ def main():
         print(f"{name}: {placed} placed cells ({path})")
         for kind in CLASSES:
             print(f"  {kind:24s} {counts[kind]:7d}")
+        ports = sum(1 for inst, master in cells.items()
+                    if cell_class(inst, master, blocks) == "repeaters" and re.match(r"(input|output)\d+$", inst))
+        print(f"  of the repeaters, {ports} buffer ports")
+        if args.max_repeaters is not None and counts["repeaters"] > args.max_repeaters:
+            failed.append(f"{name}: {counts['repeaters']} repeaters, over {args.max_repeaters}")
+        if args.max_placed is not None and placed > args.max_placed:
+            failed.append(f"{name}: {placed} placed cells, over {args.max_placed}")
         buses = repeater_buses(cells, nets, blocks)
         total = sum(entry[0] for entry in buses.values())
         print(f"  repeaters by the bus or net that they carry ({total} in all), with the bus's bits"
@@ -169,6 +184,12 @@ def main():
         ranked = sorted(buses.items(), key=lambda item: -item[1][0])
         for bus, (count, wire, sources) in ranked[:args.buses]:
             print(f"    {count:6d}  {len(sources):5d} bits  {wire:9.0f} um  {bus}")
+    for line in failed:
+        print(f"FAIL {line}")
+    if failed:
+        sys.exit(1)
+    if args.max_repeaters is not None or args.max_placed is not None:
+        print("PASS repeaters and placed cells within their bounds")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,35 @@
+# RELEASE 1.2
+# A new top from the released RTL on the slice of release 1.1. The targets
+# below measure the top of release 1.1 before any change.
+RECOVERY_BUILD := $(BUILD)/recovery
+RECOVERY_ENGINE := $(abspath $(RECOVERY_BUILD)/hjp_engine)
+
+.PHONY: recovery-cause recovery-repeaters
+
+# REPEATERS OF THE TOP
+# The top's cells by class, with the buses that carry its repeaters, on the
+# final DEF, held to the targets of release 1.2.
+RECOVERY_MAX_REPEATERS ?= 9600
+RECOVERY_MAX_PLACED ?= 34000
+RECOVERY_DEF ?= $(RECOVERY_ENGINE)/final/hjp_engine.def
+recovery-repeaters:
+	python3 scripts/cell_classes.py --level hjp_engine=$(RECOVERY_DEF) --block hjp_slice \
+	  --max-repeaters $(RECOVERY_MAX_REPEATERS) --max-placed $(RECOVERY_MAX_PLACED)
+
+# CAUSE OF THE REPEATERS OF RELEASE 1.1
+# On the routed top of release 1.1 with the slice views of its ECO: the
+# repeaters are taken out, and the design is repaired again from its final
+# placement, for limits and then for setup, on estimated wires. The settings
+# of release 1.2 that bear on estimates can be given on the command line
+# (ENGINE_LONG_NET_UM, ENGINE_LONG_NET_LAYERS, ENGINE_SIGNOFF_AIM).
+RECOVERY_CAUSE ?= $(abspath $(RECOVERY_BUILD)/cause/base)
+recovery-cause: eco-slice-views
+	mkdir -p $(RECOVERY_CAUSE)
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_FLOW_DIR)/repeater_cause.tcl ENGINE_STAGE=6_final \
+	  ENGINE_CAUSE_DIR=$(RECOVERY_CAUSE) RUN_LOG_NAME_STEM=cause CORNERS=slow \
+	  ENGINE_SLICE_LIB_SLOW=$(ECO_SLICE)/views/hjp_slice_slow.lib > $(RECOVERY_CAUSE)/cause.log
+	cd scripts && python3 repeater_causes.py --built $(abspath $(ENGINE_WORK))/final/hjp_engine.def \
+	  --stripped $(RECOVERY_CAUSE)/stripped.def --stripped-limits $(RECOVERY_CAUSE)/stripped_limits.rpt \
+	  --design $(RECOVERY_CAUSE)/design.def --setup $(RECOVERY_CAUSE)/setup.def --block hjp_slice \
+	  > $(RECOVERY_CAUSE)/buses.tsv
+	cat $(RECOVERY_CAUSE)/*.txt $(RECOVERY_CAUSE)/buses.tsv
