@@ -5,45 +5,57 @@ cd "$(dirname "$0")/.."
 
 LOGS=build/ci
 mkdir -p "$LOGS"
-passed=0
-failed=0
+: >"$LOGS/results"
 
+# Each step prints its verdict in one write, so that the lines of the two
+# lanes below do not interleave.
 step() {
   local name=$1
   shift
   local start=$SECONDS
+  local verdict
   if "$@" >"$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    verdict="PASS $name ($((SECONDS - start)) s)"
+    echo "$verdict" >>"$LOGS/results"
+    echo "$verdict"
   else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
-    tail -n 15 "$LOGS/$name.log" | sed 's/^/    /'
+    verdict="FAIL $name ($((SECONDS - start)) s)"
+    echo "$verdict" >>"$LOGS/results"
+    printf '%s, last lines of %s:\n%s\n' "$verdict" "$LOGS/$name.log" "$(tail -n 15 "$LOGS/$name.log" | sed 's/^/    /')"
   fi
 }
 
 # MODEL
 step model-tests python3 -m pytest -q tests/test_model.py
 
-# FUNCTION, BOTH LEVELS
-step engine-function signoff run signoff/hjp_engine.toml --only "$ENGINE_FUNCTION_CHECKS" --out build/signoff/ci/hjp_engine
-step slice-function signoff run signoff/hjp_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci/hjp_slice
-
-# FUNCTION OF THE ECO, BOTH LEVELS
-# The patches of release 1.1 are applied to copies of rtl/ and tb/.
+# SOURCES OF RELEASE 1.2
+# Release 1.2 has the RTL and bench of release 1.1, which are the patches in
+# eco/ applied to copies of rtl/ and tb/.
 step eco-sources make eco-sources
-step eco-engine-function signoff run signoff/hjp_engine_eco.toml --only lock,design,bench,mutants --out build/signoff/ci/hjp_engine_eco
-step eco-slice-function signoff run signoff/hjp_slice_eco.toml --only lock,design,bench,mutants --out build/signoff/ci/hjp_slice_eco
 
-# SLICE FLOW THROUGH PLACEMENT
-step slice-place make slice-place
-step slice-floorplan-check make slice-check
-step slice-equivalence make eq-slice-flow SLICE_FLOW_NETLIST="$SLICE_PLACED_NETLIST"
-step slice-early signoff run signoff/hjp_slice.toml --early "$SLICE_PLACED_DEF" --out build/signoff/ci/hjp_slice_early
+# SLICE FLOW THROUGH PLACEMENT, ENGINE NETLIST
+# This lane runs beside the function checks, which read only the sources and
+# write only their own folders.
+(
+  step slice-place make slice-place
+  step slice-floorplan-check make slice-check
+  step slice-equivalence make eq-slice-flow SLICE_FLOW_NETLIST="$SLICE_PLACED_NETLIST"
+  step slice-early signoff run signoff/hjp_slice_eco.toml --early "$SLICE_PLACED_DEF" --out build/signoff/ci/hjp_slice_eco_early
 
-# ENGINE CONSTRAINTS ON ITS NETLIST
-step engine-synth make synth-engine
-step engine-early signoff run signoff/hjp_engine.toml --early "$ENGINE_NETLIST" --out build/signoff/ci/hjp_engine_early
+  step engine-synth make synth-engine
+  step engine-early signoff run signoff/hjp_engine_recovery.toml --early "$ENGINE_NETLIST" --out build/signoff/ci/hjp_engine_recovery_early
+) &
+flow=$!
 
+# FUNCTION OF RELEASE 1.2, BOTH LEVELS
+step engine-function signoff run signoff/hjp_engine_recovery.toml --only "$ENGINE_FUNCTION_CHECKS" --out build/signoff/ci/hjp_engine_recovery
+step slice-function signoff run signoff/hjp_slice_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci/hjp_slice_eco
+
+if ! wait "$flow"; then
+  echo "FAIL flow lane, stopped before its last step" | tee -a "$LOGS/results"
+fi
+
+passed=$(grep -c '^PASS' "$LOGS/results")
+failed=$(grep -c '^FAIL' "$LOGS/results")
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
