@@ -80,24 +80,48 @@ early: $(SLICE_NETLIST) $(ENGINE_NETLIST)
 	signoff run signoff/hjp_engine.toml --early $(ENGINE_NETLIST) --out $(BUILD)/signoff/early/hjp_engine
 
 # SIGN-OFF
-# Every level from RTL to GDS in order, release 1.0 and then its ECO, the
-# sign-off command on each configuration in turn, and the project's own
-# checks on the final netlists of both. Every step runs, and the target
-# fails if any of them failed.
-.PHONY: signoff handoff
-signoff:
+# make signoff builds the current release, release 1.2, from RTL to GDS and
+# runs the sign-off command on its two configurations and the project's own
+# checks on its netlists. The top of release 1.1, which is release 1.0's, is
+# built too, because the new top's frozen check starts from it. Every step
+# runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--release
+# applies the release bars. Releases 1.0 and 1.1 keep targets of their own.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 handoff
+signoff: signoff-1.2
+
+signoff-1.2:
+	$(MAKE) synth
+	$(MAKE) slice-final
+	$(MAKE) engine-final
+	$(MAKE) eco-synth eco-slice eco-slice-views
+	$(MAKE) recovery-engine recovery-engine-views
+	status=0; \
+	signoff run signoff/hjp_slice_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/hjp_engine_recovery.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks-recovery || status=1; \
+	exit $$status
+
+signoff-1.1:
+	$(MAKE) synth
+	$(MAKE) slice-final
+	$(MAKE) engine-sources
+	$(MAKE) eco eco-engine-views
+	status=0; \
+	signoff run signoff/hjp_slice_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/hjp_engine_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
+	exit $$status
+
+signoff-1.0:
 	$(MAKE) synth
 	$(MAKE) slice-final
 	$(MAKE) engine-sources
 	$(MAKE) slice-views engine-views
-	$(MAKE) eco eco-engine-views
 	status=0; \
-	signoff run signoff/hjp_slice.toml || status=1; \
-	signoff run signoff/hjp_engine.toml || status=1; \
-	signoff run signoff/hjp_slice_eco.toml || status=1; \
-	signoff run signoff/hjp_engine_eco.toml || status=1; \
+	signoff run signoff/hjp_slice.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/hjp_engine.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
-	$(MAKE) -k checks-eco || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

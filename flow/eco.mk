@@ -88,7 +88,16 @@ $(ECO_SLICE)/final.done: $(ECO_SLICE)/stamps/eco.hash $(SLICE_BUILD)/final.done
 # as the full flow writes them.
 eco-slice-views: $(ECO_SLICE)/views.done
 
-$(ECO_SLICE)/views.done: $(ECO_SLICE)/final.done flow/common/write_views.tcl flow/common/write_stage.tcl flow/views.mk
+# As every stage, the views are written again when their inputs' content
+# changes, not their dates.
+ECO_SLICE_VIEW_INPUTS := $(ECO_SLICE)/final.done flow/common/write_views.tcl flow/common/write_stage.tcl flow/views.mk
+
+$(ECO_SLICE)/stamps/views.hash: $(ECO_SLICE)/final.done FORCE
+	@mkdir -p $(dir $@)
+	@cat $(ECO_SLICE_VIEW_INPUTS) | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SLICE)/views.done: $(ECO_SLICE)/stamps/views.hash
 	rm -rf $(ECO_SLICE)/views $(ECO_SLICE)/handoff
 	mkdir -p $(ECO_SLICE)/handoff
 	$(call slice_write_views,$(ECO_SLICE_RESULTS)/6_final.odb,$(ECO_SLICE)/final/hjp_slice.spef,$(ECO_SLICE)/views,eco_abstract)

@@ -12,6 +12,9 @@ ENGINE_SLICE_LIB_TYPICAL ?= $(ENGINE_SLICE_VIEWS)/hjp_slice_typical.lib
 ENGINE_SLICE_LIB_FAST ?= $(ENGINE_SLICE_VIEWS)/hjp_slice_fast.lib
 ENGINE_SLICE_GDS ?= $(ENGINE_SLICE_VIEWS)/hjp_slice.gds
 ENGINE_THREADS ?= 4
+# Settings of a later release of the top, read after the configuration.
+ENGINE_SETTINGS ?=
+ENGINE_SETTINGS_INPUTS ?=
 
 ENGINE_PLATFORM = $(FLOW_HOME)/platforms/asap7
 ENGINE_SLICE_LEF = $(ENGINE_WORK)/slice/hjp_slice.lef
@@ -33,6 +36,7 @@ ENGINE_ORFS = env -u MAKEFLAGS -u MFLAGS QT_QPA_PLATFORM=offscreen $(MAKE) --no-
   ENGINE_SLICE_LIB_TYPICAL=$(abspath $(ENGINE_SLICE_LIB_TYPICAL)) ENGINE_SLICE_GDS=$(abspath $(ENGINE_SLICE_GDS)) \
   ENGINE_FLOORPLAN_MK=$(ENGINE_FP_DIR)/floorplan.mk ENGINE_FLOORPLAN_TCL=$(ENGINE_FP_DIR)/floorplan.tcl \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+  $(if $(ENGINE_SETTINGS),ENGINE_SETTINGS=$(abspath $(ENGINE_SETTINGS))) \
   -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
 
 # A stage runs again when the hash of its inputs changes, never by file dates,
@@ -46,15 +50,15 @@ ENGINE_FLOORPLAN_INPUTS = $(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_SLICE_LEF) \
   $(ENGINE_FLOW_DIR)/pins.tcl $(ENGINE_FLOW_DIR)/blockages.tcl $(ENGINE_FLOW_DIR)/fastroute.tcl \
   $(ENGINE_FLOW_DIR)/write_def.tcl $(ENGINE_FLOW_DIR)/layer_rc.tcl $(ENGINE_FLOW_DIR)/pin_tracks.tcl \
   $(ENGINE_FLOW_DIR)/post_floorplan.tcl $(ENGINE_ROOT)/flow/common/scan.tcl \
-  $(ENGINE_ROOT)/flow/engine.mk
+  $(ENGINE_ROOT)/flow/engine.mk $(ENGINE_SETTINGS) $(ENGINE_SETTINGS_INPUTS)
 ENGINE_PICTURE_INPUTS = $(ENGINE_FLOW_DIR)/picture.tcl
 ENGINE_REPORT_INPUTS = $(ENGINE_FLOW_DIR)/report_timing.tcl
 ENGINE_CLOCK_INPUTS = $(ENGINE_FLOW_DIR)/report_clock.tcl $(ENGINE_FLOW_DIR)/slice_insertion.tcl \
   $(ENGINE_SLICE_LIB_TYPICAL)
 ENGINE_CTS_INPUTS = $(ENGINE_FLOW_DIR)/pre_cts.tcl $(ENGINE_FLOW_DIR)/post_cts.tcl $(ENGINE_FLOW_DIR)/slice_insertion.tcl \
-  $(ENGINE_ROOT)/flow/common/hold_repair.tcl
+  $(ENGINE_FLOW_DIR)/repair.tcl $(ENGINE_ROOT)/flow/common/hold_repair.tcl
 ENGINE_ROUTE_INPUTS = $(ENGINE_FLOW_DIR)/pre_global_route.tcl $(ENGINE_FLOW_DIR)/post_global_route.tcl \
-  $(ENGINE_ROOT)/flow/common/hold_repair.tcl
+  $(ENGINE_FLOW_DIR)/repair.tcl $(ENGINE_ROOT)/flow/common/hold_repair.tcl
 ENGINE_FINAL_INPUTS = $(ENGINE_SLICE_GDS)
 ENGINE_IR_INPUTS = $(ENGINE_FLOW_DIR)/bumps.py $(ENGINE_FLOW_DIR)/ir.tcl
 

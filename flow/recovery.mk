@@ -1,10 +1,41 @@
 # RELEASE 1.2
-# A new top from the released RTL on the slice of release 1.1. The targets
-# below measure the top of release 1.1 before any change.
+# A new top from the released RTL on the slice of release 1.1, taken as the
+# ECO left it (database, views and GDS). The top runs the full flow again,
+# with the settings of flow/hjp_engine/settings_1_2.mk read after its
+# configuration. Its outline, pins and pin order are those of release 1.1.
 RECOVERY_BUILD := $(BUILD)/recovery
 RECOVERY_ENGINE := $(abspath $(RECOVERY_BUILD)/hjp_engine)
+RECOVERY_SETTINGS := $(abspath flow/hjp_engine/settings_1_2.mk)
+RECOVERY_SETTINGS_INPUTS := $(abspath flow/hjp_engine/scan_outputs.tcl flow/hjp_engine/post_route.tcl)
+RECOVERY_ARGS = ENGINE_WORK=$(RECOVERY_ENGINE) ENGINE_SLICE_VIEWS=$(ECO_SLICE)/views \
+  ENGINE_SETTINGS=$(RECOVERY_SETTINGS) ENGINE_SETTINGS_INPUTS='$(RECOVERY_SETTINGS_INPUTS)' \
+  ENGINE_SOURCES=$(abspath signoff/hjp_engine_recovery.sources.toml)
+RECOVERY_RESULTS := $(RECOVERY_ENGINE)/results/asap7/hjp_engine/base
 
-.PHONY: recovery-cause recovery-repeaters
+.PHONY: recovery recovery-place recovery-cts recovery-route recovery-engine recovery-engine-views
+.PHONY: recovery-cause recovery-repeaters recovery-views
+
+recovery: recovery-engine recovery-engine-views
+
+recovery-place: eco-slice-views
+	$(MAKE) --no-print-directory engine-place $(RECOVERY_ARGS)
+
+recovery-cts: eco-slice-views
+	$(MAKE) --no-print-directory engine-cts $(RECOVERY_ARGS)
+
+recovery-route: eco-slice-views
+	$(MAKE) --no-print-directory engine-route $(RECOVERY_ARGS)
+
+recovery-engine: eco-slice-views
+	$(MAKE) --no-print-directory engine-sources $(RECOVERY_ARGS)
+
+recovery-engine-views: recovery-engine
+	$(MAKE) --no-print-directory engine-view-files $(RECOVERY_ARGS) ENGINE_VIEW_TARGET=recovery-engine-views
+
+# COMMITTED VIEWS
+recovery-views: recovery-engine-views
+	mkdir -p views/recovery/hjp_engine
+	cp $(addprefix $(RECOVERY_ENGINE)/views/,$(VIEWS_ENGINE_FILES)) views/recovery/hjp_engine/
 
 # REPEATERS OF THE TOP
 # The top's cells by class, with the buses that carry its repeaters, on the

@@ -83,3 +83,9 @@ export SCAN_HOLD_SLACK_MARGIN = 6
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# LATER RELEASES
+# A later release of the top names a file whose settings replace these.
+ifneq ($(ENGINE_SETTINGS),)
+include $(ENGINE_SETTINGS)
+endif

@@ -1,6 +1,6 @@
 source $::env(ENGINE_FLOORPLAN_TCL)
 source [file dirname [info script]]/slice_insertion.tcl
-source [file dirname [info script]]/../common/hold_repair.tcl
+source [file dirname [info script]]/repair.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -212,7 +212,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing_by_class
+engine_repair_timing
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,4 +1,4 @@
-source [file dirname [info script]]/../common/hold_repair.tcl
+source [file dirname [info script]]/repair.tcl
 
 # TIMING REPAIR ON ROUTED ESTIMATES
 # The flow's own repair at this step also buffers every net over the slices
@@ -6,7 +6,7 @@ source [file dirname [info script]]/../common/hold_repair.tcl
 # spine by thousands of tracks. Only setup and hold are repaired here, hold
 # by endpoint class.
 global_route -start_incremental
-repair_timing_by_class
+engine_repair_timing
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing

@@ -17,6 +17,11 @@ foreach bterm [$block getBTerms] {
   if { [$inst isFixed] || [[$inst getMaster] isBlock] } {
     continue
   }
+  # Where some ports have no buffer, their first cell is logic, which stays
+  # by its register.
+  if { [info exists ::env(ENGINE_PORT_BUFFERS_ONLY)] && ![string match BUF* [[$inst getMaster] getName]] } {
+    continue
+  }
   set pin_box [$pin getBBox]
   set box [$inst getBBox]
   set x [expr { ([$pin_box xMin] + [$pin_box xMax] - [$box dx]) / 2 }]
