@@ -91,15 +91,24 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-1.2
 
 signoff-1.2:
+	@date -u '+%H:%M:%S synthesis'
 	$(MAKE) synth
+	@date -u '+%H:%M:%S slice of release 1.0'
 	$(MAKE) slice-final
+	@date -u '+%H:%M:%S top of release 1.1, the start of the frozen check'
 	$(MAKE) engine-final
+	@date -u '+%H:%M:%S slice ECO of release 1.1 and its views'
 	$(MAKE) eco-synth eco-slice eco-slice-views
+	@date -u '+%H:%M:%S top of release 1.2 and its views'
 	$(MAKE) recovery-engine recovery-engine-views
 	status=0; \
+	date -u '+%H:%M:%S sign-off of the slice'; \
 	signoff run signoff/hjp_slice_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	date -u '+%H:%M:%S sign-off of the top'; \
 	signoff run signoff/hjp_engine_recovery.toml $(SIGNOFF_FLAGS) || status=1; \
+	date -u '+%H:%M:%S project checks'; \
 	$(MAKE) -k checks-recovery || status=1; \
+	date -u '+%H:%M:%S end'; \
 	exit $$status
 
 signoff-1.1:
