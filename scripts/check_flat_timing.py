@@ -241,10 +241,15 @@ def body(results):
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--min-setup-ps", type=float, help="least setup slack at every corner (default 0)")
+    parser.add_argument("--min-hold-ps", type=float, help="least hold slack at every corner (default 0)")
     args = parser.parse_args()
 
     if not args.sta.strip():
         raise Failure("no timing tool given; it is set in the tools' make include")
+    for option, bound in (("--min-setup-ps", args.min_setup_ps), ("--min-hold-ps", args.min_hold_ps)):
+        if bound is not None and bound < 0:
+            raise Failure(f"{option} {bound:g} is below the 0 ps that every corner must meet")
     inputs = [args.script, args.top_netlist, args.top_spef, args.block_netlist, args.block_spef, args.sdc]
     for path in inputs:
         need(path)
@@ -342,8 +347,9 @@ def body(results):
         verb = "carries" if timed == 1 else "carry"
         results.check(timed == 0, f"{name}: {counted(timed, 'driver')} {verb} timing without parasitics"
                       + (f" ({timed_kinds})" if timed else ""))
-        results.check(figures["setup"] >= 0, f"{name}: worst setup slack {figures['setup']} ps")
-        results.check(figures["hold"] >= 0, f"{name}: worst hold slack {figures['hold']} ps")
+        for kind, bound in (("setup", args.min_setup_ps), ("hold", args.min_hold_ps)):
+            least = f" (at least {bound:.2f} ps)" if bound is not None else ""
+            results.check(figures[kind] >= (bound or 0), f"{name}: worst {kind} slack {figures[kind]} ps{least}")
 
 
 if __name__ == "__main__":
