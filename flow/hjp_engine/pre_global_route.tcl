@@ -32,3 +32,4 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 50 "$moved port cells moved under their M7 pins"
 detailed_placement
+

@@ -40,6 +40,15 @@ export ENGINE_SIZING_FIRST = 1
 export SETUP_SLACK_MARGIN = 30
 export ENGINE_HOLD_CELLS = */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
 
+# GLOBAL ROUTING
+# With a buffer on every input port, a few port nets over the slices meet
+# their pins at the die edge through a gcell without horizontal tracks, and
+# the first global route ends with one or two such edges over capacity. The
+# route may end so, and the run stops if more than eight edges are left
+# after the repair's incremental route.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export ENGINE_GRT_EDGES_ALLOWED = 8
+
 # AFTER ROUTING
 # Setup and hold once more on extracted wires, hold to 8 ps, which is over
 # the 6.9 ps that release 1.1 reached at sign-off.
