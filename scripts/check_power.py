@@ -107,6 +107,65 @@ def parse_power(log, name):
     return groups
 
 
+# POWER OF THE TOP ALONE
+# The instance reports of the blocks, the macros and the top's own cells.
+# Summed, they must give the groups of the total report, or some cell was
+# left out or counted twice. The Total line can differ from the sum of the
+# groups by about one part in 10,000, so the rows are held to the groups.
+SHARE_TOLERANCE = 1e-4
+NUMBER = r"-?\d+(?:\.\d+)?(?:e[-+]\d+)?"
+INSTANCE_ROW = re.compile(rf"^\s*{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+({NUMBER})\s+(\S+)$")
+INSTANCE_HEADER = re.compile(r"^\s*(Internal\s+Switching\s+Leakage\s+Total|(Power\s+){4}\(Watts\)|-+)\s*$")
+
+
+def instance_sections(log, name):
+    if "POWER total" not in log:
+        raise Failure(f"{name}: no total report in the power run's output")
+    sections = {}
+    current = None
+    for line in log[log.index("POWER total"):].splitlines()[1:]:
+        if line.startswith("POWER end"):
+            break
+        if line.startswith("POWER "):
+            words = line.split()
+            current = " ".join(word for word in words[1:] if not word.isdigit())
+            sections[current] = ([], int(words[-1]) if words[-1].isdigit() else None)
+        elif current is None or not line.strip() or INSTANCE_HEADER.match(line):
+            continue
+        else:
+            row = INSTANCE_ROW.match(line)
+            if not row:
+                raise Failure(f"{name}: unparsed line in the {current} report: '{line.strip()}'")
+            sections[current][0].append((row.group(2), float(row.group(1)) * 1e3))
+    return sections
+
+
+def top_share(log, name, groups, blocks):
+    sections = instance_sections(log, name)
+    for section in ("memories", "top cells") + (("blocks",) if blocks else ()):
+        if section not in sections:
+            raise Failure(f"{name}: no {section} report in the power run's output")
+        rows, count = sections[section]
+        if count is not None and count != len(rows):
+            raise Failure(f"{name}: {count} instances in the {section} report, {len(rows)} rows")
+    block_rows = dict(sections["blocks"][0]) if blocks else {}
+    if set(block_rows) != set(blocks):
+        raise Failure(f"{name}: the blocks report lists {', '.join(sorted(block_rows)) or 'none'}")
+
+    memories = sections["memories"][0]
+    top_macros = sum(power for instance, power in memories if instance.split("/")[0] not in blocks)
+    top_cells = sum(power for instance, power in sections["top cells"][0])
+    macros = sum(power for instance, power in memories)
+    cells = sum(groups[group] for group in CELL_GROUPS)
+    whole = top_cells + top_macros + sum(block_rows.values())
+    if abs(macros - groups["Macro"]) > SHARE_TOLERANCE * groups["Macro"]:
+        raise Failure(f"{name}: the macros sum to {macros:.3f} mW against the Macro group's {groups['Macro']:.3f} mW")
+    if abs(whole - cells - groups["Macro"]) > SHARE_TOLERANCE * (cells + groups["Macro"]):
+        raise Failure(f"{name}: the top's cells, its macros and the blocks sum to {whole:.3f} mW "
+                      f"against the groups' {cells + groups['Macro']:.3f} mW")
+    return top_cells, top_macros
+
+
 def body(results):
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", required=True,
@@ -133,6 +192,8 @@ def body(results):
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--max-top-cell-power", type=float, metavar="MW",
+                        help="the workload run's standard-cell power of the top alone must be below this")
     args = parser.parse_args()
 
     if not args.sta.strip():
@@ -217,14 +278,17 @@ def body(results):
         if status != 0:
             raise Failure(f"{name}: the power run ended with {status}, see {work / (name + '_power.log')}")
         groups = parse_power(log, name)
+        top_cells, top_macros = top_share(log, name, groups, args.block_instance)
         pins.unlink()
         cells = sum(groups[group] for group in CELL_GROUPS)
-        power[name] = (cells, groups["Total"])
+        power[name] = (cells, groups["Total"], top_cells)
         results.note(f"{name}: window {start} to {end} ns")
         results.figure(f"{name}_cell_power_mw", round(cells, 3))
         results.figure(f"{name}_macro_power_mw", round(groups["Macro"], 3))
         results.figure(f"{name}_power_mw", round(groups["Total"], 3))
         results.figure(f"{name}_activity_pct", round(coverage, 2))
+        results.figure(f"{name}_top_cell_power_mw", f"{top_cells:.3f}")
+        results.figure(f"{name}_top_macro_power_mw", f"{top_macros:.3f}")
         results.check(coverage >= COVERAGE_LIMIT_PCT and groups["annotated_pins"] >= aliased,
                       f"{name}: {aliased} of {declared} nets driven by cells have dumped activity, "
                       f"{coverage:.1f}% (at least {COVERAGE_LIMIT_PCT}%); {groups['annotated_pins']} pins annotated")
@@ -243,6 +307,12 @@ def body(results):
                   f"idle standard-cell power is {100 * idle_ratio:.1f}% of full load (at most {100 * IDLE_LIMIT:.0f}%)")
     results.check(one_slice_ratio <= ONE_SLICE_LIMIT,
                   f"one-slice power is {100 * one_slice_ratio:.1f}% of full load (at most {100 * ONE_SLICE_LIMIT:.0f}%)")
+    # The bound is judged on the figure as printed, to the microwatt.
+    if args.max_top_cell_power is not None:
+        top_cells = round(power["workload"][2], 3)
+        results.check(top_cells < args.max_top_cell_power,
+                      f"top standard-cell power at full load is {top_cells:.3f} mW "
+                      f"(below {args.max_top_cell_power:.3f} mW)")
 
 
 if __name__ == "__main__":
