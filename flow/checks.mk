@@ -73,8 +73,10 @@ check-gating:
 	  $(CHECK_ENGINE_NETLIST) $(CHECK_SLICE_NETLIST)
 
 # POWER AGAINST FULL LOAD
-# Typical Liberty, as for sign-off's power figure.
+# Typical Liberty, as for sign-off's power figure. CHECK_POWER_MAX_TOP bounds
+# the top's own standard-cell power at full load, in mW.
 CHECK_POWER_CORNER ?= TT
+CHECK_POWER_MAX_TOP ?=
 check-power:
 	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_power.py --simulator '$(FOUR_STATE_SIM)' \
 	  --sta '$(POWER_STA_EXE)' --script scripts/power.tcl --stage '$(CHECK_STAGE_NAME)' --top hjp_engine \
@@ -88,7 +90,8 @@ check-power:
 	  --run one_slice=+test=one_slice:steady_start_ns:steady_end_ns \
 	  --libs $(call check_list,$(call check_libs,$(CHECK_POWER_CORNER))) --corner $(CHECK_POWER_CORNER) \
 	  --sdc constraints/hjp_engine/flow.sdc --kit-verilog $(CHECK_KIT_VERILOG) \
-	  --work $(CHECK_WORK)/power/$(CHECK_STAGE) --threads $(CHECK_THREADS)
+	  --work $(CHECK_WORK)/power/$(CHECK_STAGE) --threads $(CHECK_THREADS) \
+	  $(if $(CHECK_POWER_MAX_TOP),--max-top-cell-power $(CHECK_POWER_MAX_TOP))
 
 # IR DROP OF THE TWO LEVELS
 CHECK_SIGNOFF_REPORTS ?= $(CHECK_ROOT)/build/signoff/hjp_engine/report.json \
@@ -97,7 +100,10 @@ check-ir-sum:
 	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_ir_sum.py $(CHECK_SIGNOFF_REPORTS)
 
 # FLAT TIMING
+# Every corner meets 0 ps, or the least slacks given here in ps.
 CHECK_ENGINE_REFERENCE ?= $(CHECK_ROOT)/build/hjp_engine/views.work
+CHECK_FLAT_MIN_SETUP_PS ?=
+CHECK_FLAT_MIN_HOLD_PS ?=
 check-flat-timing:
 	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_flat_timing.py --sta '$(FLAT_STA_EXE)' \
 	  --script scripts/flat_timing.tcl --top hjp_engine \
@@ -107,7 +113,9 @@ check-flat-timing:
 	  --corner slow=$(call check_list,$(call check_libs,SS)) \
 	  --corner fast=$(call check_list,$(call check_libs,FF)) \
 	  $(foreach corner,slow fast,--reference $(corner)=$(CHECK_ENGINE_REFERENCE)/reference_$(corner).tsv) \
-	  --work $(CHECK_WORK)/flat_timing --threads $(CHECK_THREADS)
+	  --work $(CHECK_WORK)/flat_timing --threads $(CHECK_THREADS) \
+	  $(if $(CHECK_FLAT_MIN_SETUP_PS),--min-setup-ps $(CHECK_FLAT_MIN_SETUP_PS)) \
+	  $(if $(CHECK_FLAT_MIN_HOLD_PS),--min-hold-ps $(CHECK_FLAT_MIN_HOLD_PS))
 
 # SCAN SHIFT
 check-scan: check-scan-slice check-scan-engine
@@ -247,3 +255,37 @@ $(addprefix eco-,$(ECO_CHECKS)): eco-%:
 
 eco-views-expected:
 	$(MAKE) --no-print-directory views-expected $(ECO_CHECK_SETTINGS)
+
+# CHECKS OF RELEASE 1.2
+# The same checks on the new top of release 1.2 with the slice of release
+# 1.1. The top's standard-cell power at full load must fall below the
+# 28.249 mW of release 1.1 (make eco-check-power). Flat timing must keep
+# release 1.1's worst slacks at every corner, which are the setup of the
+# slow corner and the hold of the fast one. checks-recovery also counts the
+# top's repeaters.
+RECOVERY_CHECK_VIEWS ?= $(CHECK_ROOT)/build/recovery/hjp_engine/views
+RECOVERY_CHECK_SETTINGS = \
+  $(call eco_check_setting,CHECK_SLICE_FINAL,$(CHECK_ROOT)/build/eco/hjp_slice/final) \
+  $(call eco_check_setting,CHECK_ENGINE_FINAL,$(CHECK_ROOT)/build/recovery/hjp_engine/final) \
+  $(call eco_check_setting,CHECK_XPROP_SLICE_NETLIST,$(CHECK_ROOT)/build/eco/synth/hjp_slice/hjp_slice.v) \
+  $(call eco_check_setting,CHECK_BENCH_DIR,$(CHECK_ROOT)/build/eco/src/tb) \
+  $(call eco_check_setting,CHECK_DESIGN,designs/hjp_engine_eco.json) \
+  $(call eco_check_setting,CHECK_WORK,$(CHECK_ROOT)/build/checks-recovery) \
+  $(call eco_check_setting,CHECK_SIGNOFF_REPORTS,$(CHECK_ROOT)/build/signoff/hjp_engine_recovery/report.json $(CHECK_ROOT)/build/signoff/hjp_slice_eco/report.json) \
+  $(call eco_check_setting,CHECK_ENGINE_REFERENCE,$(RECOVERY_CHECK_VIEWS).work) \
+  $(call eco_check_setting,CHECK_VIEWS_DIR,$(RECOVERY_CHECK_VIEWS)) \
+  $(call eco_check_setting,CHECK_VIEWS_SIGNOFF,$(CHECK_ROOT)/build/signoff/hjp_engine_recovery) \
+  $(call eco_check_setting,CHECK_VIEWS_EXPECTED,tests/cases/hjp_engine_recovery_port_slack.tsv) \
+  $(call eco_check_setting,CHECK_VIEWS_SIGNOFF_SHIFT,tests/cases/hjp_engine_recovery_port_slack_shift.tsv) \
+  $(call eco_check_setting,CHECK_POWER_MAX_TOP,28.249) \
+  $(call eco_check_setting,CHECK_FLAT_MIN_SETUP_PS,31.66) \
+  $(call eco_check_setting,CHECK_FLAT_MIN_HOLD_PS,7.30)
+
+.PHONY: checks-recovery recovery-views-expected $(addprefix recovery-,$(ECO_CHECKS))
+checks-recovery: $(addprefix recovery-,$(ECO_CHECKS)) recovery-repeaters
+
+$(addprefix recovery-,$(ECO_CHECKS)): recovery-%:
+	$(MAKE) --no-print-directory $* $(RECOVERY_CHECK_SETTINGS)
+
+recovery-views-expected:
+	$(MAKE) --no-print-directory views-expected $(RECOVERY_CHECK_SETTINGS)
