@@ -22,3 +22,7 @@ if { [info exists ::env(ENGINE_HOLD_CELLS)] } {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+if { [info exists ::env(ENGINE_RING_HOLD_TARGET)] } {
+  source [file dirname [info script]]/ring_hold.tcl
+}

@@ -51,7 +51,11 @@ export ENGINE_GRT_EDGES_ALLOWED = 8
 
 # AFTER ROUTING
 # Setup and hold once more on extracted wires, hold to 8 ps, which is over
-# the 6.9 ps that release 1.1 reached at sign-off.
+# the 6.9 ps that release 1.1 reached at sign-off. Ring inputs that read
+# under 14 ps here get a delay cell, since the die times them against an
+# earlier reference (flow/hjp_engine/post_route.tcl).
 export POST_DETAIL_ROUTE_TCL = $(ENGINE_FLOW)post_route.tcl
 export ENGINE_ROUTED_SETUP_MARGIN = 30
 export ENGINE_ROUTED_HOLD_MARGIN = 8
+export ENGINE_RING_HOLD_TARGET = 14
+export ENGINE_RING_HOLD_CELL = BUFx2_ASAP7_75t_R
