@@ -6,6 +6,39 @@ source [file dirname [info script]]/repair.tcl
 # spine by thousands of tracks. Only setup and hold are repaired here, hold
 # by endpoint class.
 global_route -start_incremental
+
+# OUTPUT PORTS
+# Where only the inputs got buffers at placement (ENGINE_PORT_BUFFERS_ONLY),
+# an output that logic drives gets a BUFx4 beside its pin here, because
+# sign-off wants a buffer between every port and logic. The cell that drives
+# each output is then kept from the repairs that follow, so that none of
+# them takes it out again.
+if { [info exists ::env(ENGINE_PORT_BUFFERS_ONLY)] } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      set_dont_touch [get_cells [string map {[ \\[ ] \\]} [[$driver getInst] getName]]]
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    set label port_out_[regsub -all {\W} [$bterm getName] _]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports [string map {[ \\[ ] \\]} [$bterm getName]]] \
+      -location [list $x $y] -buffer_name $label -net_name $label
+    set_dont_touch [get_cells $label*]
+    incr added
+  }
+  utl::info FLW 66 "$added output ports driven by logic given a buffer"
+  detailed_placement
+}
 engine_repair_timing
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
