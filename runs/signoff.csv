@@ -51,6 +51,33 @@ hjp_engine_eco,setup_slack_ns,0.033184
 hjp_engine_eco,synth_cells,22737
 hjp_engine_eco,timed_endpoints,47921
 hjp_engine_eco,wire_length_um,653574
+hjp_engine_recovery,bench_cycles,9862
+hjp_engine_recovery,bench_full_rate_latency,125
+hjp_engine_recovery,bench_idle_end_ns,2171.8
+hjp_engine_recovery,bench_idle_start_ns,171.8
+hjp_engine_recovery,bench_one_slice_probes_per_cycle,0.5
+hjp_engine_recovery,bench_probes_per_cycle,1.959
+hjp_engine_recovery,bench_random_probes_per_cycle,1.086
+hjp_engine_recovery,bench_replays,3070
+hjp_engine_recovery,bench_sram_window_cycles,2000
+hjp_engine_recovery,bench_sram_window_enable_cycles,0
+hjp_engine_recovery,bench_sram_window_idle_cycles,2000
+hjp_engine_recovery,bench_steady_end_ns,2871.8
+hjp_engine_recovery,bench_steady_start_ns,1847.8
+hjp_engine_recovery,cell_area_um2,5157.66
+hjp_engine_recovery,core_area_um2,31114.9
+hjp_engine_recovery,die_area_um2,70580.6
+hjp_engine_recovery,excepted_endpoints,516
+hjp_engine_recovery,exceptions,18
+hjp_engine_recovery,hold_slack_ns,0.009088
+hjp_engine_recovery,max_delays_ns,25
+hjp_engine_recovery,period_ns,1
+hjp_engine_recovery,power_mw,160.617
+hjp_engine_recovery,setup_slack_ns,0.038506
+hjp_engine_recovery,synth_cells,22737
+hjp_engine_recovery,timed_endpoints,47921
+hjp_engine_recovery,top_cell_power_mw,26.4342
+hjp_engine_recovery,wire_length_um,657621
 hjp_slice,bench_cycles,9862
 hjp_slice,bench_full_rate_latency,125
 hjp_slice,bench_idle_end_ns,2171.8
