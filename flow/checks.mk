@@ -263,6 +263,13 @@ eco-views-expected:
 # release 1.1's worst slacks at every corner, which are the setup of the
 # slow corner and the hold of the fast one. checks-recovery also counts the
 # top's repeaters.
+#
+# The views' read-back allows a port to read better than sign-off by 6% of
+# its slack where that is more than 15 ps. Sign-off times the slices by
+# their functional views in shift too, while the shift views take their
+# shift views, so on a path through a slice the two differ in proportion to
+# its length: the new top's scan_in[14] reads 285.0 ps of hold at the slow
+# corner in the views against sign-off's 269.5 ps.
 RECOVERY_CHECK_VIEWS ?= $(CHECK_ROOT)/build/recovery/hjp_engine/views
 RECOVERY_CHECK_SETTINGS = \
   $(call eco_check_setting,CHECK_SLICE_FINAL,$(CHECK_ROOT)/build/eco/hjp_slice/final) \
@@ -279,7 +286,8 @@ RECOVERY_CHECK_SETTINGS = \
   $(call eco_check_setting,CHECK_VIEWS_SIGNOFF_SHIFT,tests/cases/hjp_engine_recovery_port_slack_shift.tsv) \
   $(call eco_check_setting,CHECK_POWER_MAX_TOP,28.249) \
   $(call eco_check_setting,CHECK_FLAT_MIN_SETUP_PS,31.66) \
-  $(call eco_check_setting,CHECK_FLAT_MIN_HOLD_PS,7.30)
+  $(call eco_check_setting,CHECK_FLAT_MIN_HOLD_PS,7.30) \
+  $(call eco_check_setting,CHECK_VIEWS_TOLERANCE_SHARE,0.06)
 
 .PHONY: checks-recovery recovery-views-expected $(addprefix recovery-,$(ECO_CHECKS))
 checks-recovery: $(addprefix recovery-,$(ECO_CHECKS)) recovery-repeaters

@@ -64,3 +64,18 @@ recovery-cause: eco-slice-views
 	  --design $(RECOVERY_CAUSE)/design.def --setup $(RECOVERY_CAUSE)/setup.def --block hjp_slice \
 	  > $(RECOVERY_CAUSE)/buses.tsv
 	cat $(RECOVERY_CAUSE)/*.txt $(RECOVERY_CAUSE)/buses.tsv
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+# The slice's are those of release 1.1.
+.PHONY: handoff-recovery
+handoff-recovery: eco-slice-views recovery-engine-views
+	mkdir -p $(HANDOFF)/recovery/hjp_slice $(HANDOFF)/recovery/hjp_engine
+	cp $(ECO_SLICE)/handoff/hjp_slice.lef $(ECO_SLICE)/handoff/hjp_slice_*.lib \
+	  $(ECO_SLICE)/final/hjp_slice.v $(ECO_SLICE)/final/hjp_slice.spef \
+	  $(ECO_SLICE)/final/hjp_slice.gds $(ECO_SLICE)/final/hjp_slice.def \
+	  $(SLICE_SDC) $(HANDOFF)/recovery/hjp_slice/
+	cp $(RECOVERY_ENGINE)/views/hjp_engine.lef $(RECOVERY_ENGINE)/views/hjp_engine_*.lib \
+	  $(RECOVERY_ENGINE)/views/hjp_engine_*.sdc \
+	  $(RECOVERY_ENGINE)/final/hjp_engine.v $(RECOVERY_ENGINE)/final/hjp_engine.spef \
+	  $(RECOVERY_ENGINE)/final/hjp_engine.gds $(RECOVERY_ENGINE)/final/hjp_engine.def \
+	  $(HANDOFF)/recovery/hjp_engine/

@@ -69,3 +69,16 @@ eco_slice_3,2026-12-23,hjp_slice,ECO routed and extracted (wait_q on alloc_q's l
 eco_slice_4,2026-12-23,hjp_slice,ECO routed and extracted (request tapped through a buffer); sign-off failed parasitics power ir (unescaped names),6.4,0.0,9.4,0,0,4770,eco_1_1.rst
 eco_slice_5,2026-12-23,hjp_slice,ECO routed and extracted (names escaped; hold buffers on two scan links); sign-off PASS 31 checks with setup +13.0 ps and hold +7.9 ps,6.8,0.0,9.4,0,0,4771,eco_1_1.rst
 eco_engine_1,2026-12-24,hjp_engine,release 1.0 database extracted and merged with the ECO slice; sign-off passed every check but the pending goal and frozen (tool: start equals final),31.9,0.0,8.6,0,0,5355,eco_1_1.rst
+recovery_E,2026-12-24,hjp_engine,routed; 14537 layout faults after detailed routing (timing aimed at sign-off; no placer repairs; nets of 30 um and more kept on M4 to M7),not extracted,not extracted,not extracted,0,faults,not run,engine_recovery_1_2.rst
+recovery_G,2026-12-24,hjp_engine,routed (timing aimed at sign-off; no placer repairs); 16081 repeaters,11.7,0.0,5.2,0,not run,5363,engine_recovery_1_2.rst
+recovery_H,2026-12-24,hjp_engine,routed; layout faults after detailed routing (E with sizing-first setup repair and no port buffers); 7304 repeaters,not extracted,not extracted,not extracted,0,faults,not run,engine_recovery_1_2.rst
+recovery_J,2026-12-24,hjp_engine,routed (G with sizing-first setup repair and no port buffers); 9754 repeaters and 2961 hold buffers,22.9,0.0,-1.4,0,not run,5147,engine_recovery_1_2.rst
+recovery_K,2026-12-24,hjp_engine,global route stopped with 4 edges over capacity (J with port buffers),not run,not run,not run,4,not run,not run,engine_recovery_1_2.rst
+recovery_L,2026-12-24,hjp_engine,routed (J with signal wires priced at M4 and M5); 7634 repeaters and 2963 hold buffers,8.4,0.0,4.1,0,not run,5169,engine_recovery_1_2.rst
+recovery_M,2026-12-24,hjp_engine,detailed routing stopped at 63622 violations (J with nets of 60 um and more kept on M4 to M7),not run,not run,not run,0,63622,not run,engine_recovery_1_2.rst
+recovery_N,2026-12-24,hjp_engine,routed (J with HB1 to HB4 for hold); 9756 repeaters and 3022 hold buffers,22.3,0.0,1.6,0,not run,5067,engine_recovery_1_2.rst
+recovery_O,2026-12-24,hjp_engine,detailed routing stopped at 120698 violations (N with nets of 60 um and more kept on M4 to M7),not run,not run,not run,0,120698,not run,engine_recovery_1_2.rst
+recovery_P,2026-12-24,hjp_engine,routed (L with input port buffers; HB3 and HB4 for hold; setup repaired to 30 ps); 9431 repeaters and 1056 hold buffers,38.2,0.0,-0.1,0,not run,5131,engine_recovery_1_2.rst
+recovery_Q,2026-12-24,hjp_engine,stopped at global route (P without port buffers; 10458 buffers in the second setup pass),not run,not run,not run,not run,not run,not run,engine_recovery_1_2.rst
+recovery_R,2026-12-24,hjp_engine,routed and extracted (P with slice scan-output buffers; repair after routing; 5 gcell edges left to detailed routing); 8986 repeaters and 1401 hold buffers; flat hold +7.26 ps under the +7.30 bound,30.4,0.0,8.1,5,0,5157,engine_recovery_1_2.rst
+recovery_S,2026-12-24,hjp_engine,routed and extracted (release 1.2: R with a delay cell on 4 ring inputs); 8990 repeaters and 1401 hold buffers; flat timing +33.78 ps and +9.27 ps,30.4,0.0,8.1,5,0,5157,engine_recovery_1_2.rst

@@ -51,9 +51,9 @@ if {![info exists hjp_engine_corner] || $hjp_engine_corner ni {slow typical fast
   error "hjp_engine constraints: set hjp_engine_corner to slow, typical or fast"
 }
 set reference_arrival {
-  slow {clk_core {410.48 477.18} clk_ring {431.56 490.93} tck {173.96 199.84}}
-  typical {clk_core {292.12 335.96} clk_ring {306.56 350.24} tck {126.66 143.21}}
-  fast {clk_core {223.81 258.21} clk_ring {236.65 269.42} tck {99.32 114.02}}
+  slow {clk_core {410.28 476.69} clk_ring {431.11 490.42} tck {173.82 199.84}}
+  typical {clk_core {291.72 335.75} clk_ring {306.28 349.94} tck {125.47 144.32}}
+  fast {clk_core {223.25 258.18} clk_ring {236.44 269.19} tck {99.61 113.71}}
 }
 foreach clock {clk_core clk_ring tck} {
   lassign [dict get $reference_arrival $hjp_engine_corner $clock] early late
