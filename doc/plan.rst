@@ -728,6 +728,145 @@ ECO must equal those of release 1.0 byte for byte, which
 because the scan multiplexer is inside the flop ahead of the reset and
 enable logic.
 
+Area and power recovery at the top (release 1.2)
+-------------------------------------------------
+
+Release 1.1's top places 39,085 cells against the 17,000 of the estimate,
+and 14,983 of them are buffers that the layout flow put in on data buses
+(run record of release 1.2's repeaters). Most came from repairs that buffer
+against crosstalk, which no limit of the specification asks for, applied
+while the cells were still spread by the placer. Release 1.2 lays out the
+top again from the same RTL and synthesis, on the slice of release 1.1 as
+its ECO left it, inside the same outline and with the same pins, pin order,
+slice positions and channels. Its settings are in
+``flow/hjp_engine/settings_1_2.mk``, read after the top's configuration.
+
+- Every step times the design as sign-off does, by the cells' tables on the
+  wires with 5% OCV and no crosstalk term (``set_signoff_aim -placed``).
+- The placer only weights nets by timing, and keeps none of its own repairs.
+- Signal wires are priced at M4 and M5 before global routing. The routed top
+  of release 1.1 carried 69% of the wire of its 50 to 100 um nets on M6 and
+  M7 and 17% on M4 and M5, at 12 to 20 ohm/um, where the platform's average
+  is 32 ohm/um. Giving such nets those layers as a rule made the router
+  detour, and four runs failed detailed routing.
+- After the clock tree and on the global route, setup is repaired first
+  without the repair's buffering step, and then in full for what is left,
+  with 30 ps kept in hand. The buffering step otherwise rebuffers most nets
+  on failing paths at once.
+- Input ports get a buffer each at placement. The input ports' registers
+  sit behind clock gates and are clocked up to 40 ps after the port
+  budget's reference register at the fast corner, so each input with a
+  minimum delay of 0 needs 25 to 40 ps of hold. A port buffer gives most of
+  it, where two or three hold buffers would otherwise go. Outputs get a
+  buffer beside the pin after global routing where logic drives them
+  (sign-off's electrical check wants a buffer between every port and
+  logic), and each output's driver is kept from the later repairs.
+- Hold repair may use the delay cells HB3 and HB4, which the platform bars
+  with the other thin cells.
+- The slices' scan outputs each get a buffer beside the pin. The flow's
+  constraints hold them at their functional constant, so repair leaves
+  their nets alone, and without the buffer they broke the slew limit in
+  shift by up to 880 ps.
+- The first global route may end with a few gcell edges over capacity,
+  where port nets over the slices meet their pins at the die edge through
+  a gcell without horizontal tracks. The run stops if more than eight are
+  left after the repair's incremental route, and the detailed router
+  settles the rest.
+- After detailed routing, setup and hold are repaired once more on
+  extracted wires (``flow/hjp_engine/post_route.tcl``), because the global
+  route's estimate reads the input registers' hold up to 15 ps better than
+  extraction. Ring inputs that read under 14 ps of hold there get a BUFx2
+  behind their first cell, because the die times them against the views'
+  reference register, which the fast corner clocks about 5 ps earlier than
+  the register that the layout session takes at the mean arrival.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Derivation
+   * - repeaters of the top
+     - at most 9,600
+     - a third fewer than release 1.1's 14,465 named repeaters, counted by
+       ``make recovery-repeaters`` with every buffer or inverter that the flow
+       inserts outside the clock tree and hold repair
+   * - placed cells of the top
+     - at most 34,000
+     - release 1.1's 39,085 less the repeaters' third, about 5,000
+   * - standard-cell power of the top at full load
+     - below release 1.1's 28.249 mW
+     - the project's power check, workload run, the top's own cells; the
+       top's sign-off goal holds its own figure (total less macros) under
+       release 1.1's 27.448 mW
+   * - engine setup at SS, hold at FF
+     - at least +30 ps and +6.9 ps
+     - release 1.1's sign-off read +33.2 ps and +6.9 ps
+   * - flat timing, setup and hold
+     - at least +31.66 ps and +7.30 ps
+     - release 1.1's flat-timing check
+   * - engine's static drop at full load
+     - at most 1.943%
+     - release 1.1's sign-off
+
+Each bound is a goal of ``signoff/hjp_engine_recovery.toml`` where sign-off
+measures the figure, and a bound of the project's own checks
+(``make checks-recovery``) where it does not.
+
+Buses before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+Repeaters counted by the register, port or block output that each carries
+(``scripts/cell_classes.py`` on the final DEFs of release 1.1 and of run T,
+release 1.2's layout). Port buffers count with their port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - Release 1.1
+     - Release 1.2
+   * - ``u_mem_port0.r_data_q``, ``u_mem_port1.r_data_q``
+     - 2 x 512
+     - 1,291 and 1,271
+     - 833 and 831
+   * - slices' ``res_row`` and ``res_payload``
+     - 2 x 256
+     - 1,112 and 795
+     - 245 and 342
+   * - ``u_steer.slice_row`` and ``slice_key``
+     - 2 x 128
+     - 1,092 and 915
+     - 618 and 461
+   * - ``m_axi_mem0_rdata`` and ``m_axi_mem1_rdata``
+     - 2 x 512
+     - 783 and 859
+     - 524 and 512
+   * - ``scan_en``
+     - 1
+     - 631
+     - 341
+   * - ``u_merge.tdata_q``
+     - 256
+     - 610
+     - 955
+   * - slices' ``ring_out_data``
+     - 128
+     - 485
+     - 216
+   * - ``u_steer.slice_hash``
+     - 64
+     - 388
+     - 199
+   * - every bus
+     -
+     - 14,983
+     - 9,241
+
 Project checks
 --------------
 
@@ -756,14 +895,18 @@ synthesized netlists before the layout exists.
    * - ``check-power``
      - the bench's workload, idle and one_slice runs
      - idle standard-cell power is at most 15% of the workload's, and
-       one-slice total power at most 40%
+       one-slice total power at most 40%; it also gives the top's own
+       standard-cell power, and with ``CHECK_POWER_MAX_TOP`` the workload's
+       must be below that bound
    * - ``check-ir-sum``
      - each level's sign-off report
      - the levels' static drops sum to at most 2.4% at full load
    * - ``check-flat-timing``
      - final netlists and SPEF, func mode, port budgets from the engine's
        reference register of each clock (engine views)
-     - setup and hold slack are not negative at the slow and fast corners
+     - setup and hold slack are not negative at the slow and fast corners,
+       or at least ``CHECK_FLAT_MIN_SETUP_PS`` and ``CHECK_FLAT_MIN_HOLD_PS``
+       where these are given
    * - ``check-scan``
      - final netlists
      - every scan flop is on exactly one chain, and a random stream shifted
@@ -792,6 +935,12 @@ synthesized netlists before the layout exists.
      - netlists and macro models
      - ``+test=idle`` passes, and no macro enable is high in any of the 2,000
        cycles of its idle window
+
+``make checks-recovery`` runs the same checks on release 1.2
+(``recovery-check-NAME`` each), with the bounds of its targets: the top's
+standard-cell power below release 1.1's 28.249 mW, flat timing at least
++31.66 ps and +7.30 ps, and ``make recovery-repeaters``, which fails above
+9,600 repeaters or 34,000 placed cells in the top.
 
 Every bench run also fails when a macro enable is high on an idle cycle, as
 the interface specification defines it (Idle cycles). Sign-off bars the bench

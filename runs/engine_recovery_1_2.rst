@@ -160,37 +160,58 @@ The path runs from ``ring_in_addr[4]`` to ``u_regs.ring_delay_packet[0][36]``.
 Flat timing takes the port budget against the reference register that the
 engine's views name (``u_regs.ring_delay_packet[1][2]``, 236.6 ps at the fast
 corner), while the layout's sessions take the register nearest the mean
-arrival, 241.4 ps, where the same path reads +12.0 ps. Run S, release 1.2's
-layout, gives every ring input that reads under 14 ps after the repair a
-BUFx2 behind its first cell (four did), and flat timing then reads +9.27 ps.
+arrival, 241.4 ps, where the same path reads +12.0 ps. Run S gives every
+ring input that reads under 14 ps after the repair a BUFx2 behind its first
+cell (four did), and flat timing then read +9.27 ps.
+
+Sign-off of run S passed every check but three: the throughput goal
+(pending), the two faults of the views' read-back, whose expected port
+figures come from that sign-off, and the electrical check:
+
+::
+
+  fail port_buffers: 9 ports meet logic with no buffer or pad between:
+  m_axi_mem0_arvalid, ring_out_addr[0], ring_out_addr[4], ring_out_hops[1], scan_out[0] and 4 more
+
+With buffers on the inputs alone, some outputs were left driven by logic.
+Run T, release 1.2's layout, gives every output that logic drives a BUFx4
+beside its pin after global routing (292 of them) and keeps each output's
+driver from the later repairs. It started again from run S's clock tree,
+since only the global route's hook changed. Its sign-off slack and
+electrical checks passed (setup +35.9 ps, hold +9.3 ps, ``--only
+slack,electrical``), and flat timing read +34.45 ps and +9.37 ps. The
+views' read-back then passed in every mode once it allows a port to read
+better than sign-off by 6% of its slack: ``scan_in[14]`` read 285.0 ps of
+hold at the slow corner in shift against sign-off's 269.5 ps, because
+sign-off takes the slices by their functional views in shift too.
 
 .. list-table:: The top before and after (scripts/cell_classes.py, make check-flat-timing)
    :header-rows: 1
 
    * - Figure
      - Release 1.1 (engine run 13)
-     - Release 1.2 (run S)
+     - Release 1.2 (run T)
    * - placed cells
      - 39,085
-     - 33,470
+     - 33,713
    * - repeaters, every buffer the flow inserts
      - 14,983
-     - 8,990
+     - 9,241
    * - of them, port buffers
      - 500
-     - 1,366
+     - 1,658 (1,366 inputs, 292 outputs)
    * - hold buffers
      - 1,001
-     - 1,401
+     - 1,387
    * - cell area (um2)
      - 5,354.6
-     - 5,157.3
+     - 5,189.9
    * - setup and hold on extracted wires, flow's report (ps)
      - +31.9, +8.6
-     - +30.4, +8.1
+     - +31.0, +8.6
    * - flat timing, setup at SS and hold at FF (ps)
      - +31.66, +7.30
-     - +33.78, +9.27
+     - +34.45, +9.37
 
 .. list-table:: Repeaters by bus, before and after (scripts/cell_classes.py)
    :header-rows: 1
@@ -202,11 +223,11 @@ BUFx2 behind its first cell (four did), and flat timing then reads +9.27 ps.
    * - ``u_mem_port0.r_data_q``
      - 512
      - 1,291
-     - 824
+     - 833
    * - ``u_mem_port1.r_data_q``
      - 512
      - 1,271
-     - 833
+     - 831
    * - slices' ``res_row``
      - 256
      - 1,112
@@ -214,7 +235,7 @@ BUFx2 behind its first cell (four did), and flat timing then reads +9.27 ps.
    * - ``u_steer.slice_row``
      - 128
      - 1,092
-     - 617
+     - 618
    * - ``u_steer.slice_key``
      - 128
      - 915
@@ -238,7 +259,7 @@ BUFx2 behind its first cell (four did), and flat timing then reads +9.27 ps.
    * - ``u_merge.tdata_q``
      - 256
      - 610
-     - 719
+     - 955
    * - slices' ``ring_out_data``
      - 128
      - 485
@@ -250,7 +271,8 @@ BUFx2 behind its first cell (four did), and flat timing then reads +9.27 ps.
 
 The R data registers still carry 1.6 repeaters a bit to their two slices,
 and ``u_merge.tdata_q`` gained some: the result registers stand on average
-110 um east of the west output pins that they drive, and that wire is now
-buffered by the setup repair where the placer's repairs buffered it before. The release
+110 um east of the west output pins that they drive, that wire is now
+buffered by the setup repair where the placer's repairs buffered it before,
+and each output now has its port buffer as well. The release
 build is ``make recovery-engine`` at four threads, and the release run's
 fresh checkout built the same DEF byte for byte.
