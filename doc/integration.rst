@@ -9,6 +9,8 @@ registers are specified in the Kiln-HJP interface document.
 
 The figures are those of engine run 13 and slice run 16, the layouts from
 which the views in ``views/`` were written, unless another run is named.
+Release 1.2 (below) changes the engine's own layout, and its figures
+replace those of the sections that it names.
 
 Views
 -----
@@ -75,6 +77,38 @@ merged again with the new slice. For the die level:
   so a load or an unload takes 1,640 shift cycles. The chains hold 25,283
   flops.
 
+
+Release 1.2
+-----------
+
+Release 1.2 lays out the engine's top again, from the RTL of release 1.1
+and on the slice of release 1.1, with far fewer repeaters on the top's
+buses (33,713 placed cells against 39,085). Nothing that the die sees at
+the engine's edge changes but its timing and power:
+
+- The abstract (``views/recovery/hjp_engine/hjp_engine.lef``) equals release
+  1.1's but for its header line: the same outline, pins, layers, pin order
+  and supply straps. The die's floorplan needs no change.
+- The timing views are written again from the new layout, in func and
+  shift, one session a corner, and come with ``make handoff-recovery``. The
+  engine's sign-off reads +35.9, +9.3 ps of setup at the slow corner and
+  hold at the fast corner. The worst port figures through the views are in
+  ``tests/cases/hjp_engine_recovery_port_slack.tsv``.
+- The constraints for each mode (``views/recovery/hjp_engine/``) are those
+  of release 1.1 but for the reference arrivals, which follow the new clock
+  tree. At the slow corner ``clk_core`` arrives at 410.5 to 477.2 ps (413.0
+  to 476.1 in release 1.1), ``clk_ring`` at 431.6 to 490.9 ps and ``tck`` at
+  174.0 to 199.8 ps.
+- Power (``make recovery-check-power``, typical corner, estimate): 115.5 mW
+  at full load in the workload window (54.1 mW standard cells, 61.44 mW
+  macros; 116.2 mW in release 1.1), of which the top's standard cells draw
+  27.370 mW (28.249 mW in release 1.1); idle 6.591 mW, with the standard
+  cells at 6.5% of full load; one slice active 34.26 mW, 29.7% of full load.
+- The engine's static drop at full load is 1.941%, and the sum with the
+  slice's 2.255%.
+- The scan chains hold the same 25,283 flops. The top's four chains are
+  stitched again by location, so the order of their flops differs from
+  release 1.1; their lengths are 1,466 and 1,467.
 
 Engine abstract
 ~~~~~~~~~~~~~~~
