@@ -264,6 +264,14 @@ that it did not serve last. Cycles without a read leave this choice as it
 was, so after an idle gap of any length the slice served last waits. After
 ``rst_core_n`` the even slice (0 or 2) counts as served last.
 
+Each port holds up to two reads of each slice in a request buffer and one
+read in its AR pin register. In every cycle in which the pin register is
+empty or its read is taken, the port loads it with the chosen read, either
+from a buffer or as a slice hands it over in that cycle, so a read handed
+over to an empty buffer and chosen at once shows on ``arvalid`` in the next
+cycle. A slice can hand over a read in every cycle except those that follow
+a cycle that left both places of its buffer full.
+
 Throughput
 ----------
 
@@ -450,7 +458,7 @@ Slice node (nodes 1 to 4):
    * - 0x00
      - ``ID``
      - RO
-     - 0x484A0102
+     - 0x484A0202
      - slice identification: [31:16] 0x484A, [15:8] revision, [7:0] 0x02
    * - 0x01
      - ``TABLE_BASE_LO``
@@ -507,78 +515,83 @@ Slice node (nodes 1 to 4):
      - ``BUSY``
      - RO
      - 0
-     - [6:0] scoreboard entries busy, one cycle behind; an entry reused in
-       its release cycle counts twice for one cycle, so it can read 65
+     - [6:0] scoreboard entries busy, two cycles behind; at most 64
    * - 0x0F
      - ``ENTRY_WAITS``
      - RO
      - 0
-     - ``clk_core`` cycles in which a new probe found no free entry
+     - ``clk_core`` cycles in which no entry could be given to a new probe
 
-The slice's revision is 1. Revision 0, the first release, reads ``ID`` as
+The slice's revision is 2. Revision 1 reads ``ID`` as 0x484A0102, counts
+``ENTRY_WAITS`` by an earlier rule that also looked at the read request
+register, and can read 65 in ``BUSY`` for a cycle. Revision 0 reads
 0x484A0002 and has no ``ENTRY_WAITS``, so a read of 0x0F returns 0 there.
-The top node's ``ID`` is the same in both.
+The top node's ``ID`` is the same in all three.
 
 Entry waits
 ~~~~~~~~~~~
 
-``ENTRY_WAITS`` shows whether a slice is limited by its 64 scoreboard
-entries, which is the case when the memory latency is longer than the entries
-can cover (see Throughput). A ``clk_core`` cycle counts when all of these hold
-in it:
+``BUSY`` and ``ENTRY_WAITS`` show whether a slice is limited by its 64
+scoreboard entries, which is the case when the memory latency is longer than
+the entries can cover (see Throughput). Both follow the entries alone. What
+else holds a probe back, such as a read that the port has not taken, a
+re-issue or a chain update, does not enter them.
 
-- the head of the slice's probe queue holds a probe that has no entry yet,
-- the slice's read request register can take a new read: it is empty or its
-  read is taken by the memory port in this cycle, no re-issue is waiting for
-  it, and no earlier allocation is waiting for the bucket-address write port,
-- no entry is free at the start of the cycle, and no entry is released in
-  the cycle for reuse.
+An entry is busy from the end of the cycle in which the slice takes it for a
+new probe to the end of the cycle in which it is released. The slice takes
+the entry in the cycle in which it loads the probe's first read into its
+read request register. A probe's entry is released in the cycle after the R
+handshake of the bucket that ends the probe: the last bucket of its chain, a
+bucket with an error response, or the bucket at the chain limit. A replayed
+bucket releases nothing. An entry released by the last bucket of its chain
+or by an error response can be taken again in the cycle of its release, and
+then stays busy. An entry released at the chain limit is free only from the
+next cycle.
 
-An entry released by the last bucket of its chain (next address 0) or by an
-error response is given to the waiting probe in the cycle of its release, so
-that cycle does not count. An entry released at the chain limit is free only
-from the next cycle, so its release cycle counts. A cycle in which the read
-register is held by an earlier read that the port has not taken, or in which
-a re-issue goes first, does not count, however full the scoreboard.
+``BUSY`` reads the number of entries that are busy in the cycle that
+starts three rising edges of ``clk_core`` before the edge at which the
+slice's value is taken. It never exceeds 64.
 
-A counted cycle appears in the register from the second rising edge of
-``clk_core`` after it. A read therefore returns the count of the cycles up
-to two cycles before the edge at which the slice's value is taken.
+``ENTRY_WAITS`` counts the ``clk_core`` cycles in which no entry could be
+given to a new probe: every entry is busy at the start of the cycle, and
+none is released in the cycle by the last bucket of its chain or by an error
+response. The cycle counts whether or not a probe is waiting. A cycle in
+which an entry is released at the chain limit counts, because that entry is
+free only from the next cycle. A counted cycle appears in the register from
+the second rising edge of ``clk_core`` after it, so a read returns the count
+of the cycles that started three or more rising edges before the edge at
+which the slice's value is taken.
 
-``rst_core_n`` clears the counter and every probe in flight. A probe that is
-waiting when the reset is asserted is lost with the rest, no cycle is counted
+The slice loads at most one read a cycle into its request register, and only
+while the register is empty or its read is handed to the port in the same
+cycle. A re-issue goes ahead of a new probe, and a new probe also waits while
+a chain update holds the bucket-address write port. A read loaded in cycle a
+is handed to the port in cycle a + 1 or later. The port holds up to two
+reads of each slice in its request buffer and one read in its AR pin
+register (Memory ports). Seen at the pins, the read of an entry taken in cycle a is
+therefore first shown on ``arvalid`` in cycle a + 2 when it waits nowhere,
+and later by the cycles that it waits in the request register and the port.
+Both waits follow from ``arready`` and from the port's choice between its
+slices, which the pins show, except that a read handed over in the same
+cycle as a read of the other slice that the port takes first cannot be told
+at the pins from one handed over a cycle later.
+
+At full rate with 128 cycles of memory latency every entry is busy through
+the steady state and each one is released once in every 131 cycles, into a
+new probe in the same cycle. In each slice 67 of every 131 cycles then
+count. While ``arready`` is held low the slice takes no entry once its
+request register and the port's places for it are full. If every entry is
+busy by then, every cycle counts until an entry is released, and the count
+stops from the first release.
+
+``rst_core_n`` clears both registers and every entry. No cycle is counted
 from the moment the reset is asserted until it ends, and a read in the first
 ring access after the reset returns the cycles counted since its end. The
 counter wraps from 0xFFFFFFFF to 0 like the other counters. ``rst_ring_n``
-and ``trst_n`` leave it unchanged. A memory BIST run stops the probe input,
-but probes already in the slice go on and their waits count, so the counter
-holds its value only once they are done. Scan shift loads it with chain
+and ``trst_n`` leave both registers unchanged. A memory BIST run stops the
+probe input, but probes already in the slice go on, and their entries are
+counted until they are released. Scan shift loads both registers with chain
 data.
-
-A probe accepted at the input reaches the head of its slice's probe queue 7
-cycles later while nothing ahead of it is held. Seen at the pins while
-``arready`` is high, an entry is taken two cycles before the AR handshake of
-its read, or three when the other slice of the port has a read from the same
-cycle and is served first. The entry can be given to a waiting probe in the
-cycle after the R handshake of its read, and one cycle later when the read
-ends its probe at the chain limit.
-
-At full rate with 128 cycles of memory latency every entry is busy through
-the steady state, and 67 of every 131 cycles count in each slice (68 of 132
-when every probe ends at a chain limit of 1). At 125 cycles the count depends
-on how the probes of a port's two slices meet. When the two slices take
-probes in alternate cycles, every entry is free again when the next probe
-needs it and nothing counts. When both take a probe in the same cycle, the
-port serves the odd slice first, the even slice's entries are held 129
-cycles, and the even slice counts 64 of every 128 cycles while the rate
-stays at two probes a cycle. At 125 cycles an entry has no cycle to spare,
-so a probe that once waits a cycle (for ``arready`` or the port's choice)
-makes its entry's later probes wait a cycle too, and that wait recurs every
-128 cycles.
-
-With chains and replays the count also follows the re-issue queue and the
-chain updates of the bucket-address write port, which the pins show only in
-part. The figures above are for single-bucket probes.
 
 A configuration write takes effect for probes accepted at the input after its
 packet has left the ring. Probes accepted before the packet entered the ring
