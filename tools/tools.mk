@@ -10,6 +10,10 @@ PNR_TOOL ?= $(PNR_EXE)
 # layout configurations pass it on as part of CTS_ARGS.
 export PNR_CTS_OPTIONS ?= -max_skew 50
 
+# The router's timing aim, sourced with the parasitics of the top of release
+# 1.2 (flow/hjp_engine/settings_1_2.mk).
+export PNR_TIMING_AIM_TCL ?= $(abspath tools/hooks/router_timing_aim.tcl)
+
 # Four-state simulator for the project's own netlist checks. The checks fill
 # in the file list and the top module.
 FOUR_STATE_SIM ?= poppy sim -nospecify --seed 1 -f {files} --top {top}
