@@ -742,7 +742,8 @@ slice positions and channels. Its settings are in
 ``flow/hjp_engine/settings_1_2.mk``, read after the top's configuration.
 
 - Every step times the design as sign-off does, by the cells' tables on the
-  wires with 5% OCV and no crosstalk term (``set_signoff_aim -placed``).
+  wires with 5% OCV and no crosstalk term (the router's timing aim, a hook
+  in ``tools/``).
 - The placer only weights nets by timing, and keeps none of its own repairs.
 - Signal wires are priced at M4 and M5 before global routing. The routed top
   of release 1.1 carried 69% of the wire of its 50 to 100 um nets on M6 and
@@ -866,6 +867,81 @@ release 1.2's layout). Port buffers count with their port.
      -
      - 14,983
      - 9,241
+
+Next changes at the top
+-----------------------
+
+Two changes are left for a later layout of the top. Neither is part of
+release 1.2. The figures below were measured on the release layout's final
+DEF (``build/recovery/hjp_engine/final/hjp_engine.def``) with a short script
+of our own that takes each cell's centre from the DEF and its size from the
+kit's LEF, and from the global route's congestion reports of the same build.
+The script is not kept in the project.
+
+Result merge in the west spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The result merge's output registers (``u_merge.tdata_q``) drive the west
+result pins through 955 repeaters, 3.7 a bit (Buses before and after). The
+placer put the whole merge, its skid buffers and its output registers,
+beside the result pins of the west slices (x 116.3 to 121.5 um), while the
+west end of the spine stays nearly empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+   * - ``u_merge.tdata_q`` registers, cell centres
+     - x 98.7 to 122.8 um, y 87.9 to 114.3 um (256 cells, 93.3 um2)
+   * - ``m_axis_result_tdata`` pins
+     - x 0.2 um, y 95.9 to 124.0 um
+   * - distance east of its own pin, each register
+     - 98.5 to 122.6 um, 112.0 um on average (122.2 um as the sum of the
+       x and y distances)
+   * - skid buffer registers of the merge, cell centres
+     - x 99.5 to 128.8 um (1,024 cells)
+   * - spine (y 57.24 to 156.33 um) under standard cells, x 1.08 to 40 um
+     - 2.2% (86 of 3,857 um2)
+   * - the same, x 1.08 to 80 um
+     - 8.3% (646 of 7,820 um2)
+   * - the same, x 80 um to the centre channel (163.15 um)
+     - 40.4% (3,326 of 8,240 um2)
+
+Fill, decap and tap cells are not counted as cells. The result output's
+delay of 500 ps leaves the path from an output register to its pin half
+the cycle, and today that path carries 112 um of wire. We would place the merge's output stage
+(the output registers and the multiplexer in front of them) in the west
+spine, beside the pins. The wire then moves onto the path from the skid
+buffers to the output registers, which has the whole cycle, and the path to
+the pins becomes a few micrometres long, so we expect most of the 955
+repeaters to go. If placement alone does not keep the stage there, a
+register stage beside the pins is the other way. It fits the output budget
+with room to spare, but it adds a cycle of result latency and is an RTL
+change after the freeze, which needs its reason recorded (RTL freeze).
+
+Global routing without overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing runs with ``-allow_congestion`` and accepts up to eight
+gcell edges over capacity (``ENGINE_GRT_EDGES_ALLOWED``), and the release
+layout ends with five, which detailed routing clears:
+
+- The first global route ends with two, both in gcells beside the die
+  edge that have no horizontal track, where a port net over a slice meets
+  its pin: ``ring_out_valid`` at the south edge (x 172.1 um, over
+  ``u_slice3``) and ``m_axi_mem1_rdata[509]`` at the north edge (x 245.7
+  um, over ``u_slice2``).
+- The repair's incremental route adds three in the spine, 4 to 13 um below
+  the north slices where the R data buses reach their pins (x 141.9 and
+  193.2 um), each one track over a capacity of 17 to 22.
+
+We would spread or move the pins of the port nets that cross the slices so
+that none ends in a gcell without horizontal tracks, or reserve routing for
+them there, and keep the repair's buffers off the tracks under the north
+slices' edge. Global routing should then end with no edge over capacity, so
+that the run can stop on any overflow again and a congested layout is
+caught at global routing, not left to the detailed router.
 
 Project checks
 --------------

@@ -6,7 +6,8 @@
 RECOVERY_BUILD := $(BUILD)/recovery
 RECOVERY_ENGINE := $(abspath $(RECOVERY_BUILD)/hjp_engine)
 RECOVERY_SETTINGS := $(abspath flow/hjp_engine/settings_1_2.mk)
-RECOVERY_SETTINGS_INPUTS := $(abspath flow/hjp_engine/scan_outputs.tcl flow/hjp_engine/post_route.tcl flow/hjp_engine/ring_hold.tcl)
+RECOVERY_SETTINGS_INPUTS := $(abspath flow/hjp_engine/scan_outputs.tcl flow/hjp_engine/post_route.tcl flow/hjp_engine/ring_hold.tcl) \
+  $(PNR_TIMING_AIM_TCL)
 RECOVERY_ARGS = ENGINE_WORK=$(RECOVERY_ENGINE) ENGINE_SLICE_VIEWS=$(ECO_SLICE)/views \
   ENGINE_SETTINGS=$(RECOVERY_SETTINGS) ENGINE_SETTINGS_INPUTS='$(RECOVERY_SETTINGS_INPUTS)' \
   ENGINE_SOURCES=$(abspath signoff/hjp_engine_recovery.sources.toml)
@@ -51,12 +52,14 @@ recovery-repeaters:
 # On the routed top of release 1.1 with the slice views of its ECO: the
 # repeaters are taken out, and the design is repaired again from its final
 # placement, for limits and then for setup, on estimated wires. The settings
-# of release 1.2 that bear on estimates can be given on the command line
-# (ENGINE_LONG_NET_UM, ENGINE_LONG_NET_LAYERS, ENGINE_SIGNOFF_AIM).
+# of release 1.2 that bear on estimates can be given on the command line:
+# ENGINE_LONG_NET_UM, ENGINE_LONG_NET_LAYERS, and ENGINE_TIMING_AIM_TCL, the
+# file of the router's timing aim (PNR_TIMING_AIM_TCL of tools/tools.mk).
 RECOVERY_CAUSE ?= $(abspath $(RECOVERY_BUILD)/cause/base)
 recovery-cause: eco-slice-views
 	mkdir -p $(RECOVERY_CAUSE)
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_FLOW_DIR)/repeater_cause.tcl ENGINE_STAGE=6_final \
+	  $(if $(ENGINE_TIMING_AIM_TCL),ENGINE_TIMING_AIM_TCL=$(abspath $(ENGINE_TIMING_AIM_TCL))) \
 	  ENGINE_CAUSE_DIR=$(RECOVERY_CAUSE) RUN_LOG_NAME_STEM=cause CORNERS=slow \
 	  ENGINE_SLICE_LIB_SLOW=$(ECO_SLICE)/views/hjp_slice_slow.lib > $(RECOVERY_CAUSE)/cause.log
 	cd scripts && python3 repeater_causes.py --built $(abspath $(ENGINE_WORK))/final/hjp_engine.def \

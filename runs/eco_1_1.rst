@@ -139,4 +139,4 @@ throughput goal and on the four figures of the frozen check.
 The 1.0 figures are those of slice run 16 and engine run 13 as the release
 1.0 run reproduced them; sign-off recorded only the worst corner then. The
 idle and one-slice shares of power come from the project's power check in
-the release run (Release 1.1 in the README).
+the release run (``doc/releases.rst``, Release 1.1).

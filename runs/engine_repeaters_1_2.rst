@@ -30,9 +30,10 @@ The step that put them in
 The instance name tells the step. ``rebuffer`` cells first appear after
 global placement, 14,233 of them. The placer's timing-driven mode ran
 ``repair_design`` twice, at density overflows of 0.30 and 0.18, and kept
-the result (``GPL-0107``: +29.6% and +0.9% of cell area, the log calls it
-buffers and sizes "for limits of slew, load and fanout"). At that overflow
-the cells are still spread, so every net looks longer than it will be. The
+the result, which added 29.6% and then 0.9% of cell area in buffers and
+sizes for the slew, load and fanout limits (the placer's message is quoted
+in ``tools/logs/engine_repeaters_1_2.rst``). At that overflow the cells are
+still spread, so every net looks longer than it will be. The
 setup repair after the tree took 2,660 buffers out and put 1,923 in under
 the same prefix, and nothing after it takes a repeater out.
 
@@ -63,16 +64,16 @@ Why a bus of 40 to 75 um takes two repeaters a bit
 
 With every repeater out of the final placement (hold and port buffers
 stay), ``repair_design`` reports 1,223 slew and 386 capacitance misses and
-3,926 "long wires", and inserts 8,921 buffers in 3,813 nets. The long wires
-are no limit of the specification or of the libraries. Unless told
-otherwise, the router's repairs assume the crosstalk of a routed block
-(``set_signoff_aim -coupling 2``, its default), cut long nets and sharpen
-slow edges against it, and take nets into or over hardened blocks to need
-sharper edges (649 such nets here, ``RSZ-9972``). Sign-off times the
-layout by the cells' tables on the extracted wires with 5% OCV and no
-crosstalk term. Run with timing aimed at sign-off by tables alone
-(``set_signoff_aim -placed``), the same repair on the same placement
-inserts 3,539 buffers in 2,254 nets and reports no long wires.
+3,926 wires over its length rule, and inserts 8,921 buffers in 3,813 nets.
+That rule is no limit of the specification or of the libraries. Unless
+told otherwise, the router's timing aim assumes the crosstalk of a routed
+block, so its repairs cut long nets and sharpen slow edges against it, and
+take nets into or over hardened blocks to need sharper edges (649 such
+nets here). Sign-off times the layout by the cells' tables on the
+extracted wires with 5% OCV and no crosstalk term. With the router's
+timing aimed at sign-off by tables alone (the hook of release 1.2 in
+``tools/``), the same repair on the same placement inserts 3,539 buffers
+in 2,254 nets and finds no wire over the length rule.
 
 .. list-table:: Placement repair on the stripped top, before and after (make recovery-cause)
    :header-rows: 1
@@ -86,7 +87,7 @@ inserts 3,539 buffers in 2,254 nets and reports no long wires.
    * - nets repaired
      - 3,813
      - 2,254
-   * - "long wires" found
+   * - wires over the length rule
      - 3,926
      - none reported
    * - worst setup slack after it, estimated (ps)
@@ -100,8 +101,9 @@ Wire estimates price every signal net at the platform's average
 (32 ohm/um, 0.173 fF/um), which M2 and M3 set. The routed top puts long
 nets high: of the wire on nets of 50 to 100 um, 51% is on M7 and 18% on M6
 (12 to 13 ohm/um), while nets under 20 um run 62% on M2 and M3. Priced at
-M4 to M7 (``set_net_routing -layers``), the stripped placement needs only
-slightly fewer buffers from ``repair_design`` (8,854 against 8,921), and
+M4 to M7 (the layers that ``flow/hjp_engine/long_nets.tcl`` gives each
+long net), the stripped placement needs only slightly fewer buffers from
+``repair_design`` (8,854 against 8,921), and
 the setup repair after it adds 113 in place of 339 (M6 to M7: 8,771 and
 53). The price of the wire is a second-order cause, and it only works
 where the router then keeps those layers, which costs tracks (below).
@@ -117,7 +119,7 @@ misses on its nets with the repeaters out; and the repeaters that
 ``repair_design`` and the setup repair put back on the stripped placement,
 at the flow's default and aimed at sign-off. The setup repair aimed at
 sign-off added none: on a fixed placement it took the miss to be out of
-reach (``RSZ-9960``) and stopped.
+reach and stopped.
 
 .. list-table:: Buses of release 1.1 (make recovery-cause)
    :header-rows: 1
@@ -245,7 +247,7 @@ M7 is the only layer of the top.
 What this leaves for release 1.2
 --------------------------------
 
-- Aim every step at sign-off by tables (``set_signoff_aim -placed``), so
+- Aim every step at sign-off by tables (the router's timing aim), so
   that no repair buffers against crosstalk that no limit asks for.
 - Keep none of the placer's repairs: buffering starts from the settled
   placement.

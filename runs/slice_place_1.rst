@@ -106,11 +106,11 @@ at +66.8 ps, through the bucket address arithmetic.
 Supply of the stitched cells
 ----------------------------
 
-In the first run the analysis of the grid reported::
-
-    [WARNING PSM-9092] 4 instances have power and draw no current from VDD:
-    they are unplaced, or their supply pin isn't connected to the net that
-    feeds it. The first is scan_out_gate_0.
+In the first run the analysis of the grid warned that four instances had
+supply pins but drew no current from VDD, because they were unplaced or a
+supply pin was not on the net that feeds it. The first was
+``scan_out_gate_0``. The router's warning is in
+``tools/logs/slice_place_1.rst``.
 
 The three output gates and the lockup latch are made by the stitching step,
 after the grid had connected every cell. The stitching step now runs
@@ -126,8 +126,8 @@ On the placed database of the second run:
 
 - ``make eq-slice-flow`` with the placed netlist
   (``build/hjp_slice/place/hjp_slice.v``) proved it equal to the RTL, with
-  ``scan_en`` held at 0 and the scan outputs left out (``Verdict:
-  EQUIVALENT``, 1,803 tap cells dropped).
+  ``scan_en`` held at 0 and the scan outputs left out (1,803 tap cells
+  dropped, the checker's verdict in ``tools/logs/slice_place_1.rst``).
 - ``signoff run signoff/hjp_slice.toml --early`` on the placed DEF gave
   SIGNOFF PARTIAL with lock, placement (taps), constrained, exceptions and
   sdc passed.

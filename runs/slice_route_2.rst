@@ -51,7 +51,10 @@ The wider channels did not remove the overflow. It moved to the west end of
 the macro row, on M6, which carries every net that crosses the macros::
 
     M6   145222   54414   37.47%   1 / 0 / 8
-    [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
+
+The global router counted 4 gcell edges over their adjusted capacity by 4
+tracks, each with free tracks left (its own line is in
+``tools/logs/slice_route_2.rst``).
 
 Detailed routing ended with 0 violations in both runs. The overflow is left
 open, and the next step is to ease M6 in the global router over the macros
@@ -90,7 +93,10 @@ The global route log of the third run shows why::
 
     [INFO RSZ-0046] Found 322 endpoints with hold violations.
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
-    [WARNING RSZ-9487] That is taken back: setup repair did not win the slack back.
+
+The router then took its hold repair back, because the setup repair that
+followed did not win the lost setup slack back
+(``tools/logs/slice_route_2.rst``).
 
 ``ar_ready`` opens the issue register (``ar_open`` in ``rtl/slice/issue.sv``
 line 81), which selects the bucket regfile's read address (line 99) and also

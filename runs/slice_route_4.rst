@@ -93,7 +93,9 @@ at global route pads the shared port nets and is taken back, because setup
 at the clock gate enables cannot pay for it::
 
     [INFO RSZ-0046] Found 450 endpoints with hold violations.
-    [WARNING RSZ-9487] That is taken back: setup repair did not win the slack back.
+
+The router's line that takes the repair back is in
+``tools/logs/slice_route_4.rst``.
 
 A new step after detailed routing extracts the wires, puts an LVT buffer in
 front of each endpoint that is under 5 ps of hold, routes again, and takes a

@@ -17,7 +17,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # TIMING AIM
 # A later release can have every step time as sign-off does, by its tables
-# alone (see flow/hjp_engine/settings_1_2.mk).
-if { [info exists ::env(ENGINE_SIGNOFF_AIM)] } {
-  set_signoff_aim {*}$::env(ENGINE_SIGNOFF_AIM)
+# alone, through the router's hook that its settings name (see
+# flow/hjp_engine/settings_1_2.mk).
+if { [info exists ::env(ENGINE_TIMING_AIM_TCL)] } {
+  source $::env(ENGINE_TIMING_AIM_TCL)
 }

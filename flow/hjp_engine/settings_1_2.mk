@@ -4,8 +4,8 @@
 # for a routed block. Sign-off times by the cells' tables on the extracted
 # wires, with no such term, and no limit of the specification asks for it.
 # In release 1.1 that rule put in most of the top's repeaters. Every step
-# aims at sign-off instead.
-export ENGINE_SIGNOFF_AIM = -placed
+# aims at sign-off instead, through the router's hook in tools/.
+export ENGINE_TIMING_AIM_TCL = $(or $(PNR_TIMING_AIM_TCL),$(error PNR_TIMING_AIM_TCL is not set, see tools/))
 
 # PARASITIC ESTIMATES
 # The top's long nets are routed mostly on M6 and M7 and the rest on M4 and
