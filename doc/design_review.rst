@@ -374,3 +374,97 @@ interface text alone, added the last two rows.
      - minor
      - None. Listed in Known weaknesses.
      - none
+
+Status registers of slice revision 2 (release 1.3)
+--------------------------------------------------
+
+The new definitions of ``BUSY`` and ``ENTRY_WAITS`` (interface, Entry
+waits) were read against the interface before the RTL was patched, by a
+reader with no part in the change, given the requirements, the interface and
+the RTL of release 1.2. The reader worked each case cycle by cycle, in a
+harness of the memory port with two slice request registers and in the
+release 1.2 bench with a monitor of the new rule. The interface was then
+changed as the table says. The first and last two rows of release 1.1's
+entry-wait table above, whose faults stood with no test, are taken up by
+rows 6 to 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The text said that a read's waits in the slice and the port follow
+       from ``arready`` and the port's choice, which the pins show. They do
+       not. With ``arready`` low from cycle 20 to 119, a read loaded in 19
+       is shown from 21 to 120, and the next read, loaded in 21 in one run
+       and in 117 in another, is shown in 121 in both, with every pin cycle
+       equal. If these two reads take the last two entries while the rest
+       wait on held returns until 140, ``ENTRY_WAITS`` is 119 in one run
+       and 23 in the other. With both slices of a port busy, one read was
+       loaded in 13 in one run and in 17 in the other, with equal pins.
+     - serious
+     - The interface says that takes are not exact at the pins, gives the
+       earliest take (the probe at the head of its queue 7 cycles after
+       its acceptance while nothing ahead of it is held, and an entry free)
+       and the latest (two cycles before the read is shown), and that both
+       registers lie between the values with every take at either end.
+       The ends meet while ``arready`` is high and the port serves one
+       slice at a time. A design that makes takes exact at the pins needs
+       the top to tell each slice when its read enters the AR pin
+       register, which release 1.3 does not change (Known weaknesses).
+     - ``entry_*`` runs, which check both registers between the two ends
+       and print the width of each bound
+   * - With single-bucket probes at 125 cycles of memory latency the new
+       rule counts 737 cycles in every slice, about 64 of every 128, while
+       the rate is two probes a cycle and no probe waits. The text said
+       that the registers show whether a slice is limited by its entries.
+     - moderate
+     - The interface says that ``ENTRY_WAITS`` counts the cycles with no
+       entry to give, whether or not a probe waits, and gives the share at
+       full rate: L + 3 - 64 of every L + 3 cycles at L of 125 or more.
+     - ``entry_waits`` run at 125 and 128 cycles
+   * - A memory BIST run takes the slice's macros at once. With ten-bucket
+       chains in flight, every re-issue on all four slices read address 0
+       from cycle 1369 of the run, because the next-bucket address came
+       from macro data under test, and results of probes in flight were
+       wrong.
+     - moderate
+     - The interface says that during a run the next-bucket addresses,
+       keys and results of probes in flight are not specified, and that
+       each entry is released as its returned bucket says.
+     - ``entry_resets`` run, BIST started in mid-traffic
+   * - With ``arready`` low, every entry busy and a chain limit of 1, the
+       first release is at the chain limit. Its cycle counts, while the
+       text said that counting stops from the first release.
+     - minor
+     - The interface says that a release at the chain limit counts in its
+       own cycle and stops the count from the next.
+     - ``entry_waits`` run, chain limit 1 with ``arready`` low
+   * - The text said that ``rst_ring_n`` and ``trst_n`` leave both
+       registers unchanged, which ``BUSY``, a live value, cannot do in
+       mid-traffic.
+     - minor
+     - The interface says that neither reset acts on either register.
+     - ``entry_resets`` run
+   * - ``BUSY`` reads 65 in about half the cycles of sustained traffic at
+       128 cycles in release 1.2, because an entry reused in its release
+       cycle is counted up a cycle before it is counted down.
+     - minor
+     - The allocation is delayed once more to meet the release in the
+       count, so both are counted on one edge (revision 2).
+     - ``busy_reads`` run, which fails on release 1.2
+   * - Release 1.2 leaves out of ``ENTRY_WAITS`` the cycles in which the
+       read request register holds a read that the port has not taken.
+     - moderate
+     - Revision 2 counts every cycle with no entry to give, whatever holds
+       the request register.
+     - ``entry_arready_low`` run, which fails on release 1.2
+   * - Release 1.2 leaves out of ``ENTRY_WAITS`` the cycles in which a
+       chain update holds the bucket-address write port, or a re-issue goes
+       ahead, with every entry busy.
+     - moderate
+     - As the row above.
+     - ``entry_chains`` run, which fails on release 1.2

@@ -531,11 +531,12 @@ The top node's ``ID`` is the same in all three.
 Entry waits
 ~~~~~~~~~~~
 
-``BUSY`` and ``ENTRY_WAITS`` show whether a slice is limited by its 64
-scoreboard entries, which is the case when the memory latency is longer than
-the entries can cover (see Throughput). Both follow the entries alone. What
-else holds a probe back, such as a read that the port has not taken, a
-re-issue or a chain update, does not enter them.
+``BUSY`` and ``ENTRY_WAITS`` show how much of the time a slice's 64
+scoreboard entries are all taken. ``ENTRY_WAITS`` counts the cycles in which
+the slice has no entry to give to a new probe, whether or not a probe is
+waiting. Both follow the entries alone. What else holds a probe back, such as
+a read that the port has not taken, a re-issue or a chain update, does not
+enter them.
 
 An entry is busy from the end of the cycle in which the slice takes it for a
 new probe to the end of the cycle in which it is released. The slice takes
@@ -552,46 +553,76 @@ next cycle.
 starts three rising edges of ``clk_core`` before the edge at which the
 slice's value is taken. It never exceeds 64.
 
-``ENTRY_WAITS`` counts the ``clk_core`` cycles in which no entry could be
-given to a new probe: every entry is busy at the start of the cycle, and
-none is released in the cycle by the last bucket of its chain or by an error
-response. The cycle counts whether or not a probe is waiting. A cycle in
-which an entry is released at the chain limit counts, because that entry is
-free only from the next cycle. A counted cycle appears in the register from
-the second rising edge of ``clk_core`` after it, so a read returns the count
-of the cycles that started three or more rising edges before the edge at
-which the slice's value is taken.
+``ENTRY_WAITS`` counts the ``clk_core`` cycles in which every entry is busy
+at the start of the cycle and none is released in the cycle by the last
+bucket of its chain or by an error response. A cycle in which an entry is
+released at the chain limit counts, because that entry is free only from the
+next cycle. A counted cycle appears in the register from the second rising
+edge of ``clk_core`` after it, so a read returns the count of the cycles
+that started three or more rising edges before the edge at which the slice's
+value is taken.
 
-The slice loads at most one read a cycle into its request register, and only
-while the register is empty or its read is handed to the port in the same
-cycle. A re-issue goes ahead of a new probe, and a new probe also waits while
-a chain update holds the bucket-address write port. A read loaded in cycle a
-is handed to the port in cycle a + 1 or later. The port holds up to two
-reads of each slice in its request buffer and one read in its AR pin
-register (Memory ports). Seen at the pins, the read of an entry taken in cycle a is
-therefore first shown on ``arvalid`` in cycle a + 2 when it waits nowhere,
-and later by the cycles that it waits in the request register and the port.
-Both waits follow from ``arready`` and from the port's choice between its
-slices, which the pins show, except that a read handed over in the same
-cycle as a read of the other slice that the port takes first cannot be told
-at the pins from one handed over a cycle later.
+At full rate with single-bucket probes and a memory latency of L cycles, 125
+or more, every entry is busy through the steady state and each is released
+once in every L + 3 cycles into a new probe in the same cycle. L + 3 - 64 of
+every L + 3 cycles then count: 64 of 128 at 125 cycles, where the rate is
+still two probes a cycle, and 67 of 131 at 128 cycles. Below 125 cycles some
+entries are free, and few or no cycles count.
 
-At full rate with 128 cycles of memory latency every entry is busy through
-the steady state and each one is released once in every 131 cycles, into a
-new probe in the same cycle. In each slice 67 of every 131 cycles then
-count. While ``arready`` is held low the slice takes no entry once its
-request register and the port's places for it are full. If every entry is
-busy by then, every cycle counts until an entry is released, and the count
-stops from the first release.
+Seen at the pins
+~~~~~~~~~~~~~~~~
+
+Releases are exact at the pins. Takes are not, because the pins show when a
+read leaves the port, not when the slice loaded it. The slice loads at most
+one read a cycle into its request register, and only while the register is
+empty or its read is handed to the port in the same cycle. A re-issue (the
+next bucket of a chain, or a replayed bucket) goes ahead of a new probe, and
+a new probe also waits while a chain update holds the bucket-address write
+port. A read loaded in cycle a is handed to the port in cycle a + 1 or
+later, and the port holds up to two reads of each slice in its request
+buffer and one in its AR pin register (Memory ports). The read of an entry
+taken in cycle a is therefore first shown on ``arvalid`` in cycle a + 2 or
+later.
+
+A probe accepted at the input is at the head of its slice's probe queue 7
+cycles later while nothing ahead of it is held, and behind other probes of
+its slice it reaches the head in the cycle after the one ahead of it is
+taken. Its entry cannot be taken before it is at the head and an entry is
+free or released for reuse in that cycle.
+
+So each take lies between its earliest cycle by the last paragraph and two
+cycles before its read is first shown on ``arvalid``. ``BUSY`` and
+``ENTRY_WAITS`` lie between the values that they have with every take at its
+latest and with every take at its earliest cycle. The two ends meet while
+``arready`` is high, the port serves one slice at a time and no re-issue
+waits, since a read then waits nowhere. They move apart by the cycles that a
+read may wait, which a read of the other slice taken first makes one, and
+``arready`` held low makes up to its length. While ``arready`` is held low
+the slice takes no entry once its request register and the port's places
+for it are full. If every entry is busy by then, every cycle counts up to
+the release of an entry by the last bucket of its chain or an error
+response, and counting stops from that cycle. A release at the chain limit
+still counts in its own cycle and stops the count from the next.
+
+Resets, BIST and scan
+~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_core_n`` clears both registers and every entry. No cycle is counted
 from the moment the reset is asserted until it ends, and a read in the first
 ring access after the reset returns the cycles counted since its end. The
 counter wraps from 0xFFFFFFFF to 0 like the other counters. ``rst_ring_n``
-and ``trst_n`` leave both registers unchanged. A memory BIST run stops the
-probe input, but probes already in the slice go on, and their entries are
-counted until they are released. Scan shift loads both registers with chain
-data.
+and ``trst_n`` do not act on either register: ``BUSY`` goes on following the
+entries and ``ENTRY_WAITS`` goes on counting.
+
+A memory BIST run takes the slice's macros as soon as it starts. It stops
+the probe input, and the reads of probes already in the slice go on, but
+while the run lasts their next-bucket addresses, keys and results are not
+specified. Each entry is released as its returned bucket says (last bucket,
+error response or chain limit), and both registers follow the entries as
+above. Scan shift loads both registers with chain data.
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
 
 A configuration write takes effect for probes accepted at the input after its
 packet has left the ring. Probes accepted before the packet entered the ring
