@@ -123,3 +123,8 @@ eq-engine: $(ENGINE_NETLIST)
 SLICE_FLOW_NETLIST ?= $(SLICE_NETLIST)
 eq-slice-flow: $(SLICE_NETLIST) $(SLICE_FLOW_NETLIST)
 	$(call equivalence_job,hjp_slice_flow,hjp_slice,$(SLICE_FLOW_NETLIST),clk_core clk_ring,scan_en,scan_out)
+
+# ECO SYNTHESIS OF RELEASE 1.3
+$(eval $(call synthesis_rules,hjp_slice,$(ERRATA_SLICE_RTL),$(SLICE_SDC),$(SLICE_MACROS),,$(ERRATA_SYNTH_DIR)))
+$(eval $(call synthesis_rules,slice_errata,$(ERRATA_CELL_RTL),$(ERRATA_CELL_SDC),,,$(ERRATA_SYNTH_DIR)))
+$(ERRATA_SYNTH_DIR)/hjp_slice/inputs.sha256: $(ERRATA_SOURCES_STAMP)
