@@ -55,6 +55,17 @@ ECO_ENGINE_RTL := $(addprefix $(ECO_SRC)/,$(ENGINE_RTL))
 ECO_CELL_RTL := $(ECO_SRC)/rtl/common/hjp_pkg.sv $(ECO_SRC)/rtl/common/clock_gate.sv eco/entry_waits.sv
 ECO_CELL_SDC := eco/entry_waits.sdc
 
+# ECO OF RELEASE 1.3
+# The errata of BUSY and ENTRY_WAITS. The patches of release 1.3 are applied
+# after those of release 1.1, under build/errata/src.
+ERRATA_BUILD := $(BUILD)/errata
+ERRATA_SRC := $(ERRATA_BUILD)/src
+ERRATA_SOURCES_STAMP := $(ERRATA_BUILD)/sources.sha256
+ERRATA_SYNTH_DIR := $(ERRATA_BUILD)/synth
+ERRATA_SLICE_RTL := $(addprefix $(ERRATA_SRC)/,$(SLICE_RTL))
+ERRATA_CELL_RTL := eco/slice_errata.sv
+ERRATA_CELL_SDC := eco/slice_errata.sdc
+
 .PHONY: all synth eq early check-lock ci
 all: synth
 
@@ -64,6 +75,7 @@ include flow/engine.mk
 include flow/views.mk
 include flow/eco.mk
 include flow/recovery.mk
+include flow/errata.mk
 include flow/checks.mk
 
 synth: synth-slice synth-engine
@@ -80,15 +92,39 @@ early: $(SLICE_NETLIST) $(ENGINE_NETLIST)
 	signoff run signoff/hjp_engine.toml --early $(ENGINE_NETLIST) --out $(BUILD)/signoff/early/hjp_engine
 
 # SIGN-OFF
-# make signoff builds the current release, release 1.2, from RTL to GDS and
+# make signoff builds the current release, release 1.3, from RTL to GDS and
 # runs the sign-off command on its two configurations and the project's own
-# checks on its netlists. The top of release 1.1, which is release 1.0's, is
-# built too, because the new top's frozen check starts from it. Every step
-# runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--release
-# applies the release bars. Releases 1.0 and 1.1 keep targets of their own.
+# checks on its netlists. Release 1.3 is an ECO on release 1.2's slice and
+# top, which rest on release 1.1's slice and the top of release 1.0, so all
+# of these are built too. Every step runs, and the target fails if any of
+# them failed. SIGNOFF_FLAGS=--release applies the release bars. Releases
+# 1.0 to 1.2 keep targets of their own.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 handoff
-signoff: signoff-1.2
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 handoff
+signoff: signoff-1.3
+
+signoff-1.3:
+	@date -u '+%H:%M:%S synthesis'
+	$(MAKE) synth
+	@date -u '+%H:%M:%S slice of release 1.0'
+	$(MAKE) slice-final
+	@date -u '+%H:%M:%S top of release 1.1'
+	$(MAKE) engine-final
+	@date -u '+%H:%M:%S slice ECO of release 1.1 and its views'
+	$(MAKE) eco-synth eco-slice eco-slice-views
+	@date -u '+%H:%M:%S top of release 1.2'
+	$(MAKE) recovery-engine
+	@date -u '+%H:%M:%S slice ECO of release 1.3 and the views of both levels'
+	$(MAKE) errata-synth errata-slice errata-slice-views errata-engine errata-engine-views
+	status=0; \
+	date -u '+%H:%M:%S sign-off of the slice'; \
+	signoff run signoff/hjp_slice_errata.toml $(SIGNOFF_FLAGS) || status=1; \
+	date -u '+%H:%M:%S sign-off of the top'; \
+	signoff run signoff/hjp_engine_errata.toml $(SIGNOFF_FLAGS) || status=1; \
+	date -u '+%H:%M:%S project checks'; \
+	$(MAKE) -k checks-errata || status=1; \
+	date -u '+%H:%M:%S end'; \
+	exit $$status
 
 signoff-1.2:
 	@date -u '+%H:%M:%S synthesis'

@@ -297,3 +297,38 @@ $(addprefix recovery-,$(ECO_CHECKS)): recovery-%:
 
 recovery-views-expected:
 	$(MAKE) --no-print-directory views-expected $(RECOVERY_CHECK_SETTINGS)
+
+# CHECKS OF RELEASE 1.3
+# The same checks on the slice of release 1.3 and the top of release 1.2,
+# extracted again with it. No margin of release 1.2 may be given away: flat
+# timing keeps its worst slacks, and the top's standard-cell power stays
+# below release 1.1's, as release 1.2 set. The views' read-back keeps
+# release 1.2's allowance for paths through the slices in shift.
+ERRATA_CHECK_VIEWS ?= $(CHECK_ROOT)/build/errata/hjp_engine/views
+ERRATA_CHECK_SETTINGS = \
+  $(call eco_check_setting,CHECK_SLICE_FINAL,$(CHECK_ROOT)/build/errata/hjp_slice/final) \
+  $(call eco_check_setting,CHECK_ENGINE_FINAL,$(CHECK_ROOT)/build/errata/hjp_engine/final) \
+  $(call eco_check_setting,CHECK_XPROP_SLICE_NETLIST,$(CHECK_ROOT)/build/errata/synth/hjp_slice/hjp_slice.v) \
+  $(call eco_check_setting,CHECK_BENCH_DIR,$(CHECK_ROOT)/build/errata/src/tb) \
+  $(call eco_check_setting,CHECK_DESIGN,designs/hjp_engine_errata.json) \
+  $(call eco_check_setting,CHECK_WORK,$(CHECK_ROOT)/build/checks-errata) \
+  $(call eco_check_setting,CHECK_SIGNOFF_REPORTS,$(CHECK_ROOT)/build/signoff/hjp_engine_errata/report.json $(CHECK_ROOT)/build/signoff/hjp_slice_errata/report.json) \
+  $(call eco_check_setting,CHECK_ENGINE_REFERENCE,$(ERRATA_CHECK_VIEWS).work) \
+  $(call eco_check_setting,CHECK_VIEWS_DIR,$(ERRATA_CHECK_VIEWS)) \
+  $(call eco_check_setting,CHECK_VIEWS_SIGNOFF,$(CHECK_ROOT)/build/signoff/hjp_engine_errata) \
+  $(call eco_check_setting,CHECK_VIEWS_EXPECTED,tests/cases/hjp_engine_errata_port_slack.tsv) \
+  $(call eco_check_setting,CHECK_VIEWS_SIGNOFF_SHIFT,tests/cases/hjp_engine_errata_port_slack_shift.tsv) \
+  $(call eco_check_setting,CHECK_POWER_MAX_TOP,28.249) \
+  $(call eco_check_setting,CHECK_FLAT_MIN_SETUP_PS,34.45) \
+  $(call eco_check_setting,CHECK_FLAT_MIN_HOLD_PS,9.37) \
+  $(call eco_check_setting,CHECK_VIEWS_TOLERANCE_SHARE,0.06)
+
+.PHONY: checks-errata errata-views-expected $(addprefix errata-,$(ECO_CHECKS))
+checks-errata: $(addprefix errata-,$(ECO_CHECKS)) errata-engine-same
+	$(MAKE) --no-print-directory recovery-repeaters RECOVERY_DEF=$(CHECK_ROOT)/build/errata/hjp_engine/final/hjp_engine.def
+
+$(addprefix errata-,$(ECO_CHECKS)): errata-%:
+	$(MAKE) --no-print-directory $* $(ERRATA_CHECK_SETTINGS)
+
+errata-views-expected:
+	$(MAKE) --no-print-directory views-expected $(ERRATA_CHECK_SETTINGS)
