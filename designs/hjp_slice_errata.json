@@ -74,15 +74,16 @@
     ],
     "plusargs": [
       "+test=workload",
+      "+test=entry_busy",
       "+test=random +then=entry_waits",
-      "+test=chains",
+      "+test=chains +then=entry_chains",
       "+test=replay",
       "+test=filter +then=entry_idle",
       "+test=one_slice +then=gates_open",
-      "+test=idle",
+      "+test=idle +then=entry_stall",
       "+test=core_reset +then=entry_resets",
-      "+test=ring",
-      "+test=mbist",
+      "+test=ring +then=slice_id",
+      "+test=mbist +then=entry_bist",
       "+test=mbist +mbist_stuck",
       "+test=resets"
     ]

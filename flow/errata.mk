@@ -4,7 +4,7 @@
 # logic is synthesized alone and put into the routed slice of release 1.2,
 # and the top of release 1.2 is extracted and merged again with the new
 # slice.
-ERRATA_PATCHES := eco/rtl.patch eco/tb.patch eco/rtl_1_3.patch
+ERRATA_PATCHES := eco/rtl.patch eco/tb.patch eco/rtl_1_3.patch eco/tb_1_3.patch
 ERRATA_SLICE := $(abspath $(ERRATA_BUILD)/hjp_slice)
 ERRATA_ENGINE := $(abspath $(ERRATA_BUILD)/hjp_engine)
 ERRATA_SLICE_RESULTS := $(SLICE_BUILD)/orfs/results/asap7/hjp_slice/errata

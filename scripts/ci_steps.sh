@@ -28,10 +28,10 @@ step() {
 # MODEL
 step model-tests python3 -m pytest -q tests/test_model.py
 
-# SOURCES OF RELEASE 1.2
-# Release 1.2 has the RTL and bench of release 1.1, which are the patches in
-# eco/ applied to copies of rtl/ and tb/.
-step eco-sources make eco-sources
+# SOURCES OF RELEASE 1.3
+# Release 1.3's RTL and bench are the patches of releases 1.1 and 1.3 in eco/
+# applied to copies of rtl/ and tb/.
+step errata-sources make errata-sources
 
 # SLICE FLOW THROUGH PLACEMENT, ENGINE NETLIST
 # This lane runs beside the function checks, which read only the sources and
@@ -40,16 +40,16 @@ step eco-sources make eco-sources
   step slice-place make slice-place
   step slice-floorplan-check make slice-check
   step slice-equivalence make eq-slice-flow SLICE_FLOW_NETLIST="$SLICE_PLACED_NETLIST"
-  step slice-early signoff run signoff/hjp_slice_eco.toml --early "$SLICE_PLACED_DEF" --out build/signoff/ci/hjp_slice_eco_early
+  step slice-early signoff run signoff/hjp_slice_errata.toml --early "$SLICE_PLACED_DEF" --out build/signoff/ci/hjp_slice_errata_early
 
   step engine-synth make synth-engine
-  step engine-early signoff run signoff/hjp_engine_recovery.toml --early "$ENGINE_NETLIST" --out build/signoff/ci/hjp_engine_recovery_early
+  step engine-early signoff run signoff/hjp_engine_errata.toml --early "$ENGINE_NETLIST" --out build/signoff/ci/hjp_engine_errata_early
 ) &
 flow=$!
 
-# FUNCTION OF RELEASE 1.2, BOTH LEVELS
-step engine-function signoff run signoff/hjp_engine_recovery.toml --only "$ENGINE_FUNCTION_CHECKS" --out build/signoff/ci/hjp_engine_recovery
-step slice-function signoff run signoff/hjp_slice_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci/hjp_slice_eco
+# FUNCTION OF RELEASE 1.3, BOTH LEVELS
+step engine-function signoff run signoff/hjp_engine_errata.toml --only "$ENGINE_FUNCTION_CHECKS" --out build/signoff/ci/hjp_engine_errata
+step slice-function signoff run signoff/hjp_slice_errata.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci/hjp_slice_errata
 
 if ! wait "$flow"; then
   echo "FAIL flow lane, stopped before its last step" | tee -a "$LOGS/results"
