@@ -83,15 +83,12 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=entry_busy",
       "+test=random +then=entry_waits",
       "+test=chains +then=port_order",
-      "+test=entry_chains",
       "+test=replay +then=merge_order",
       "+test=filter +then=entry_idle",
       "+test=one_slice +then=gates_open",
       "+test=idle +then=result_latency",
-      "+test=entry_stall",
       "+test=core_reset +then=entry_resets",
       "+test=ring +then=slice_id",
       "+test=mbist +then=entry_bist",

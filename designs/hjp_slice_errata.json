@@ -74,10 +74,9 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=entry_busy",
       "+test=random +then=entry_waits",
       "+test=chains +then=entry_chains",
-      "+test=replay",
+      "+test=replay +then=entry_busy",
       "+test=filter +then=entry_idle",
       "+test=one_slice +then=gates_open",
       "+test=idle +then=entry_stall",

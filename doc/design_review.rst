@@ -415,8 +415,10 @@ rows 6 to 8.
        slice at a time. A design that makes takes exact at the pins needs
        the top to tell each slice when its read enters the AR pin
        register, which release 1.3 does not change (Known weaknesses).
-     - ``entry_*`` runs, which check both registers between the two ends
-       and print the width of each bound
+     - every read of both registers in the bench, judged between the two
+       ends, with the width of each bound in the log (``entry_stall``,
+       ``entry_chains``, ``entry_busy``, ``entry_bist``, ``entry_waits``,
+       ``entry_resets``, ``chains``, ``replay``)
    * - With single-bucket probes at 125 cycles of memory latency the new
        rule counts 737 cycles in every slice, about 64 of every 128, while
        the rate is two probes a cycle and no probe waits. The text said
@@ -435,33 +437,35 @@ rows 6 to 8.
      - The interface says that during a run the next-bucket addresses,
        keys and results of probes in flight are not specified, and that
        each entry is released as its returned bucket says.
-     - ``entry_resets`` run, BIST started in mid-traffic
+     - ``entry_bist`` run (returns held over the start of a BIST run)
    * - With ``arready`` low, every entry busy and a chain limit of 1, the
        first release is at the chain limit. Its cycle counts, while the
        text said that counting stops from the first release.
      - minor
      - The interface says that a release at the chain limit counts in its
        own cycle and stops the count from the next.
-     - ``entry_waits`` run, chain limit 1 with ``arready`` low
+     - ``entry_stall`` run, chain-limit phase: on one slice a single probe
+       waits, so the count is exact (193), and release 1.2 reads 182
    * - The text said that ``rst_ring_n`` and ``trst_n`` leave both
        registers unchanged, which ``BUSY``, a live value, cannot do in
        mid-traffic.
      - minor
      - The interface says that neither reset acts on either register.
-     - ``entry_resets`` run
+     - ``entry_resets`` run (each reset alone in flowing traffic, a ring
+       access in the first cycle after it)
    * - ``BUSY`` reads 65 in about half the cycles of sustained traffic at
        128 cycles in release 1.2, because an entry reused in its release
        cycle is counted up a cycle before it is counted down.
      - minor
      - The allocation is delayed once more to meet the release in the
        count, so both are counted on one edge (revision 2).
-     - ``busy_reads`` run, which fails on release 1.2
+     - ``entry_busy`` run, which fails on release 1.2
    * - Release 1.2 leaves out of ``ENTRY_WAITS`` the cycles in which the
        read request register holds a read that the port has not taken.
      - moderate
      - Revision 2 counts every cycle with no entry to give, whatever holds
        the request register.
-     - ``entry_arready_low`` run, which fails on release 1.2
+     - ``entry_stall`` run, which fails on release 1.2
    * - Release 1.2 leaves out of ``ENTRY_WAITS`` the cycles in which a
        chain update holds the bucket-address write port, or a re-issue goes
        ahead, with every entry busy.

@@ -943,6 +943,90 @@ slices' edge. Global routing should then end with no edge over capacity, so
 that the run can stop on any overflow again and a congested layout is
 caught at global routing, not left to the detailed router.
 
+Status registers of slice revision 2 (release 1.3)
+--------------------------------------------------
+
+Releases 1.1 and 1.2 carry two errata in the slice's status registers
+(interface specification, Entry waits). ``BUSY`` can read 65, because
+``alloc_q`` counts an entry reused in its release cycle up one cycle before
+``release_q`` counts it down. ``ENTRY_WAITS`` was defined through the read
+request register, the re-issue fetch and the bucket-address write port, so
+with chains, replays or ``arready`` low no run could check it. Release 1.3
+fixes both in revision 2 of the slice, as an ECO on the routed slice of
+release 1.2, in the way that release 1.1 added the counter. ``rtl/`` and
+``tb/`` stay as released, and the patches of release 1.3 in ``eco/`` are
+applied after those of release 1.1 to copies under ``build/errata/``.
+
+In the RTL the scoreboard registers ``alloc_q`` once more (``alloc_late_q``)
+and counts it with ``release_q``, so an allocation and its release event
+meet on one edge and ``BUSY`` is the bitmap's count two cycles behind. The
+entry-wait register now takes ``full && !(arrival_taken && arrival_final)``,
+where ``full`` is every bit of the bitmap set: the cycles in which no entry
+can go to a new probe, whatever else holds the request register. ``ID``
+reads 0x484A0202.
+
+Taps and pins
+~~~~~~~~~~~~~
+
+The added logic is its own module (``eco/slice_errata.sv``): a 64-input
+NOR tree of the bitmap's inverted outputs, and ``alloc_late_q`` with its
+reset gate. The rest is a change of pins on cells that are there, most of
+them cells of release 1.1's ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Release 1.2
+     - Release 1.3
+   * - input of the adder's inverter on ``alloc_q`` (the load of ``alloc_q``
+       that ``release_q`` does not share)
+     - QN of ``alloc_q``
+     - QN of ``alloc_late_q``
+   * - input of ``wait_q``'s D gate that took ``alloc_q``'s D
+     - ``alloc && rst_n``
+     - D of ``u_compare.final_q`` (``arrival_taken && arrival_final &&
+       rst_n``) through a new buffer beside ``final_q``
+   * - input of the tap buffer beside ``u_issue.u_pend_gate``
+     - the issue request
+     - ``full``
+   * - gates of snapshot bits 8 and 9
+     - bit 8 gate adds the ``ID`` bit
+     - the two gates trade their wait-count and load-value inputs and their
+       registers, so bit 9 adds it
+
+``wait_q``'s D gate is ``!reset && a && !b``. With ``a`` the buffered
+``full`` and ``b`` the final decision it is the RTL's ``entry_wait`` while
+``rst_n`` is high and 0 in reset. The buffer beside ``u_pend_gate`` now
+carries ``full`` over about 130 um of wire, which its timing allows
+(a register output with the whole cycle), so no cell of release 1.1 is left
+without a function.
+
+Cells and bounds
+~~~~~~~~~~~~~~~~
+
+Synthesized alone for 650 ps, as release 1.1's logic was, the added logic is
+21 cells (``make errata-synth``): 18 OR4 and OR5 gates and a NOR2 in the
+tree, and the flop with its gate. The ECO adds the tap buffer on the final
+decision, which is a critical net into ``final_q``. We bound it at 25 added
+cells, 15% over its synthesis, with none of release 1.2's cells moved or
+removed. The nets that the ECO changes by construction are 100: the 64
+bitmap outputs, 22 new nets, the six of the two ID bits, the copies of the
+clock, reset and scan enable, the scan link, ``alloc_q``'s output and next
+state, the final decision and the issue request. The router also routes some
+neighbours of the new wires again, so the bound on rerouted nets is 115.
+The new flop joins a scan chain between two ``clk_core`` flops nearest to it.
+
+Every margin of release 1.2 stands as a goal of release 1.3: slice setup at
+least +13.0 ps at SS and hold +7.9 ps at FF, the slice's static drop at
+most 0.314%, the top's +35.9 and +9.3 ps and 1.941%, and flat timing +34.45
+and +9.37 ps.
+
+The top takes release 1.2's database as it is, with the new slice's views
+and GDS, as release 1.1's top did. Its frozen check and figure goals meet
+the same refusal of a start equal to the final layout (signoff/pending), and
+``make errata-engine-same`` stands in.
+
 Project checks
 --------------
 

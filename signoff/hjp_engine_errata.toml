@@ -34,19 +34,21 @@ figure = "nets_rerouted"
 max = 0
 
 # TARGETS OF RELEASE 1.3
-# No margin of release 1.2 is given away. The placed cells and the top's
-# standard-cell power keep the bounds of release 1.2.
+# No margin of release 1.2 is given away. The bounds are release 1.2's
+# sign-off figures (setup +35.863 ps, hold +9.323 ps, drop 1.94071%), which
+# the release's documents round to +35.9 ps, +9.3 ps and 1.941%. The placed
+# cells and the top's standard-cell power keep the bounds of release 1.2.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0359
+min = 0.035863
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0093
+min = 0.009323
 
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.941
+max = 1.94072
 
 [[goal]]
 figure = "placed_cells"

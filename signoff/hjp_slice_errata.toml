@@ -46,18 +46,20 @@ max = 0
 figure = "nets_rerouted"
 max = 115
 
-# No margin of release 1.2 is given away.
+# No margin of release 1.2 is given away. The bounds are release 1.2's
+# sign-off figures (setup +12.968 ps, hold +7.862 ps, drop 0.314429%), which
+# the release's documents round to +13.0 ps, +7.9 ps and 0.314%.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.013
+min = 0.012968
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0079
+min = 0.007862
 
 [[goal]]
 figure = "ir_drop_pct"
-max = 0.314
+max = 0.31443
 
 # MODES
 [[mode]]
