@@ -169,3 +169,13 @@ handoff-errata: errata-slice-views errata-engine-views
 	  $(ERRATA_ENGINE)/final/hjp_engine.v $(ERRATA_ENGINE)/final/hjp_engine.spef \
 	  $(ERRATA_ENGINE)/final/hjp_engine.gds $(ERRATA_ENGINE)/final/hjp_engine.def \
 	  $(HANDOFF)/errata/hjp_engine/
+
+# PICTURE OF THE ECO
+# The added cells and their wires on the routed slice, for the run record.
+.PHONY: errata-picture
+errata-picture: $(ERRATA_SLICE)/final.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ERRATA_SLICE)/final/hjp_slice.def \
+	  PICTURE=$(ERRATA_SLICE)/final/errata_area_rgb.png PICTURE_RESOLUTION=0.04 $(ERRATA_SLICE_SETTINGS) \
+	  $(SLICE_MAKE) FLOW_VARIANT=errata OPENROAD_EXE=openroad run RUN_SCRIPT=$(abspath flow/eco/eco_picture.tcl) \
+	  RUN_LOG_NAME_STEM=errata_picture
+	python3 flow/common/png_palette.py $(ERRATA_SLICE)/final/errata_area_rgb.png $(ERRATA_SLICE)/final/errata_area.png

@@ -130,3 +130,29 @@ hjp_slice_eco,setup_slack_ns,0.012968
 hjp_slice_eco,synth_cells,18973
 hjp_slice_eco,timed_endpoints,31151
 hjp_slice_eco,wire_length_um,200159
+hjp_slice_errata,bench_cycles,9862
+hjp_slice_errata,bench_full_rate_latency,125
+hjp_slice_errata,bench_idle_end_ns,2171.8
+hjp_slice_errata,bench_idle_start_ns,171.8
+hjp_slice_errata,bench_one_slice_probes_per_cycle,0.5
+hjp_slice_errata,bench_probes_per_cycle,1.959
+hjp_slice_errata,bench_random_probes_per_cycle,1.086
+hjp_slice_errata,bench_replays,3055
+hjp_slice_errata,bench_sram_window_cycles,2000
+hjp_slice_errata,bench_sram_window_enable_cycles,0
+hjp_slice_errata,bench_sram_window_idle_cycles,2000
+hjp_slice_errata,bench_steady_end_ns,2871.8
+hjp_slice_errata,bench_steady_start_ns,1847.8
+hjp_slice_errata,cell_area_um2,3457.15
+hjp_slice_errata,core_area_um2,8608.03
+hjp_slice_errata,die_area_um2,9097.92
+hjp_slice_errata,excepted_endpoints,560
+hjp_slice_errata,exceptions,10
+hjp_slice_errata,hold_slack_ns,0.007863
+hjp_slice_errata,max_delays_ns,5
+hjp_slice_errata,period_ns,1
+hjp_slice_errata,power_mw,26.7775
+hjp_slice_errata,setup_slack_ns,0.013235
+hjp_slice_errata,synth_cells,19133
+hjp_slice_errata,timed_endpoints,31157
+hjp_slice_errata,wire_length_um,200465
