@@ -77,6 +77,7 @@ include flow/eco.mk
 include flow/recovery.mk
 include flow/errata.mk
 include flow/checks.mk
+include flow/crosstalk.mk
 
 synth: synth-slice synth-engine
 

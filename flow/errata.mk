@@ -179,3 +179,17 @@ errata-picture: $(ERRATA_SLICE)/final.done
 	  $(SLICE_MAKE) FLOW_VARIANT=errata OPENROAD_EXE=openroad run RUN_SCRIPT=$(abspath flow/eco/eco_picture.tcl) \
 	  RUN_LOG_NAME_STEM=errata_picture
 	python3 flow/common/png_palette.py $(ERRATA_SLICE)/final/errata_area_rgb.png $(ERRATA_SLICE)/final/errata_area.png
+
+# CROSSTALK ESTIMATE OF RELEASE 1.3
+# The bound of flow/crosstalk.mk on the slice of release 1.3, the top of
+# release 1.2 and both flat, with the extractions of their sign-off runs.
+.PHONY: errata-crosstalk
+ERRATA_CROSSTALK_SETTINGS = CROSSTALK_RELEASE=1_3 \
+  CROSSTALK_SLICE_NETLIST=$(ERRATA_SLICE)/final/hjp_slice.v CROSSTALK_SLICE_DEF=$(ERRATA_SLICE)/final/hjp_slice.def \
+  CROSSTALK_SLICE_PARASITICS=$(abspath $(BUILD))/signoff/hjp_slice_errata/parasitics \
+  CROSSTALK_SLICE_VIEWS=$(ERRATA_SLICE)/views \
+  CROSSTALK_ENGINE_NETLIST=$(ERRATA_ENGINE)/final/hjp_engine.v CROSSTALK_ENGINE_DEF=$(ERRATA_ENGINE)/final/hjp_engine.def \
+  CROSSTALK_ENGINE_PARASITICS=$(abspath $(BUILD))/signoff/hjp_engine_errata/parasitics \
+  CROSSTALK_ENGINE_REFERENCE=$(ERRATA_ENGINE)/views.work
+errata-crosstalk:
+	$(MAKE) --no-print-directory crosstalk $(ERRATA_CROSSTALK_SETTINGS)
