@@ -51,6 +51,33 @@ hjp_engine_eco,setup_slack_ns,0.033184
 hjp_engine_eco,synth_cells,22737
 hjp_engine_eco,timed_endpoints,47921
 hjp_engine_eco,wire_length_um,653574
+hjp_engine_errata,bench_cycles,9862
+hjp_engine_errata,bench_full_rate_latency,125
+hjp_engine_errata,bench_idle_end_ns,2171.8
+hjp_engine_errata,bench_idle_start_ns,171.8
+hjp_engine_errata,bench_one_slice_probes_per_cycle,0.5
+hjp_engine_errata,bench_probes_per_cycle,1.959
+hjp_engine_errata,bench_random_probes_per_cycle,1.086
+hjp_engine_errata,bench_replays,3055
+hjp_engine_errata,bench_sram_window_cycles,2000
+hjp_engine_errata,bench_sram_window_enable_cycles,0
+hjp_engine_errata,bench_sram_window_idle_cycles,2000
+hjp_engine_errata,bench_steady_end_ns,2871.8
+hjp_engine_errata,bench_steady_start_ns,1847.8
+hjp_engine_errata,cell_area_um2,5190.2
+hjp_engine_errata,core_area_um2,31114.9
+hjp_engine_errata,die_area_um2,70580.6
+hjp_engine_errata,excepted_endpoints,516
+hjp_engine_errata,exceptions,18
+hjp_engine_errata,hold_slack_ns,0.009323
+hjp_engine_errata,max_delays_ns,25
+hjp_engine_errata,period_ns,1
+hjp_engine_errata,power_mw,160.813
+hjp_engine_errata,setup_slack_ns,0.035863
+hjp_engine_errata,synth_cells,22737
+hjp_engine_errata,timed_endpoints,47921
+hjp_engine_errata,top_cell_power_mw,26.6188
+hjp_engine_errata,wire_length_um,657415
 hjp_engine_recovery,bench_cycles,9862
 hjp_engine_recovery,bench_full_rate_latency,125
 hjp_engine_recovery,bench_idle_end_ns,2171.8
