@@ -110,6 +110,61 @@ the engine's edge changes but its timing and power:
   stitched again by location, so the order of their flops differs from
   release 1.1; their lengths are 1,466 and 1,467.
 
+Release 1.3
+-----------
+
+Release 1.3 is slice revision 2, which fixes ``BUSY`` and ``ENTRY_WAITS``
+(interface specification, Entry waits). ``ID`` of each slice node reads
+0x484A0202. ``BUSY`` is the count of busy entries two cycles behind and
+never reads above 64. ``ENTRY_WAITS`` counts the cycles in which the slice
+has no entry to give to a new probe: every entry busy at the start of the
+cycle and none released in it by the last bucket of its chain or an error
+response, whatever else holds the read request. At full rate with
+single-bucket probes it counts L + 3 - 64 of every L + 3 cycles for a memory
+latency L of 125 or more. Software that read revision 1's count must take
+the new definition, which also counts the cycles in which a read waits for
+``arready`` or a re-issue goes first.
+
+The change is an ECO on the routed slice of release 1.2 (22 cells added,
+none moved or removed). The top's database is release 1.2's, extracted and
+merged again with the new slice. For the die level:
+
+- Both abstracts are the same as in release 1.2 but for their header lines.
+- The slice's and the engine's timing views are written again, in func and
+  shift, and differ from release 1.2 only inside the slice (``make
+  handoff-errata``). The
+  engine's sign-off reads +35.863 ps of setup at the slow corner and
+  +9.323 ps of hold at the fast corner, as in release 1.2, and its worst
+  port figures are in ``tests/cases/hjp_engine_errata_port_slack.tsv``.
+- The engine's constraints for each mode are the same, reference arrivals
+  included.
+- The chains hold 25,287 flops. Slice chain 1 (engine chains 5, 8, 11 and
+  14) holds 1,641, one more, so a load or an unload takes 1,641 shift
+  cycles.
+- Power (``make errata-check-power``, typical corner, estimate) and drop
+  are those of release 1.2 to the digits given there: 115.5 mW at full
+  load, idle cells 6.5%, one slice 29.7%, the top's cells 27.370 mW. The
+  engine's drop reads 1.9409% and the slice's 0.3144%, 2.255% together.
+
+Crosstalk
+~~~~~~~~~
+
+Sign-off times by the cells' tables with no crosstalk term, so the only
+margin that covers crosstalk is the clock uncertainty of 30 ps for setup and
+10 ps for hold. We bounded crosstalk once, on the final layouts, with every
+coupling capacitance doubled for setup at the slow corner and removed for
+hold at the fast corner (record ``runs/crosstalk_1_3.rst``). Under that
+bound the slices lose up to about 58 ps of setup on paths of the probe queue
+and the reset fan-out, and the top's input ports lose up to about 18 ps of
+hold on the R data and ring inputs, whose wires from pin to input buffer run
+67 to 100 um beside the next bit. The uncertainty does not cover the bound
+there. The bound leaves out timing windows (it takes every neighbour as
+switching at the worst moment), the effect of coupling on edge rates,
+glitches, the shift and MBIST modes, the typical corner, and coupling
+between the top's M7 wires and the slices' wires below them, which neither
+level's extraction holds. The die's own analysis, if it has one with timing
+windows, should take the R data inputs first.
+
 Engine abstract
 ~~~~~~~~~~~~~~~
 
@@ -751,10 +806,15 @@ the die level should know:
   func constraints match command for command, which ``make engine-views``
   and ``make check-views`` both check.
 - No die-level tool has read the views.
-- ``ENTRY_WAITS`` is checked by the bench for single-bucket probes, a chain
-  limit of 1 and error responses with ``arready`` high. With chains,
-  replays or ``arready`` low the count follows stages that the pins do not
-  show, and no run checks it. ``BUSY`` can read 65 for a cycle.
+- ``BUSY`` and ``ENTRY_WAITS`` of slice revision 2 are known at the pins
+  only between two ends, because the pins do not show when a read was
+  taken (interface, Entry waits). The bench judges every read between
+  them. The ends meet while ``arready`` is high and the port serves one
+  slice at a time. The ring read's window alone leaves up to 13 counts,
+  ``arready`` held low up to 33 in the bench's runs, and replays on both
+  slices of a port about 200, so the runs that judge replays use one slice
+  a port. Revisions 0 and 1 (releases 1.0 to 1.2) count by earlier rules,
+  and revision 1 can read 65 in ``BUSY``.
 - Mutants survive the bench. Slice run 16 keeps two (the row macro's read
   gate held open and a probe-queue gate's reset term), which change only
   the macro's clock and the storage of a free place. The engine's sign-off

@@ -83,3 +83,5 @@ recovery_Q,2026-12-24,hjp_engine,stopped at global route (P without port buffers
 recovery_R,2026-12-24,hjp_engine,routed and extracted (P with slice scan-output buffers; repair after routing; 5 gcell edges left to detailed routing); 8986 repeaters and 1401 hold buffers; flat hold +7.26 ps under the +7.30 bound,30.4,0.0,8.1,5,0,5157,engine_recovery_1_2.rst
 recovery_S,2026-12-24,hjp_engine,routed and extracted (release 1.2: R with a delay cell on 4 ring inputs); 8990 repeaters and 1401 hold buffers; flat timing +33.78 ps and +9.27 ps,30.4,0.0,8.1,5,0,5157,engine_recovery_1_2.rst
 recovery_T,2026-12-24,hjp_engine,routed and extracted (release 1.2: S with a buffer on 292 outputs driven by logic); 9241 repeaters and 1387 hold buffers; flat timing +34.45 ps and +9.37 ps,31.0,0.0,8.6,5,0,5190,engine_recovery_1_2.rst
+errata_1,2026-12-24,hjp_slice,routed and extracted (release 1.3: ECO on release 1.2's slice; 22 cells added and none moved or removed; sign-off PASS),13.2,0.0,7.9,not run,0,3457,errata_1_3.rst
+errata_engine,2026-12-24,hjp_engine,release 1.2's database extracted again with the slice of release 1.3 (DEF and netlist unchanged); sign-off FAIL on the pending goal and tool rows,35.9,0.0,9.3,not run,0,5190,errata_1_3.rst
