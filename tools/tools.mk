@@ -14,6 +14,13 @@ export PNR_CTS_OPTIONS ?= -max_skew 50
 # 1.2 (flow/hjp_engine/settings_1_2.mk).
 export PNR_TIMING_AIM_TCL ?= $(abspath tools/hooks/router_timing_aim.tcl)
 
+# The router's repair on extracted wires after routing, its layer setting of
+# long nets, and its report of failing paths, each sourced by a layout
+# script through the variable of the same purpose.
+export ENGINE_ROUTED_REPAIR_TCL ?= $(abspath tools/hooks/routed_repair.tcl)
+export ENGINE_LONG_NET_TCL ?= $(abspath tools/hooks/long_net_layers.tcl)
+export ENGINE_FAILING_PATHS_TCL ?= $(abspath tools/hooks/failing_paths.tcl)
+
 # Four-state simulator for the project's own netlist checks. The checks fill
 # in the file list and the top module.
 FOUR_STATE_SIM ?= poppy sim -nospecify --seed 1 -f {files} --top {top}
