@@ -7,7 +7,7 @@ RECOVERY_BUILD := $(BUILD)/recovery
 RECOVERY_ENGINE := $(abspath $(RECOVERY_BUILD)/hjp_engine)
 RECOVERY_SETTINGS := $(abspath flow/hjp_engine/settings_1_2.mk)
 RECOVERY_SETTINGS_INPUTS := $(abspath flow/hjp_engine/scan_outputs.tcl flow/hjp_engine/post_route.tcl flow/hjp_engine/ring_hold.tcl) \
-  $(PNR_TIMING_AIM_TCL)
+  $(PNR_TIMING_AIM_TCL) $(ENGINE_ROUTED_REPAIR_TCL)
 RECOVERY_ARGS = ENGINE_WORK=$(RECOVERY_ENGINE) ENGINE_SLICE_VIEWS=$(ECO_SLICE)/views \
   ENGINE_SETTINGS=$(RECOVERY_SETTINGS) ENGINE_SETTINGS_INPUTS='$(RECOVERY_SETTINGS_INPUTS)' \
   ENGINE_SOURCES=$(abspath signoff/hjp_engine_recovery.sources.toml)

@@ -17,7 +17,7 @@ foreach net [$block getNets] {
   }
 }
 if { [llength $long] > 0 } {
-  set_net_routing -layers $::env(ENGINE_LONG_NET_LAYERS) [get_nets $long]
+  source $::env(ENGINE_LONG_NET_TCL)
 }
 utl::info FLW 61 [format "%d nets of %s um or more kept on %s" [llength $long] \
   $::env(ENGINE_LONG_NET_UM) $::env(ENGINE_LONG_NET_LAYERS)]

@@ -14,9 +14,7 @@ if { [info exists ::env(ENGINE_HOLD_CELLS)] } {
   set hold_cells [get_lib_cells $::env(ENGINE_HOLD_CELLS)]
   unset_dont_use $hold_cells
 }
-repair_routed_timing -skip_design -setup_margin $::env(ENGINE_ROUTED_SETUP_MARGIN) \
-  -hold_margin $::env(ENGINE_ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $::all_args -hold_args {-hold_missed_only}
+source $::env(ENGINE_ROUTED_REPAIR_TCL)
 if { [info exists ::env(ENGINE_HOLD_CELLS)] } {
   set_dont_use $hold_cells
 }

@@ -15,7 +15,7 @@ proc write_state { name } {
   puts $report [format "worst setup slack %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
   close $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${name}_limits.rpt
-  report_failing_paths -format tsv -bits -slack_max 0 -file $out/${name}_failing.tsv
+  source $::env(ENGINE_FAILING_PATHS_TCL)
   write_def $out/$name.def
 }
 
