@@ -1,12 +1,13 @@
 Releases
 ========
 
-Kiln-HJP has had three releases of one design. Release 1.0 built both
+Kiln-HJP has had four releases of one design. Release 1.0 built both
 levels from the RTL. Release 1.1 is an ECO of the slice that adds the
 entry-wait counter, and it left the top's database as it was. Release 1.2
-lays out the top again on the slice of release 1.1. Each release keeps its
-sign-off configurations and a make target that rebuilds it from a clean
-checkout and signs it off:
+lays out the top again on the slice of release 1.1. Release 1.3 is an ECO
+of release 1.2's slice that fixes its status registers, and it leaves the
+top's database as it was. Each release keeps its sign-off configurations and
+a make target that rebuilds it from a clean checkout and signs it off:
 
 .. list-table::
    :header-rows: 1
@@ -15,10 +16,14 @@ checkout and signs it off:
      - Commit
      - Configurations
      - Make target
+   * - 1.3
+     - 1a344f0
+     - ``signoff/hjp_slice_errata.toml``, ``signoff/hjp_engine_errata.toml``
+     - ``make signoff``
    * - 1.2
      - e706588
      - ``signoff/hjp_slice_eco.toml``, ``signoff/hjp_engine_recovery.toml``
-     - ``make signoff``
+     - ``make signoff-1.2``
    * - 1.1
      - b0d2b92
      - ``signoff/hjp_slice_eco.toml``, ``signoff/hjp_engine_eco.toml``
@@ -30,6 +35,117 @@ checkout and signs it off:
 
 Every figure below comes from the release run, commit or run named with it.
 The run records are in ``runs/``.
+
+Release 1.3
+-----------
+
+Release 1.3 is slice revision 2 (plan in ``doc/plan.rst``, Status registers
+of slice revision 2; record ``runs/errata_1_3.rst``). ``BUSY`` reads at most
+64, ``ENTRY_WAITS`` counts the cycles in which the slice has no entry to
+give, whatever else holds the read request, and ``ID`` reads 0x484A0202
+(interface specification, Entry waits). The RTL and bench changes are
+``eco/rtl_1_3.patch`` and ``eco/tb_1_3.patch``, applied after release 1.1's.
+The slice's ECO adds 22 cells to release 1.2's routed slice and moves or
+removes none. The top's database is release 1.2's, extracted and merged
+again with the new slice, and equals it byte for byte.
+
+The same release also moves the router's own timing aim into ``tools/``
+(``tools/hooks/``). Both tops were built again with the hook, and their
+DEFs and netlists equal those of release 1.2 byte for byte.
+
+Release 1.3 is commit 1a344f0. Later commits add records and documents,
+and move the router's other own commands (its repair after routing, its
+layer setting of long nets and its report of failing paths) into
+``tools/`` hooks, after which release 1.2's top, built again, equals its DEF
+and netlist byte for byte.
+
+The release run began on a fresh clone of commit d90981b with ``build/``
+empty, which built every level from the RTL (``make synth slice-final
+engine-final eco-synth eco-slice eco-slice-views recovery-engine
+errata-synth errata-slice errata-slice-views errata-engine
+errata-engine-views``). The clone was then brought to 1a344f0, whose
+changes touch no input of those builds, and ran ``make signoff
+SIGNOFF_FLAGS=--release``, which found every build up to date and went on
+to sign-off. Every final DEF of the clone equals the working checkout's
+byte for byte. Record ``runs/release_1_3.rst``, excerpts
+``runs/release_1_3_make_signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (UTC)
+     - Result
+   * - 16:16 to 17:11, builds at d90981b
+     - synthesis, slice of release 1.0, top of release 1.1, slice ECO of
+       release 1.1 and its views, top of release 1.2, slice ECO of release
+       1.3 and the views of both levels
+   * - 17:27 to 17:49, ``hjp_slice_errata --release``
+     - SIGNOFF PASS, 31 checks (lock not applicable in the clone, which
+       stands outside the folder of the locked limits), record 28 of 28
+   * - 17:49 to 19:39, ``hjp_engine_errata --release``
+     - SIGNOFF FAIL on the items in ``signoff/pending`` alone: the
+       throughput goal, and the frozen check with its four figure goals
+       (``tool:``); 30 checks passed, 15 of 15 faults with the release
+       faults, record 29 of 29
+   * - 19:39 to 20:07, ``make checks-errata``
+     - 13 checks with 151 items passed and none failed: SLVT share, clock
+       gating, power (top 27.370 mW, idle cells 6.5%, one slice 29.7%),
+       sum of the static drops (2.255%), flat timing (+34.45 ps setup,
+       +9.37 ps hold), scan flush of slice and engine, X-propagation,
+       memory BIST, views read-back, idle macro enables, the top's DEF and
+       netlist against release 1.2's, repeaters and placed cells
+
+``make signoff`` ended at 20:07 with exit status 2, from the top's
+sign-off FAIL on its pending items; no other step failed.
+
+.. list-table:: Release 1.2 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - slice ``ID``; ``BUSY`` at most
+     - 0x484A0102; 65
+     - 0x484A0202; 64
+   * - slice placed cells; all levels
+     - 22,425; 123,413
+     - 22,447; 123,501
+   * - slice setup at SS, hold at FF (sign-off)
+     - +12.968 ps, +7.862 ps
+     - +13.235 ps, +7.863 ps
+   * - engine setup at SS, hold at FF (sign-off)
+     - +35.863 ps, +9.323 ps
+     - +35.863 ps, +9.323 ps
+   * - flat timing, setup at SS, hold at FF
+     - +34.45 ps, +9.37 ps
+     - +34.45 ps, +9.37 ps
+   * - static drop, slice; engine; sum at full load
+     - 0.31443%; 1.94071%; 2.255%
+     - 0.31443%; 1.94086%; 2.255%
+   * - power at full load, idle cells, one slice (typical, estimate)
+     - 115.5 mW, 6.5%, 29.7%
+     - 115.5 mW, 6.5%, 29.7%
+   * - mutants, slice and engine (all, control)
+     - 93.3% and 100%, 100% and 95%
+     - 93.3% and 100%, 100% and 95%
+
+Closed in release 1.3: both errata, with the specification changed first
+and runs that fail on release 1.2 and pass on release 1.3; the ECO's
+bounds (22 cells added against 25, none moved or removed, 110 nets
+rerouted against 115); every margin of release 1.2.
+
+Open in release 1.3:
+
+- The throughput goal, as in every release (1.959 against 2.0).
+- The frozen check of the top and its figure goals stay ``tool:`` rows, as
+  in release 1.1's engine ECO; ``make errata-engine-same`` stands in.
+- Both registers are known at the pins only between two ends where reads
+  wait in the port (interface, Entry waits): up to 13 counts from the ring
+  read alone, 33 in the bench's runs with ``arready`` low, about 200 with
+  replays on both slices of a port.
+- The crosstalk bound fails inside the slices (setup -46.87 ps) and on the
+  top's input ports (hold -9.84 ps), listed with its fixes for the next
+  layouts of each level (``runs/crosstalk_1_3.rst``).
 
 Release 1.2
 -----------
