@@ -21,6 +21,10 @@ export ENGINE_ROUTED_REPAIR_TCL ?= $(abspath tools/hooks/routed_repair.tcl)
 export ENGINE_LONG_NET_TCL ?= $(abspath tools/hooks/long_net_layers.tcl)
 export ENGINE_FAILING_PATHS_TCL ?= $(abspath tools/hooks/failing_paths.tcl)
 
+# The router's weight of slack against area in the repair against the
+# crosstalk bound (flow/common/bound_repair.tcl).
+export BOUND_EFFORT_TCL ?= $(abspath tools/hooks/bound_repair_effort.tcl)
+
 # Four-state simulator for the project's own netlist checks. The checks fill
 # in the file list and the top module.
 FOUR_STATE_SIM ?= poppy sim -nospecify --seed 1 -f {files} --top {top}
