@@ -182,14 +182,19 @@ errata-picture: $(ERRATA_SLICE)/final.done
 
 # CROSSTALK ESTIMATE OF RELEASE 1.3
 # The bound of flow/crosstalk.mk on the slice of release 1.3, the top of
-# release 1.2 and both flat, with the extractions of their sign-off runs.
-.PHONY: errata-crosstalk
+# release 1.2 and both flat, with the extractions of their sign-off runs, in
+# func, shift and mbist. The top reads the slice's views of release 1.3, and
+# flat timing the top's reference registers of each mode.
+.PHONY: errata-crosstalk errata-crosstalk-check
 ERRATA_CROSSTALK_SETTINGS = CROSSTALK_RELEASE=1_3 \
   CROSSTALK_SLICE_NETLIST=$(ERRATA_SLICE)/final/hjp_slice.v CROSSTALK_SLICE_DEF=$(ERRATA_SLICE)/final/hjp_slice.def \
   CROSSTALK_SLICE_PARASITICS=$(abspath $(BUILD))/signoff/hjp_slice_errata/parasitics \
   CROSSTALK_SLICE_VIEWS=$(ERRATA_SLICE)/views \
   CROSSTALK_ENGINE_NETLIST=$(ERRATA_ENGINE)/final/hjp_engine.v CROSSTALK_ENGINE_DEF=$(ERRATA_ENGINE)/final/hjp_engine.def \
   CROSSTALK_ENGINE_PARASITICS=$(abspath $(BUILD))/signoff/hjp_engine_errata/parasitics \
-  CROSSTALK_ENGINE_REFERENCE=$(ERRATA_ENGINE)/views.work
+  CROSSTALK_ENGINE_REFERENCE=$(ERRATA_ENGINE)/views.work CROSSTALK_MODES='func shift mbist'
 errata-crosstalk:
 	$(MAKE) --no-print-directory crosstalk $(ERRATA_CROSSTALK_SETTINGS)
+
+errata-crosstalk-check:
+	$(MAKE) --no-print-directory crosstalk-check $(ERRATA_CROSSTALK_SETTINGS)

@@ -43,7 +43,8 @@ set sta_gated_clock_checks_enabled 1
 # The lines after each CROSSTALK marker up to the paths are read by the
 # summary. Slack and TNS come first, so that the warnings of delay
 # calculation land in the setup section.
-puts "CROSSTALK run $::env(CROSSTALK_TOP) factor $factor read with $read_factor from $::env(CROSSTALK_SPEF)"
+puts "CROSSTALK run $::env(CROSSTALK_TOP) mode $::env(SIGNOFF_MODE) factor $factor read with $read_factor\
+  from $::env(CROSSTALK_SPEF)"
 puts "CROSSTALK units"
 report_units
 puts "CROSSTALK annotation"
@@ -52,8 +53,54 @@ foreach {side section} {max setup min hold} {
   puts "CROSSTALK $section"
   report_worst_slack -$side -digits 2
   report_tns -$side -digits 2
-  set failing [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
-  puts "failing endpoints $side [llength $failing]"
+  set failing($side) [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+  puts "failing endpoints $side [llength $failing($side)]"
+}
+
+# HOLD BY CLASS
+# Scan links are the SI pins of the scan flops and the scan outputs. At the
+# top alone the slices' scan inputs count too, since their views check them
+# in place of the first SI pin behind them. Every other endpoint is in the
+# other class.
+proc scan_link {name} {
+  regexp {(^|/)SI$|^scan_out(\[\d+\])?$|/scan_in(\[\d+\])?$} $name
+}
+
+foreach class {scan other} {
+  set class_failing($class) 0
+  set class_tns($class) 0.0
+  set class_timed($class) 0
+}
+foreach end $failing(min) {
+  set class [expr {[scan_link [get_full_name [get_property $end endpoint]]] ? "scan" : "other"}]
+  incr class_failing($class)
+  set class_tns($class) [expr {$class_tns($class) + [get_property $end slack]}]
+}
+
+# Endpoints without a hold check read INF.
+foreach pin [sta::endpoints] {
+  set slack [get_property $pin slack_min]
+  if {$slack eq "INF" || $slack > 1e20} {
+    continue
+  }
+  set class [expr {[scan_link [get_full_name $pin]] ? "scan" : "other"}]
+  incr class_timed($class)
+  if {![info exists class_worst($class)] || $slack < [lindex $class_worst($class) 0]} {
+    set class_worst($class) [list $slack $pin]
+  }
+}
+
+puts "CROSSTALK classes"
+foreach class {scan other} {
+  if {![info exists class_worst($class)]} {
+    puts "class $class none timed"
+    continue
+  }
+  set pin [lindex $class_worst($class) 1]
+  set path [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+  puts [format "class %s worst %.2f tns %.2f failing %d timed %d from %s to %s" $class \
+          [lindex $class_worst($class) 0] $class_tns($class) $class_failing($class) $class_timed($class) \
+          [get_full_name [get_property $path startpoint]] [get_full_name $pin]]
 }
 
 # WORST ENDPOINTS
@@ -103,7 +150,8 @@ foreach pin $probes {
 }
 
 # WORST PATHS
-# The worst path of each class that ends in the top and in each block copy.
+# The worst path of each class that ends in the top and in each block copy,
+# and the worst hold path of each class of endpoint.
 foreach side {max min} {
   set reported {}
   foreach end $worst($side) {
@@ -119,7 +167,32 @@ foreach side {max min} {
       -fields {net capacitance slew fanout} -digits 2
   }
 }
+foreach class {scan other} {
+  if {[info exists class_worst($class)]} {
+    report_checks -path_delay min -to [lindex $class_worst($class) 1] -format full_clock_expanded \
+      -fields {net capacitance slew fanout} -digits 2
+  }
+}
 report_checks -path_delay max -group_path_count 2 -fields {net capacitance slew fanout} -digits 2
 report_checks -path_delay min -group_path_count 2 -fields {net capacitance slew fanout} -digits 2
+
+# TRACED PATHS
+# A run by hand can name endpoints, or pairs of startpoint and endpoint, in
+# CROSSTALK_TRACE, so that the same path can be compared stage by stage
+# between two factors.
+if {[info exists ::env(CROSSTALK_TRACE)]} {
+  foreach trace $::env(CROSSTALK_TRACE) {
+    set from {}
+    if {[llength $trace] == 2} {
+      set start [lindex $trace 0]
+      set cell [get_cells -quiet $start]
+      set from [list -from [expr {$cell ne "" ? $cell : [pin_or_port $start]}]]
+    }
+    foreach side {max min} {
+      report_checks -path_delay $side {*}$from -to [pin_or_port [lindex $trace end]] \
+        -format full_clock_expanded -fields {net capacitance slew fanout} -digits 2
+    }
+  }
+}
 puts "CROSSTALK end"
 exit
