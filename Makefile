@@ -78,6 +78,9 @@ include flow/recovery.mk
 include flow/errata.mk
 include flow/checks.mk
 include flow/crosstalk.mk
+include flow/flat_extraction.mk
+include flow/relayout.mk
+include flow/distances.mk
 
 synth: synth-slice synth-engine
 
@@ -100,9 +103,43 @@ early: $(SLICE_NETLIST) $(ENGINE_NETLIST)
 # of these are built too. Every step runs, and the target fails if any of
 # them failed. SIGNOFF_FLAGS=--release applies the release bars. Releases
 # 1.0 to 1.2 keep targets of their own.
+#
+# make signoff-1.4 does the same for release 1.4, which is being laid out:
+# both levels again from release 1.3's patched RTL, then the crosstalk
+# estimate on their extractions. Its frozen checks compare the new layouts
+# with those of release 1.3, so every earlier release is built too.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 handoff
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 handoff
 signoff: signoff-1.3
+
+signoff-1.4:
+	@date -u '+%H:%M:%S synthesis'
+	$(MAKE) synth
+	@date -u '+%H:%M:%S slice of release 1.0'
+	$(MAKE) slice-final
+	@date -u '+%H:%M:%S top of release 1.1'
+	$(MAKE) engine-final
+	@date -u '+%H:%M:%S slice ECO of release 1.1 and its views'
+	$(MAKE) eco-synth eco-slice eco-slice-views
+	@date -u '+%H:%M:%S top of release 1.2'
+	$(MAKE) recovery-engine
+	@date -u '+%H:%M:%S release 1.3, the start of the frozen checks'
+	$(MAKE) errata-synth errata-slice errata-slice-views errata-engine
+	@date -u '+%H:%M:%S slice of release 1.4 and its views'
+	$(MAKE) relayout-slice relayout-slice-handoff
+	@date -u '+%H:%M:%S top of release 1.4 and its views'
+	$(MAKE) relayout-engine relayout-engine-views
+	status=0; \
+	date -u '+%H:%M:%S sign-off of the slice'; \
+	signoff run signoff/hjp_slice_relayout.toml $(SIGNOFF_FLAGS) || status=1; \
+	date -u '+%H:%M:%S sign-off of the top'; \
+	signoff run signoff/hjp_engine_relayout.toml $(SIGNOFF_FLAGS) || status=1; \
+	date -u '+%H:%M:%S crosstalk estimate'; \
+	$(MAKE) relayout-crosstalk || status=1; \
+	date -u '+%H:%M:%S project checks'; \
+	$(MAKE) -k checks-relayout || status=1; \
+	date -u '+%H:%M:%S end'; \
+	exit $$status
 
 signoff-1.3:
 	@date -u '+%H:%M:%S synthesis'

@@ -472,3 +472,77 @@ rows 6 to 8.
      - moderate
      - As the row above.
      - ``entry_chains`` run, which fails on release 1.2
+
+Layouts of release 1.4
+----------------------
+
+The plan of the new layouts (plan, Layouts of release 1.4) was read by a
+reader with no part in it, against the interface, the rest of the plan,
+the integration notes and release 1.3's records, and against the first
+placed and routed runs of the new layouts. The reader timed release 1.3
+and the first new slice under the bound, measured cell positions, bus
+lengths and repeaters on the DEFs, and reported five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The slice alone times paths from its ports against the port budgets
+       at factor 1. On the first new slice 28 of the 29 endpoints that
+       miss setup under the bound start at ports (24 at ``ar_ready``,
+       worst -6.87 ps), and release 1.3's flat run passes the same
+       endpoints by at least 3.9 ps. The plan's 15 ps repair margin was
+       not reached (2.5 ps in the flow's reading).
+     - serious
+     - The bound at the slice alone keeps the port budgets, which are the
+       slice's contract with the top, and the check reports port paths as
+       a class of their own. The repair after routing now reads the same
+       extractor as sign-off, with margins of 5 ps and 4 ps. A port path
+       that three layouts miss stands in the pending list with its figure.
+     - ``make relayout-crosstalk`` and ``relayout-check-crosstalk``
+       (slice, flat); the run record's bound rounds
+   * - The merge region drew the merge's skid registers west with the
+       output stage (x 2.5 to 32.3 um, from 98.9 to 128.1 um). The slices'
+       result buses into them grew by 29% in bit-um, and their repeaters
+       rose from 587 to 1,144, so the repeaters saved on the output path
+       came back on the result buses.
+     - serious
+     - The skid registers get a region of their own where release 1.3's
+       placer put them (x 95 to 135 um), 20 um clear of the slices so
+       that the strips along them keep the port buffers and the buses
+       into the slices' pins.
+     - port and register distances (``make relayout-check-distances``),
+       repeaters by bus (``make recovery-repeaters`` on the new DEF)
+   * - The slice ends global routing with 191 to 245 gcell edges over the
+       router's adjusted capacity, all with free tracks, in the strip along
+       its pin edge (x 80 to 120 um), and no change of the plan acts there.
+       The top still lets its run go on with up to eight such edges.
+     - moderate
+     - Listed as a target that the outline, pins and utilization of
+       release 1.3 leave little room for. The run record gives each
+       attempt and its figure, and the target stands in the pending list
+       until a layout meets it.
+     - ``make relayout-check-overflow``
+   * - The top's power goal in the new sign-off configuration was 28.249
+       mW, the project check's figure for release 1.1. Sign-off's own
+       figure for release 1.1 is 27.448 mW, which releases 1.2 and 1.3
+       hold, so a top 0.8 mW above that would have passed.
+     - moderate
+     - The goal is 27.448 mW. The project's power check keeps 28.249 mW,
+       its own reading of release 1.1.
+     - sign-off goal ``top_cell_power_mw``, ``make relayout-check-power``
+   * - The distance check held only the result registers and the R data
+       buffers, so the ring inputs (38 of the flat hold misses), the AR and
+       R control pins, the west pins and the merge's valid and user
+       registers were unchecked. The R data limit of 64 um stood on the
+       floorplan's own 59.4 um and passed by construction.
+     - minor
+     - Every port group has a limit: 5 um on the west edge, 73 um across a
+       slice (the spine 10 um from the slice, 67.2 um from the pin, and up
+       to 5.4 um along the row), and 44 um from a result pin to its
+       register.
+     - ``make relayout-check-distances``, seen failing on release 1.3

@@ -876,7 +876,11 @@ release 1.2. The figures below were measured on the release layout's final
 DEF (``build/recovery/hjp_engine/final/hjp_engine.def``) with a short script
 of our own that takes each cell's centre from the DEF and its size from the
 kit's LEF, and from the global route's congestion reports of the same build.
-The script is not kept in the project.
+That script is not kept in the project. Release 1.4 measured the same
+layout again with ``scripts/port_distances.py``: the registers' distances
+east of their pins agree (98.5 to 122.6 um, 112.0 um on average), and the
+repeaters between them and the pins are 966, 3.77 a bit, without the port
+buffers, where the table of buses gives 955 (Layouts of release 1.4).
 
 Result merge in the west spine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1026,6 +1030,193 @@ The top takes release 1.2's database as it is, with the new slice's views
 and GDS, as release 1.1's top did. Its frozen check and figure goals meet
 the same refusal of a start equal to the final layout (signoff/pending), and
 ``make errata-engine-same`` stands in.
+
+Layouts of release 1.4
+----------------------
+
+Release 1.3 meets sign-off, which grounds every coupling capacitance as it
+stands, but not the crosstalk bound of its records (Crosstalk in the
+integration notes). With every coupling capacitance taken twice for setup
+at SS and not at all for hold at FF, the slice loses setup on 92 endpoints
+(worst -46.87 ps), the top's input ports lose hold on 379 (worst -9.84 ps),
+and flat timing reads -46.87 and -8.79 ps. Release 1.4 lays out both levels
+again so that the bound holds in every mode. The RTL is release 1.3's (the
+patched copy), and the outline, pins, pin order, partition, slice positions
+and the slice's utilization at freeze stay as they are, so the die's views
+stay pin-compatible. The build is ``flow/relayout.mk``, with the slice's
+settings in ``flow/hjp_slice/config_1_4.mk`` and the top's in
+``flow/hjp_engine/settings_1_4.mk``.
+
+Causes
+~~~~~~
+
+We read the failing paths of release 1.3's estimate and its exposure tables
+before changing anything:
+
+- Slice setup. The worst path, ``u_probe_queue.read_ptr[2]`` to
+  ``u_issue.ar_addr_q[23]``, loses 112 ps from factor 1 to 2. Half of it is
+  one XOR output that runs 99 um, 96.5 um of it beside other nets, two of
+  them clock nets, and the AO222 that it drives with a slow edge. The other
+  failing endpoints are the rest of the address bits from the same pointer,
+  the reset fan-out into ``u_compare.result_match`` and the read-ready
+  port. The aggressors are unrelated signals and clock nets at the next
+  track, on M4 and M6.
+- Clock nets. The tree builder puts a spacing rule on the upper levels of
+  the tree only (24 nets in the slice, 134 at the top). The nets at the
+  registers, most of the clock wire, run at minimum spacing, and a clock
+  switches every cycle.
+- Top hold. The failing endpoints are the R data and ring inputs. Each pin
+  wire runs 59 to 94 um from its pin over a slice to its input buffer,
+  mostly on M7 beside the next bit, with 57 to 59% of its load in coupling,
+  and about half the loss of each path is on that wire. The pins over the
+  north and south slices have no rows under them, so the wire is at least
+  as long as the slice is tall (59.4 um from the die edge to the spine's
+  first row). The rest of the length came from buffers placed deeper in the
+  spine.
+- Scan links. The slice's two hold misses at factor 0 are chain links
+  (``SI`` pins) with 6 ps of repair margin, which shift uses.
+
+Changes
+~~~~~~~
+
+Clock nets on a spacing rule. Every clock net gets a rule of twice the
+layer's spacing on the layers that carry the tree, M4 to M6 in the slice
+and M4 to M7 at the top (``flow/common/clock_rule.tcl``, before global
+routing). On M4 (pitch 48 nm, width and spacing 24 nm) the nearest
+neighbour then stands two tracks away, with a 72 nm gap in place of 24 nm,
+which cuts the lateral coupling of a clock wire to about a third by the
+parallel-plate rule, and by less where fringe fields count. M1 to M3
+only reach the register pins and keep their spacing. A clock wire costs one
+more track on each side. On the slice, global routing's demand rose from
+35.9% of the tracks without the rule to 37.5% with it on M4 to M6, and to
+40.9% with it on M1 to M7, which also left setup at -8.7 ps after global
+routing against +3.5 ps (slice runs 1 and 2 of the run record of release
+1.4). At the top the rule is worth 22 ps of setup under the bound (top runs
+6 and v1).
+
+Repair against the bound after routing. Sign-off's reading stays the target
+of every step before routing. After routing, each level runs up to four
+rounds that extract the routed wires, write a copy of the parasitics with
+every coupling capacitance doubled and one with none
+(``scripts/scale_coupling.py``), time setup at SS on the first and hold at
+FF on the second, repair both, and route again every net whose pins
+changed or that reaches a cell that is new, moved or resized
+(``flow/common/bound_repair.tcl``). The router's own extraction puts far
+less of each wire's load in coupling than sign-off's open extractor (28%
+against 53% on one slice), so the rounds write the routed design as a DEF
+and read the open extractor's parasitics (``flow/common/extract_open.tcl``).
+The slice repairs to 5 ps of setup and 4 ps of hold under the bound, the top
+to 10 and 6 ps.
+
+Port buffers beside their pins. Every input and output port of the top gets
+a buffer at placement (release 1.2 buffered the inputs only, and the
+outputs after global routing). Each buffer goes to the legal point nearest
+its pin (``flow/hjp_engine/port_cells.tcl``). A pin over a slice gets its
+buffer in the spine straight across the slice, so its wire runs straight
+down on M7 and needs no jog where there are no horizontal tracks. The buffer
+stands 10 um from the slice's edge, because the first rows under a north
+slice carry the buses into the slice's pins, and buffers there left 32
+gcell edges over capacity (top run 3). The bound follows from the
+floorplan: a west pin's buffer within 5 um of its pin, and a north or south
+pin's within 73 um (67.2 um across the slice, its channel and the 10 um,
+and up to 5.4 um along the row where a group of pins at 128 nm needs more
+than one row of buffers). Release 1.3 measured 59.4 to 94.2 um on the R
+data pins (``scripts/port_distances.py``). The pins' wires on M7 also get
+twice the spacing (``flow/hjp_engine/port_spacing.tcl``): the pins stand
+two tracks apart, so each wire can keep a free track on either side. The
+timing repairs after the tree replace many port buffers with their own,
+which they put in the spine's first row. On top run 6 the R data pins'
+first cells then stood 60.0 to 65.1 um from their pins, within the bound.
+
+Result merge beside the result pins. The merge's output registers
+(``u_merge.tdata_q``, ``tuser_q``, ``tvalid_q`` and their clock gate) drive
+the west result pins with 500 ps of output delay taken from the cycle. In
+release 1.3 they stand 99.0 to 151.5 um from their pins (Manhattan, 120.5 um
+at the median), with 4.76 repeaters a bit on the way, the port buffer
+included. They are now placed in a region of the west spine that spans the
+result pins' height (95.9 to 124.4 um) and is 12 um wide, 2 um from the
+core's edge so that the port buffers stand between it and the pins
+(``flow/hjp_engine/merge_region.tcl``). The 260 cells take 95 um2 of its
+343 um2. Held alone, the output stage drew the skid registers west with it
+and lengthened the slices' result buses by 29%, so the skid registers get a
+region of their own where release 1.3's placer put them (x 95 to 135 um),
+20 um clear of the slices. A register is then at most
+15.1 um east of its pin and 28.6 um along the edge, so we bound the
+distance at 44 um, and the output path needs no repeater but the port's
+buffer. The wire moves onto the path from the skid buffers into the output
+registers, which has the whole cycle. The script measures the distance on
+every layout (``make relayout-check-distances``). The figures of release
+1.2's plan (Next changes at the top), which came from a script that the
+project does not keep, are replaced by this script's.
+
+Global routing without overflow. The top's die-edge overflow came from port
+nets that met their pin over a slice through a gcell without horizontal
+tracks, which the port buffers straight across the slice remove. The
+spine's edges over capacity came from the repair's buffers under the north
+slices' edge. The slice ends global routing with 191 to 212 gcell edges over
+the router's adjusted capacity (0 short of tracks), nearly all in the
+strip at its pin edge between x 80 and 120 um, where 1,128 pins meet the
+logic below the result FIFO's macros. The run record lists what was tried
+on each level and what is left.
+
+The first runs are in ``runs/relayout_1_4.rst``. The slice meets the bound
+on its internal paths and in hold, and misses it by 10.17 ps on paths from
+its ports, against their budgets. Every top so far misses setup under the
+bound on the read-ready input of memory port 0 and is over the bound on
+placed cells, and the merge's regions moved the clock's mean arrival, from
+which the port budgets count, 22 ps later.
+
+Targets
+~~~~~~~
+
+Each target is a goal of the sign-off configurations of release 1.4
+(``signoff/hjp_slice_relayout.toml``, ``signoff/hjp_engine_relayout.toml``)
+where sign-off measures it, and a project check otherwise
+(``make checks-relayout``). Each project check was seen failing on release
+1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Where
+   * - crosstalk bound, every level and flat, func, shift and MBIST
+     - setup at SS at factor 2 and hold at FF at factor 0, both at least
+       0 ps
+     - ``make relayout-crosstalk``
+   * - sign-off at factor 1
+     - every mode and corner, both levels and flat; each slack compared
+       with release 1.3's (slice +13.235 and +7.863 ps, top +35.863 and
+       +9.323 ps, flat +34.45 and +9.37 ps) and any loss explained by its
+       path in the run record
+     - both sign-offs, ``make relayout-check-flat-timing``
+   * - global routing
+     - no gcell edge over capacity at either level
+     - ``make relayout-check-overflow``
+   * - static drop
+     - slice 0.4%, top 2.0%, sum 3% at 1.25 times full load
+     - both sign-offs, ``make relayout-check-ir-sum``
+   * - power
+     - idle within 15% and one slice within 40% of full load; the top's
+       standard-cell power at full load at most release 1.1's 28.249 mW,
+       with the clock rule's share stated
+     - ``make relayout-check-power``
+   * - top cells
+     - at most 34,000 placed and 9,600 repeaters, port buffers included
+     - sign-off goal, ``make recovery-repeaters`` on the new DEF
+   * - port buffers and merge
+     - every west pin's buffer within 5 um of its pin and every north or
+       south pin's within 73 um, merge output registers within 44 um
+     - ``make relayout-check-distances``
+   * - everything else of release 1.3
+     - SLVT at most 28%, flops behind gates at least 92%, scan, BIST,
+       views and idle SRAM enables
+     - ``make checks-relayout``
+
+A bound that three different, well-founded layouts miss stays in
+``signoff/pending`` with its best figure and cause, and the release goes on
+from the best routed database.
 
 Project checks
 --------------

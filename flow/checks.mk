@@ -332,3 +332,82 @@ $(addprefix errata-,$(ECO_CHECKS)): errata-%:
 
 errata-views-expected:
 	$(MAKE) --no-print-directory views-expected $(ERRATA_CHECK_SETTINGS)
+
+# CHECKS OF RELEASE 1.4
+# The same checks on the new layouts of both levels, from release 1.3's
+# patched sources and bench. The top's standard-cell power must stay below
+# release 1.1's, and the views' read-back keeps the allowance of releases
+# 1.2 and 1.3 for paths through the slices in shift. checks-relayout also
+# counts the top's repeaters, and checks the global routes, the port
+# distances and the crosstalk bound.
+#
+# Flat timing is held to 0 ps here. The release record compares its worst
+# slacks with those of release 1.3 (+34.45 and +9.37 ps).
+RELAYOUT_CHECK_VIEWS ?= $(CHECK_ROOT)/build/relayout/hjp_engine/views
+RELAYOUT_CHECK_WORK ?= $(CHECK_ROOT)/build/checks-relayout
+RELAYOUT_FLAT_MIN_SETUP_PS ?= 0
+RELAYOUT_FLAT_MIN_HOLD_PS ?= 0
+RELAYOUT_CHECK_SETTINGS = \
+  $(call eco_check_setting,CHECK_SLICE_FINAL,$(CHECK_ROOT)/build/relayout/hjp_slice/final) \
+  $(call eco_check_setting,CHECK_ENGINE_FINAL,$(CHECK_ROOT)/build/relayout/hjp_engine/final) \
+  $(call eco_check_setting,CHECK_XPROP_SLICE_NETLIST,$(CHECK_ROOT)/build/errata/synth/hjp_slice/hjp_slice.v) \
+  $(call eco_check_setting,CHECK_BENCH_DIR,$(CHECK_ROOT)/build/errata/src/tb) \
+  $(call eco_check_setting,CHECK_DESIGN,designs/hjp_engine_errata.json) \
+  $(call eco_check_setting,CHECK_WORK,$(RELAYOUT_CHECK_WORK)) \
+  $(call eco_check_setting,CHECK_SIGNOFF_REPORTS,$(CHECK_ROOT)/build/signoff/hjp_engine_relayout/report.json $(CHECK_ROOT)/build/signoff/hjp_slice_relayout/report.json) \
+  $(call eco_check_setting,CHECK_ENGINE_REFERENCE,$(RELAYOUT_CHECK_VIEWS).work) \
+  $(call eco_check_setting,CHECK_VIEWS_DIR,$(RELAYOUT_CHECK_VIEWS)) \
+  $(call eco_check_setting,CHECK_VIEWS_SIGNOFF,$(CHECK_ROOT)/build/signoff/hjp_engine_relayout) \
+  $(call eco_check_setting,CHECK_VIEWS_EXPECTED,tests/cases/hjp_engine_relayout_port_slack.tsv) \
+  $(call eco_check_setting,CHECK_VIEWS_SIGNOFF_SHIFT,tests/cases/hjp_engine_relayout_port_slack_shift.tsv) \
+  $(call eco_check_setting,CHECK_POWER_MAX_TOP,28.249) \
+  $(call eco_check_setting,CHECK_FLAT_MIN_SETUP_PS,$(RELAYOUT_FLAT_MIN_SETUP_PS)) \
+  $(call eco_check_setting,CHECK_FLAT_MIN_HOLD_PS,$(RELAYOUT_FLAT_MIN_HOLD_PS)) \
+  $(call eco_check_setting,CHECK_VIEWS_TOLERANCE_SHARE,0.06)
+
+.PHONY: checks-relayout $(addprefix relayout-,$(ECO_CHECKS))
+.PHONY: relayout-check-overflow relayout-check-distances relayout-check-crosstalk
+checks-relayout: $(addprefix relayout-,$(ECO_CHECKS)) relayout-check-overflow relayout-check-distances \
+  relayout-check-crosstalk
+	$(MAKE) --no-print-directory recovery-repeaters RECOVERY_DEF=$(CHECK_ROOT)/build/relayout/hjp_engine/final/hjp_engine.def
+
+$(addprefix relayout-,$(ECO_CHECKS)): relayout-%:
+	$(MAKE) --no-print-directory $* $(RELAYOUT_CHECK_SETTINGS)
+
+# GLOBAL ROUTES WITHOUT OVERFLOW
+# No gcell edge of either level may be over capacity after the repair's
+# incremental route. Each level is read from the flow's work folder: the
+# congestion report and the log of the global route, which tells a clean
+# route (no report written) from one that did not run.
+RELAYOUT_OVERFLOW_SLICE_WORK ?= $(CHECK_ROOT)/build/relayout/hjp_slice/orfs
+RELAYOUT_OVERFLOW_ENGINE_WORK ?= $(CHECK_ROOT)/build/relayout/hjp_engine
+relayout_route = $(1)/reports/asap7/$(2)/base/congestion_post_repair_timing.rpt $(1)/logs/asap7/$(2)/base/5_1_grt.log
+relayout-check-overflow:
+	cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/check_overflow.py \
+	  --route hjp_slice $(call relayout_route,$(RELAYOUT_OVERFLOW_SLICE_WORK),hjp_slice) \
+	  --route hjp_engine $(call relayout_route,$(RELAYOUT_OVERFLOW_ENGINE_WORK),hjp_engine)
+
+# PORT DISTANCES
+# Manhattan distances in um on the final DEF: from each result pin to the
+# merge's output register behind its buffers, and from every pin to its
+# buffer. A west pin's buffer stands beside it. A pin over a slice has its
+# buffer in the spine 10 um from the slice's edge, 67.2 um from the pin, and
+# a group of pins 128 nm apart spreads its buffers up to 5.4 um along the
+# row (Layouts of release 1.4 in the plan).
+RELAYOUT_MAX_RESULT_REGISTER_UM ?= 44
+RELAYOUT_MAX_EDGE_CELL_UM ?= 5
+RELAYOUT_MAX_ACROSS_CELL_UM ?= 73
+RELAYOUT_DISTANCES_DEF ?= $(CHECK_ROOT)/build/relayout/hjp_engine/final/hjp_engine.def
+RELAYOUT_DISTANCES_SLICE_LEF ?= $(CHECK_ROOT)/build/relayout/hjp_slice/views/hjp_slice.lef
+relayout-check-distances:
+	$(MAKE) --no-print-directory port-distances DISTANCES_DEF=$(RELAYOUT_DISTANCES_DEF) \
+	  DISTANCES_LEFS='$(filter-out %/hjp_slice.lef,$(DISTANCES_LEFS)) $(RELAYOUT_DISTANCES_SLICE_LEF)' \
+	  DISTANCES_LIMITS='--max-register result=$(RELAYOUT_MAX_RESULT_REGISTER_UM) \
+	    $(foreach group,probe result scan_in scan_out,--max-cell $(group)=$(RELAYOUT_MAX_EDGE_CELL_UM)) \
+	    $(foreach group,mem0_r mem1_r mem0_ar mem1_ar ring_in ring_out,--max-cell $(group)=$(RELAYOUT_MAX_ACROSS_CELL_UM))' \
+	  DISTANCES_OUT=$(RELAYOUT_CHECK_WORK)/distances/hjp_engine.tsv
+
+# CROSSTALK BOUND
+# The summary of make relayout-crosstalk, which runs after sign-off on its
+# extractions.
+relayout-check-crosstalk: relayout-crosstalk-check

@@ -5,6 +5,9 @@ SLICE_CONFIG := $(abspath flow/hjp_slice/config.mk)
 SLICE_RESULTS := $(SLICE_BUILD)/orfs/results/asap7/hjp_slice/base
 SLICE_LOGS := $(SLICE_BUILD)/orfs/logs/asap7/hjp_slice/base
 SLICE_THREADS ?= 4
+# A later release's layout passes its outline and its own hooks here.
+SLICE_FLOORPLAN_ARGS ?=
+SLICE_SETTINGS_INPUTS ?=
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # The platform overwrites DONT_USE_CELLS, so the flop without a scan twin is
@@ -38,7 +41,7 @@ SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG) flow/sli
   flow/hjp_slice/floorplan.py flow/hjp_slice/io_place.tcl flow/hjp_slice/macro_place.tcl \
   flow/hjp_slice/pdn.tcl flow/hjp_slice/post_floorplan.tcl \
   flow/hjp_slice/layer_rc.tcl flow/common/floorplan_util.tcl flow/common/scan.tcl \
-  flow/common/write_stage.tcl
+  flow/common/write_stage.tcl $(SLICE_SETTINGS_INPUTS)
 SLICE_PLACE_INPUTS := $(SLICE_BUILD)/stamps/floorplan.hash flow/hjp_slice/post_gp_skip_io.tcl \
   flow/common/report_timing.tcl flow/common/parasitics.tcl flow/common/picture.tcl \
   flow/common/png_palette.py
@@ -87,7 +90,7 @@ $(SLICE_BUILD)/floorplan.done: $(SLICE_BUILD)/stamps/floorplan.hash
 	  --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 	  $(foreach vt,R L SL,--lef $(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --lef $(PLATFORM_LEF)/fakeregfile_64x64.lef --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef \
-	  --mk $(SLICE_BUILD)/floorplan/floorplan.mk --json $(SLICE_BUILD)/floorplan/floorplan.json
+	  --mk $(SLICE_BUILD)/floorplan/floorplan.mk --json $(SLICE_BUILD)/floorplan/floorplan.json $(SLICE_FLOORPLAN_ARGS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
 	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(SLICE_ORFS) do-1_synth do-floorplan

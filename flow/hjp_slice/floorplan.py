@@ -208,6 +208,24 @@ def derive(counts, masters, site):
     }
 
 
+# FROZEN OUTLINE
+# A later netlist of the same slice keeps the released outline and pins, so
+# the die is given and only the planned utilization is taken again.
+def keep_outline(plan, width, height):
+    core_width = round(width - 2 * MARGIN_X_UM, 3)
+    core_height = round(height - 2 * MARGIN_Y_UM, 3)
+    if abs(core_height / ROW_PAIR_Y - round(core_height / ROW_PAIR_Y)) > 1e-6:
+        sys.exit(f"floorplan: a die {height} um high gives no whole row pairs")
+    used = plan["logic_area_um2"] + plan["tap_area_um2"] + plan["macro_area_um2"]
+    plan["core_width_um"] = core_width
+    plan["core_height_um"] = core_height
+    plan["die_area"] = [0.0, 0.0, round(width, 3), round(height, 3)]
+    plan["core_area"] = [MARGIN_X_UM, MARGIN_Y_UM, round(MARGIN_X_UM + core_width, 3),
+                         round(MARGIN_Y_UM + core_height, 3)]
+    plan["utilization_planned"] = round(used / (core_width * core_height), 4)
+    plan["outline_given"] = True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -215,6 +233,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--mk", required=True)
     parser.add_argument("--json", required=True)
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="outline frozen at an earlier release, in um")
     args = parser.parse_args()
 
     masters, site = read_lefs(args.lef)
@@ -226,6 +246,8 @@ def main():
 
     plan = derive(count_cells(modules, args.top), masters, site)
     plan["macro_instances"] = macro_instances(modules, args.top, masters)
+    if args.die:
+        keep_outline(plan, *args.die)
 
     Path(args.json).write_text(json.dumps(plan, indent=2) + "\n")
     die = " ".join(f"{v:.3f}" for v in plan["die_area"])

@@ -1,0 +1,2 @@
+source [file dirname [info script]]/post_pdn.tcl
+source [file dirname [info script]]/merge_region.tcl

@@ -1,0 +1,2 @@
+source [file dirname [info script]]/post_route.tcl
+source [file dirname [info script]]/../common/bound_repair.tcl

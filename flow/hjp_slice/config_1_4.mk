@@ -1,0 +1,26 @@
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# RELEASE 1.4
+# The released outline, pins and flow, with every clock net on a spacing
+# rule and a repair against the crosstalk bound after routing.
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/clock_rule.tcl
+export CLOCK_RULE_SPACING = 2
+export CLOCK_RULE_LAYERS = M4:M6
+export POST_DETAIL_ROUTE_TCL = $(SLICE_DIR)/post_route_bound.tcl
+
+# CROSSTALK BOUND
+# Setup at the slow corner with the coupling doubled and hold at the fast
+# corner with none, on the open extractor's reading of the routed wires.
+# The margins cover sign-off's own via resistances, which the extraction
+# here leaves at the LEF's.
+export BOUND_ROUNDS = 5
+export BOUND_SETUP_MARGIN = 5
+export BOUND_HOLD_MARGIN = 4
+export BOUND_LATE_CORNER = slow
+export BOUND_EARLY_CORNER = fast
+export BOUND_AREA_PER_PERIOD = 40
+export BOUND_PYTHON = python3
+export BOUND_EXTRACTOR = openroad
+export BOUND_SCALER = $(PROJECT_DIR)/scripts/scale_coupling.py
