@@ -1162,9 +1162,11 @@ on each level and what is left.
 The first runs are in ``runs/relayout_1_4.rst``. The slice meets the bound
 on its internal paths and in hold, and misses it by 10.17 ps on paths from
 its ports, against their budgets. Every top so far misses setup under the
-bound on the read-ready input of memory port 0 and is over the bound on
-placed cells, and the merge's regions moved the clock's mean arrival, from
-which the port budgets count, 22 ps later.
+bound or its cell bounds, and the merge's regions moved the clock's mean
+arrival, from which the port budgets count, 22 ps later. A top with release
+1.2's ports and no regions, with the clock rule and the repair against the
+bound, came within one hold endpoint (-5.2 ps) of the bound and 601 cells
+of the cell bound, so the next layouts start from it.
 
 Targets
 ~~~~~~~

@@ -84,9 +84,13 @@ the LEF's via resistances, and sign-off after fill with its own, and we
 have not traced which of the two makes the 7.6 ps.
 
 Sign-off of run 7 (``signoff run signoff/hjp_slice_relayout.toml``, 22:46
-to 23:18; the run with ``--record`` is recorded in ``runs/signoff.csv``)
-passed 30 checks. It failed ``rebuilt``, because the committed views did not
-exist when it started, and ``record``.
+to 23:18) passed 30 checks and failed ``rebuilt``, because the committed
+views did not exist when it started, and ``record``. Run again with
+``--record`` at commit f832640 (23:44 to 00:26, six cores beside other
+runs), it read SIGNOFF PASS with 31 checks passed and the same figures,
+which ``runs/signoff.csv`` holds::
+
+  SIGNOFF PASS hjp_slice_relayout: 31 passed; not applicable: antenna, levels, record
 
 .. list-table:: Slice, release 1.3 and release 1.4 (run 7)
    :header-rows: 1
@@ -186,6 +190,17 @@ run 5. Setup and hold are the flow's after routing, at factor 1.
    * - v5
      - output region and the port spacing, 40 edges allowed
      - -4.1, +10.8 ps; bound -28.4, +4.8 ps; 43,761 placed; 2 edges over
+   * - v6
+     - release 1.2's ports (inputs buffered at placement, outputs after
+       global routing, no placement of the buffers), no regions, no port
+       spacing; the clock rule and the bound repair kept; slice views of
+       slice run 7
+     - +27.6, +9.7 ps; bound -34.6, -10.2 ps in round 1 (filter write
+       data), then +0.4 ps and -5.2 ps on one endpoint
+       (``u_mem_port0.r_data_q[217]``), which the hold repair could not
+       mend; 34,601 placed, 9,178 repeaters, 2,349 hold buffers; 4 edges
+       over; R data first cells up to 95.0 um and the merge's output
+       registers 122.2 um (median) from their pins, as in release 1.3
 
 What the runs show:
 
@@ -203,6 +218,13 @@ What the runs show:
   from which the port budgets count, came 22 ps later (479 against 457 ps
   at the tree), and the request registers of ``u_mem_port0`` 82 ps before
   it. Every input path lost that much (run 6 against v2).
+- Run v6, which keeps release 1.2's way with the ports and adds only the
+  clock rule and the repair against the bound, comes nearest: setup under
+  the bound +0.4 ps, one endpoint 5.2 ps short in hold, 601 cells over the
+  bound. It gives up the port-buffer and merge distances. The next runs
+  start from it: a hold margin of 3 ps in the bound rounds, a delay cell on
+  the endpoint that the repair leaves, and a way to keep the merge's
+  registers in the west spine without moving the clock's mean arrival.
 - Every top is over the bound of 34,000 placed cells and most are over
   9,600 repeaters. The port buffers at their pins, the output ports'
   buffers at placement and the hold buffers of the bound each add to

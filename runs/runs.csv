@@ -85,3 +85,15 @@ recovery_S,2026-12-24,hjp_engine,routed and extracted (release 1.2: R with a del
 recovery_T,2026-12-24,hjp_engine,routed and extracted (release 1.2: S with a buffer on 292 outputs driven by logic); 9241 repeaters and 1387 hold buffers; flat timing +34.45 ps and +9.37 ps,31.0,0.0,8.6,5,0,5190,engine_recovery_1_2.rst
 errata_1,2026-12-24,hjp_slice,routed and extracted (release 1.3: ECO on release 1.2's slice; 22 cells added and none moved or removed; sign-off PASS),13.2,0.0,7.9,not run,0,3457,errata_1_3.rst
 errata_engine,2026-12-24,hjp_engine,release 1.2's database extracted again with the slice of release 1.3 (DEF and netlist unchanged); sign-off FAIL on the pending goal and tool rows,35.9,0.0,9.3,not run,0,5190,errata_1_3.rst
+relayout_slice_1,2026-12-24,hjp_slice,global route (release 1.4: clock nets at twice the spacing on M1 to M7; 40.9% of tracks),-8.7,not run,8.6,415,not run,4767,relayout_1_4.rst
+relayout_slice_2,2026-12-24,hjp_slice,global route (the clock rule on M4 to M6; 37.5% of tracks),3.5,not run,8.7,191,not run,not run,relayout_1_4.rst
+relayout_slice_3,2026-12-24,hjp_slice,routed and extracted (bound repair on the router's extraction; sign-off's extraction: factor 1 +19.29/+8.05 ps; bound -6.87/+1.46 ps),10.1,0.0,8.4,191,not run,not run,relayout_1_4.rst
+relayout_slice_5,2026-12-24,hjp_slice,routed and extracted (repairs before routing aim 20 ps past the clock; dropped),14.2,0.0,10.1,470,not run,4890,relayout_1_4.rst
+relayout_slice_7,2026-12-24,hjp_slice,routed and signed off (release 1.4 candidate: bound rounds on the open extractor; bound -10.17 ps on port paths and +3.61 ps hold),14.6,0.0,8.0,191,0,3531,relayout_1_4.rst
+relayout_slice_8,2026-12-24,hjp_slice,routed (run 7 with an area weight of 100; bound -3.0 ps in the flow; no gain),not run,not run,not run,191,not run,not run,relayout_1_4.rst
+relayout_engine_3,2026-12-24,hjp_engine,global route stopped (port buffers in the first rows under the north slices),not run,not run,not run,32,not run,not run,relayout_1_4.rst
+relayout_engine_6,2026-12-24,hjp_engine,routed (port buffers 10 um from the slices; merge output and skid regions; bound -33.9/+7.5 ps; 38398 placed),-2.7,-33.4,9.0,6,not run,not run,relayout_1_4.rst
+relayout_engine_v2,2026-12-24,hjp_engine,routed (run 6 with both regions empty; bound -19.8/+6.1 ps; 36552 placed),9.1,0.0,8.4,3,not run,not run,relayout_1_4.rst
+relayout_engine_v4,2026-12-24,hjp_engine,routed (no regions; M7 port wires at twice the spacing; bound -22.1/+6.1 ps; 40286 placed),2.4,0.0,11.3,3,not run,not run,relayout_1_4.rst
+relayout_engine_v5,2026-12-24,hjp_engine,routed (output region and port spacing; bound -28.4/+4.8 ps; 43761 placed),-4.1,-58.2,10.8,2,not run,not run,relayout_1_4.rst
+relayout_engine_v6,2026-12-24,hjp_engine,routed (release 1.2's ports and no regions with the clock rule and the bound repair; bound +0.4/-5.2 ps on one endpoint; 34601 placed),27.6,0.0,9.7,4,not run,not run,relayout_1_4.rst

@@ -183,3 +183,29 @@ hjp_slice_errata,setup_slack_ns,0.013235
 hjp_slice_errata,synth_cells,19133
 hjp_slice_errata,timed_endpoints,31157
 hjp_slice_errata,wire_length_um,200465
+hjp_slice_relayout,bench_cycles,9862
+hjp_slice_relayout,bench_full_rate_latency,125
+hjp_slice_relayout,bench_idle_end_ns,2171.8
+hjp_slice_relayout,bench_idle_start_ns,171.8
+hjp_slice_relayout,bench_one_slice_probes_per_cycle,0.5
+hjp_slice_relayout,bench_probes_per_cycle,1.959
+hjp_slice_relayout,bench_random_probes_per_cycle,1.086
+hjp_slice_relayout,bench_replays,3055
+hjp_slice_relayout,bench_sram_window_cycles,2000
+hjp_slice_relayout,bench_sram_window_enable_cycles,0
+hjp_slice_relayout,bench_sram_window_idle_cycles,2000
+hjp_slice_relayout,bench_steady_end_ns,2871.8
+hjp_slice_relayout,bench_steady_start_ns,1847.8
+hjp_slice_relayout,cell_area_um2,3530.85
+hjp_slice_relayout,core_area_um2,8608.03
+hjp_slice_relayout,die_area_um2,9097.92
+hjp_slice_relayout,excepted_endpoints,560
+hjp_slice_relayout,exceptions,10
+hjp_slice_relayout,hold_slack_ns,0.008044
+hjp_slice_relayout,max_delays_ns,5
+hjp_slice_relayout,period_ns,1
+hjp_slice_relayout,power_mw,26.7281
+hjp_slice_relayout,setup_slack_ns,0.014644
+hjp_slice_relayout,synth_cells,19133
+hjp_slice_relayout,timed_endpoints,31157
+hjp_slice_relayout,wire_length_um,202737
