@@ -201,6 +201,10 @@ run 5. Setup and hold are the flow's after routing, at factor 1.
        mend; 34,601 placed, 9,178 repeaters, 2,349 hold buffers; 4 edges
        over; R data first cells up to 95.0 um and the merge's output
        registers 122.2 um (median) from their pins, as in release 1.3
+   * - v7
+     - v6 with a hold margin of 3 ps in the bound rounds
+     - +31.6, +9.7 ps; bound +4.0 ps and -5.3 ps on the same endpoint;
+       34,514 placed (2,262 hold buffers); 4 edges over
 
 What the runs show:
 
@@ -222,9 +226,11 @@ What the runs show:
   clock rule and the repair against the bound, comes nearest: setup under
   the bound +0.4 ps, one endpoint 5.2 ps short in hold, 601 cells over the
   bound. It gives up the port-buffer and merge distances. The next runs
-  start from it: a hold margin of 3 ps in the bound rounds, a delay cell on
-  the endpoint that the repair leaves, and a way to keep the merge's
-  registers in the west spine without moving the clock's mean arrival.
+  start from it. A hold margin of 3 ps in the bound rounds (v7) took 87
+  hold buffers out and gave setup +4.0 ps, with the same endpoint left.
+  Next are a delay cell on that endpoint, fewer cells elsewhere, and a way
+  to keep the merge's registers in the west spine without moving the
+  clock's mean arrival.
 - Every top is over the bound of 34,000 placed cells and most are over
   9,600 repeaters. The port buffers at their pins, the output ports'
   buffers at placement and the hold buffers of the bound each add to

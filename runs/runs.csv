@@ -97,3 +97,4 @@ relayout_engine_v2,2026-12-24,hjp_engine,routed (run 6 with both regions empty; 
 relayout_engine_v4,2026-12-24,hjp_engine,routed (no regions; M7 port wires at twice the spacing; bound -22.1/+6.1 ps; 40286 placed),2.4,0.0,11.3,3,not run,not run,relayout_1_4.rst
 relayout_engine_v5,2026-12-24,hjp_engine,routed (output region and port spacing; bound -28.4/+4.8 ps; 43761 placed),-4.1,-58.2,10.8,2,not run,not run,relayout_1_4.rst
 relayout_engine_v6,2026-12-24,hjp_engine,routed (release 1.2's ports and no regions with the clock rule and the bound repair; bound +0.4/-5.2 ps on one endpoint; 34601 placed),27.6,0.0,9.7,4,not run,not run,relayout_1_4.rst
+relayout_engine_v7,2026-12-24,hjp_engine,routed (v6 with a hold margin of 3 ps in the bound rounds; bound +4.0/-5.3 ps on one endpoint; 34514 placed),31.6,0.0,9.7,4,not run,not run,relayout_1_4.rst
