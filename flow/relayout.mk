@@ -43,7 +43,8 @@ RELAYOUT_ENGINE_SETTINGS := $(abspath flow/hjp_engine/settings_1_4.mk)
 RELAYOUT_ENGINE_INPUTS := $(RECOVERY_SETTINGS) $(RECOVERY_SETTINGS_INPUTS) \
   $(abspath flow/hjp_engine/port_cells.tcl flow/hjp_engine/merge_region.tcl \
   flow/hjp_engine/post_pdn_1_4.tcl flow/hjp_engine/post_resize_1_4.tcl \
-  flow/hjp_engine/pre_global_route_1_4.tcl flow/hjp_engine/post_route_1_4.tcl flow/hjp_engine/port_spacing.tcl \
+  flow/hjp_engine/pre_global_route_1_4.tcl flow/hjp_engine/post_route_1_4.tcl flow/hjp_engine/bound_hold_cells.tcl \
+  flow/hjp_engine/port_spacing.tcl \
   flow/common/clock_rule.tcl flow/common/bound_repair.tcl flow/common/extract_open.tcl \
   scripts/scale_coupling.py) $(BOUND_EFFORT_TCL)
 RELAYOUT_ENGINE_ARGS = ENGINE_WORK=$(RELAYOUT_ENGINE) ENGINE_SLICE_VIEWS=$(RELAYOUT_SLICE)/views \

@@ -1,2 +1,3 @@
 source [file dirname [info script]]/post_route.tcl
 source [file dirname [info script]]/../common/bound_repair.tcl
+source [file dirname [info script]]/bound_hold_cells.tcl

@@ -1,3 +1,2 @@
 source [file dirname [info script]]/pre_global_route.tcl
 source [file dirname [info script]]/../common/clock_rule.tcl
-source [file dirname [info script]]/port_spacing.tcl
