@@ -35,6 +35,17 @@ relayout-slice: $(RELAYOUT_SLICE_NETLIST)
 
 relayout-slice-views: relayout-slice
 
+# CONTINUOUS INTEGRATION
+# The slice of release 1.4 through placement, its floorplan check, and its
+# placed netlist, chains stitched, against release 1.3's patched RTL.
+.PHONY: relayout-slice-check relayout-eq-slice-flow
+relayout-slice-check: relayout-slice-place
+	$(MAKE) --no-print-directory slice-check $(RELAYOUT_SLICE_ARGS)
+
+relayout-eq-slice-flow: relayout-slice-place
+	$(MAKE) --no-print-directory eq-slice-flow SYNTH_DIR=$(ERRATA_SYNTH_DIR) hjp_slice_RTL='$(ERRATA_SLICE_RTL)' \
+	  SLICE_NETLIST=$(RELAYOUT_SLICE_NETLIST) SLICE_FLOW_NETLIST=$(RELAYOUT_SLICE)/place/hjp_slice.v
+
 # TOP
 # Release 1.2's settings and hooks with those of release 1.4 read after
 # them (flow/hjp_engine/settings_1_4.mk), on the new slice's views. The
@@ -44,7 +55,7 @@ RELAYOUT_ENGINE_INPUTS := $(RECOVERY_SETTINGS) $(RECOVERY_SETTINGS_INPUTS) \
   $(abspath flow/hjp_engine/port_cells.tcl flow/hjp_engine/merge_region.tcl \
   flow/hjp_engine/post_pdn_1_4.tcl flow/hjp_engine/post_resize_1_4.tcl \
   flow/hjp_engine/pre_global_route_1_4.tcl flow/hjp_engine/post_route_1_4.tcl flow/hjp_engine/bound_hold_cells.tcl \
-  flow/hjp_engine/port_spacing.tcl \
+  flow/hjp_engine/slice_pin_slew.tcl flow/hjp_engine/port_spacing.tcl \
   flow/common/clock_rule.tcl flow/common/bound_repair.tcl flow/common/extract_open.tcl \
   scripts/scale_coupling.py) $(BOUND_EFFORT_TCL)
 RELAYOUT_ENGINE_ARGS = ENGINE_WORK=$(RELAYOUT_ENGINE) ENGINE_SLICE_VIEWS=$(RELAYOUT_SLICE)/views \

@@ -1,11 +1,22 @@
 include $(ENGINE_FLOW)settings_1_2.mk
 
 # RELEASE 1.4
-# Release 1.2's settings, with every clock net on a spacing rule and a
-# repair against the crosstalk bound after routing. The ports and the merge
-# stay as release 1.2 placed them. Port buffers held at their pins and the
-# merge's output stage in a region beside the result pins each cost the
-# input paths more than the bound leaves (release 1.4 record, runs 6 to v5).
+# Release 1.2's settings, with every clock net on a spacing rule, the
+# merge's output stage beside the result pins and a repair against the
+# crosstalk bound after routing. The ports stay as release 1.2 buffered
+# them: buffers held at their pins, and the skid registers held in the
+# spine, cost the input paths more than the bound leaves or stopped global
+# routing (release 1.4 record, top runs 6 to v12).
+
+# RESULT MERGE
+# The skid registers follow the output stage west, which lengthens the
+# slices' result buses, and a region of their own closed global routing at
+# its west edge.
+export POST_PDN_TCL = $(ENGINE_FLOW)post_pdn_1_4.tcl
+export ENGINE_MERGE_REGION_UM = 12
+export ENGINE_MERGE_REGION_GAP_UM = 2
+export ENGINE_MERGE_CELLS = u_merge.tdata_q* u_merge.tuser_q* u_merge.tvalid_q* u_merge.u_out_gate*
+export ENGINE_MERGE_SKID_CELLS =
 
 # CLOCK NETS
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)pre_global_route_1_4.tcl
@@ -32,3 +43,9 @@ export BOUND_SCALER = $(ENGINE_FLOW)../../scripts/scale_coupling.py
 # slow corner with doubled coupling, with its load on the driver before it.
 export BOUND_HOLD_CELL = BUFx2_ASAP7_75t_L
 export BOUND_HOLD_SETUP_ROOM = 22
+
+# SLICE OUTPUTS
+# 40 ps under the slew limit, for the difference between the two
+# extractions.
+export ENGINE_SLICE_PIN_SLEW_PS = 280
+export ENGINE_SLICE_PIN_BUFFER = BUFx4_ASAP7_75t_R
