@@ -225,11 +225,11 @@ handoff: slice-final engine-final slice-views engine-views
 	  $(HANDOFF)/hjp_engine/
 
 # CONTINUOUS INTEGRATION
-# The slice flow runs through placement. Its netlist, with the chains
+# The slice of release 1.4 runs through placement. Its netlist, with the chains
 # stitched, is proved equal to the RTL, and its placed DEF carries the
 # slice's early check. The engine is not placed here.
-SLICE_PLACED_DEF ?= build/hjp_slice/place/hjp_slice.def
-SLICE_PLACED_NETLIST ?= build/hjp_slice/place/hjp_slice.v
+SLICE_PLACED_DEF ?= build/relayout/hjp_slice/place/hjp_slice.def
+SLICE_PLACED_NETLIST ?= build/relayout/hjp_slice/place/hjp_slice.v
 
 # Mutants are part of the function checks since the bench first passed, and
 # coverage since RTL freeze.

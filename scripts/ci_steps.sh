@@ -28,28 +28,28 @@ step() {
 # MODEL
 step model-tests python3 -m pytest -q tests/test_model.py
 
-# SOURCES OF RELEASE 1.3
-# Release 1.3's RTL and bench are the patches of releases 1.1 and 1.3 in eco/
-# applied to copies of rtl/ and tb/.
+# SOURCES OF RELEASE 1.4
+# Release 1.4 lays out release 1.3's RTL and bench again, the patches of
+# releases 1.1 and 1.3 in eco/ applied to copies of rtl/ and tb/.
 step errata-sources make errata-sources
 
 # SLICE FLOW THROUGH PLACEMENT, ENGINE NETLIST
 # This lane runs beside the function checks, which read only the sources and
 # write only their own folders.
 (
-  step slice-place make slice-place
-  step slice-floorplan-check make slice-check
-  step slice-equivalence make eq-slice-flow SLICE_FLOW_NETLIST="$SLICE_PLACED_NETLIST"
-  step slice-early signoff run signoff/hjp_slice_errata.toml --early "$SLICE_PLACED_DEF" --out build/signoff/ci/hjp_slice_errata_early
+  step slice-place make relayout-slice-place
+  step slice-floorplan-check make relayout-slice-check
+  step slice-equivalence make relayout-eq-slice-flow
+  step slice-early signoff run signoff/hjp_slice_relayout.toml --early "$SLICE_PLACED_DEF" --out build/signoff/ci/hjp_slice_relayout_early
 
   step engine-synth make synth-engine
-  step engine-early signoff run signoff/hjp_engine_errata.toml --early "$ENGINE_NETLIST" --out build/signoff/ci/hjp_engine_errata_early
+  step engine-early signoff run signoff/hjp_engine_relayout.toml --early "$ENGINE_NETLIST" --out build/signoff/ci/hjp_engine_relayout_early
 ) &
 flow=$!
 
-# FUNCTION OF RELEASE 1.3, BOTH LEVELS
-step engine-function signoff run signoff/hjp_engine_errata.toml --only "$ENGINE_FUNCTION_CHECKS" --out build/signoff/ci/hjp_engine_errata
-step slice-function signoff run signoff/hjp_slice_errata.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci/hjp_slice_errata
+# FUNCTION OF RELEASE 1.4, BOTH LEVELS
+step engine-function signoff run signoff/hjp_engine_relayout.toml --only "$ENGINE_FUNCTION_CHECKS" --out build/signoff/ci/hjp_engine_relayout
+step slice-function signoff run signoff/hjp_slice_relayout.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci/hjp_slice_relayout
 
 if ! wait "$flow"; then
   echo "FAIL flow lane, stopped before its last step" | tee -a "$LOGS/results"
