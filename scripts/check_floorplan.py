@@ -157,9 +157,18 @@ def read_def(path):
 
 
 # CONFIG
+# A settings file may include the one that it extends, named from its own
+# folder. Other includes, such as the generated floorplan, are not read.
 def read_config(path):
     settings = {}
+    folder = Path(path).parent
     for line in need(path).read_text().splitlines():
+        include = re.match(r"\s*include\s+(.*)$", line)
+        if include:
+            name = include.group(1).strip()
+            if name.startswith("$(dir $(DESIGN_CONFIG))"):
+                settings.update(read_config(name.replace("$(dir $(DESIGN_CONFIG))", f"{folder}/")))
+            continue
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
