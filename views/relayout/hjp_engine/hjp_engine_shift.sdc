@@ -51,9 +51,9 @@ if {![info exists hjp_engine_corner] || $hjp_engine_corner ni {slow typical fast
   error "hjp_engine constraints: set hjp_engine_corner to slow, typical or fast"
 }
 set reference_arrival {
-  slow {clk_core {411.16 475.45} clk_ring {428.57 488.90} tck {184.26 210.01}}
-  typical {clk_core {291.06 336.11} clk_ring {309.31 351.47} tck {129.93 148.34}}
-  fast {clk_core {223.62 257.78} clk_ring {240.39 272.49} tck {99.56 113.46}}
+  slow {clk_core {409.80 473.54} clk_ring {427.23 486.59} tck {179.79 205.19}}
+  typical {clk_core {292.45 337.31} clk_ring {307.71 349.24} tck {128.25 146.18}}
+  fast {clk_core {225.79 260.09} clk_ring {238.50 270.03} tck {99.62 113.33}}
 }
 foreach clock {clk_core clk_ring tck} {
   lassign [dict get $reference_arrival $hjp_engine_corner $clock] early late
