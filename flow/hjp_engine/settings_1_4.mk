@@ -52,8 +52,9 @@ export ENGINE_SLICE_PIN_BUFFER = BUFx4_ASAP7_75t_R
 
 # RING INPUTS
 # Without coupling the ring input wires lose up to 11 ps of hold at FF, and
-# sign-off's extraction of run v14 read ring_in_data[22] 1.04 ps short under
-# the bound where the flow had read 14 ps at factor 1. Every ring input
-# under 20 ps at factor 1 gets its delay cell; the ring's 4 ns cycle leaves
-# its setup untouched.
-export ENGINE_RING_HOLD_TARGET = 20
+# their registers are clocked up to 32 ps apart behind one clock gate, so
+# the reading depends on which register the budgets count from. Sign-off's
+# extraction read ring_in_data[22] 1.04 ps short under the bound in runs
+# v14 and v15, where the flow had read over 20 ps at factor 1. Every ring
+# input gets its delay cell; the ring's 4 ns cycle leaves setup untouched.
+export ENGINE_RING_HOLD_TARGET = 1000

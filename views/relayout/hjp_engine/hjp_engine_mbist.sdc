@@ -51,8 +51,8 @@ if {![info exists hjp_engine_corner] || $hjp_engine_corner ni {slow typical fast
   error "hjp_engine constraints: set hjp_engine_corner to slow, typical or fast"
 }
 set reference_arrival {
-  slow {clk_core {409.80 473.54} clk_ring {427.23 486.59} tck {179.79 205.19}}
-  typical {clk_core {292.45 337.31} clk_ring {307.71 349.24} tck {128.25 146.18}}
+  slow {clk_core {409.80 473.54} clk_ring {427.23 486.59} tck {179.79 205.20}}
+  typical {clk_core {292.61 337.14} clk_ring {307.71 349.24} tck {128.25 146.18}}
   fast {clk_core {225.79 260.09} clk_ring {238.50 270.03} tck {99.62 113.33}}
 }
 foreach clock {clk_core clk_ring tck} {
