@@ -105,6 +105,33 @@ hjp_engine_recovery,synth_cells,22737
 hjp_engine_recovery,timed_endpoints,47921
 hjp_engine_recovery,top_cell_power_mw,26.4342
 hjp_engine_recovery,wire_length_um,657621
+hjp_engine_relayout,bench_cycles,9862
+hjp_engine_relayout,bench_full_rate_latency,125
+hjp_engine_relayout,bench_idle_end_ns,2171.8
+hjp_engine_relayout,bench_idle_start_ns,171.8
+hjp_engine_relayout,bench_one_slice_probes_per_cycle,0.5
+hjp_engine_relayout,bench_probes_per_cycle,1.959
+hjp_engine_relayout,bench_random_probes_per_cycle,1.086
+hjp_engine_relayout,bench_replays,3055
+hjp_engine_relayout,bench_sram_window_cycles,2000
+hjp_engine_relayout,bench_sram_window_enable_cycles,0
+hjp_engine_relayout,bench_sram_window_idle_cycles,2000
+hjp_engine_relayout,bench_steady_end_ns,2871.8
+hjp_engine_relayout,bench_steady_start_ns,1847.8
+hjp_engine_relayout,cell_area_um2,5259.71
+hjp_engine_relayout,core_area_um2,31114.9
+hjp_engine_relayout,die_area_um2,70580.6
+hjp_engine_relayout,excepted_endpoints,516
+hjp_engine_relayout,exceptions,18
+hjp_engine_relayout,hold_slack_ns,0.010309
+hjp_engine_relayout,max_delays_ns,25
+hjp_engine_relayout,period_ns,1
+hjp_engine_relayout,power_mw,160.845
+hjp_engine_relayout,setup_slack_ns,0.031028
+hjp_engine_relayout,synth_cells,22737
+hjp_engine_relayout,timed_endpoints,47921
+hjp_engine_relayout,top_cell_power_mw,26.8434
+hjp_engine_relayout,wire_length_um,687298
 hjp_slice,bench_cycles,9862
 hjp_slice,bench_full_rate_latency,125
 hjp_slice,bench_idle_end_ns,2171.8
