@@ -514,7 +514,10 @@ lengths and repeaters on the DEFs, and reported five faults.
      - The skid registers get a region of their own where release 1.3's
        placer put them (x 95 to 135 um), 20 um clear of the slices so
        that the strips along them keep the port buffers and the buses
-       into the slices' pins.
+       into the slices' pins. Laid out, that region stopped global routing
+       at its west edge, which every bus to the output stage crosses (top
+       runs v11 and v12), so release 1.4 leaves the skid registers free and
+       takes the repeaters on the result buses (top run v14).
      - port and register distances (``make relayout-check-distances``),
        repeaters by bus (``make recovery-repeaters`` on the new DEF)
    * - The slice ends global routing with 191 to 245 gcell edges over the

@@ -52,119 +52,6 @@ The engine's Liberty views are about 5 MB each, so they come only with
 same way from ``make eco-views`` and ``make handoff-eco``, committed in
 ``views/eco/`` and collected in ``build/handoff/eco/``.
 
-Release 1.1
------------
-
-Release 1.1 adds ``ENTRY_WAITS`` at address 0x0F of each slice node and
-sets the slice's revision to 1 in ``ID`` (0x484A0102). The interface
-specification gives the exact condition (Register ring, Entry waits).
-Software can read it to see whether its tables are limited by the memory
-latency: at full rate it stays at 0 up to 125 cycles of latency and counts
-67 of every 131 cycles in each slice at 128. The top node and every other
-register are unchanged.
-
-The change is an ECO on the routed slice of release 1.0. The slice keeps
-its outline, pins, pin order and every placed cell, and 206 cells were
-added. The engine's own database is that of release 1.0, extracted and
-merged again with the new slice. For the die level:
-
-- The slice's and the engine's abstracts are the same as in release 1.0.
-- The slice's and the engine's timing views are written again, in func and
-  shift, and differ from release 1.0 only inside the slice.
-- The engine's constraints for each mode are the same, reference arrivals
-  included.
-- Slice chain 1 (engine chains 5, 8, 11 and 14) holds 1,640 flops, 33 more,
-  so a load or an unload takes 1,640 shift cycles. The chains hold 25,283
-  flops.
-
-
-Release 1.2
------------
-
-Release 1.2 lays out the engine's top again, from the RTL of release 1.1
-and on the slice of release 1.1, with far fewer repeaters on the top's
-buses (33,713 placed cells against 39,085). Nothing that the die sees at
-the engine's edge changes but its timing and power:
-
-- The abstract (``views/recovery/hjp_engine/hjp_engine.lef``) equals release
-  1.1's but for its header line: the same outline, pins, layers, pin order
-  and supply straps. The die's floorplan needs no change.
-- The timing views are written again from the new layout, in func and
-  shift, one session a corner, and come with ``make handoff-recovery``. The
-  engine's sign-off reads +35.9, +9.3 ps of setup at the slow corner and
-  hold at the fast corner. The worst port figures through the views are in
-  ``tests/cases/hjp_engine_recovery_port_slack.tsv``.
-- The constraints for each mode (``views/recovery/hjp_engine/``) are those
-  of release 1.1 but for the reference arrivals, which follow the new clock
-  tree. At the slow corner ``clk_core`` arrives at 410.5 to 477.2 ps (413.0
-  to 476.1 in release 1.1), ``clk_ring`` at 431.6 to 490.9 ps and ``tck`` at
-  174.0 to 199.8 ps.
-- Power (``make recovery-check-power``, typical corner, estimate): 115.5 mW
-  at full load in the workload window (54.1 mW standard cells, 61.44 mW
-  macros; 116.2 mW in release 1.1), of which the top's standard cells draw
-  27.370 mW (28.249 mW in release 1.1); idle 6.591 mW, with the standard
-  cells at 6.5% of full load; one slice active 34.26 mW, 29.7% of full load.
-- The engine's static drop at full load is 1.941%, and the sum with the
-  slice's 2.255%.
-- The scan chains hold the same 25,283 flops. The top's four chains are
-  stitched again by location, so the order of their flops differs from
-  release 1.1; their lengths are 1,466 and 1,467.
-
-Release 1.3
------------
-
-Release 1.3 is slice revision 2, which fixes ``BUSY`` and ``ENTRY_WAITS``
-(interface specification, Entry waits). ``ID`` of each slice node reads
-0x484A0202. ``BUSY`` is the count of busy entries two cycles behind and
-never reads above 64. ``ENTRY_WAITS`` counts the cycles in which the slice
-has no entry to give to a new probe: every entry busy at the start of the
-cycle and none released in it by the last bucket of its chain or an error
-response, whatever else holds the read request. At full rate with
-single-bucket probes it counts L + 3 - 64 of every L + 3 cycles for a memory
-latency L of 125 or more. Software that read revision 1's count must take
-the new definition, which also counts the cycles in which a read waits for
-``arready`` or a re-issue goes first.
-
-The change is an ECO on the routed slice of release 1.2 (22 cells added,
-none moved or removed). The top's database is release 1.2's, extracted and
-merged again with the new slice. For the die level:
-
-- Both abstracts are the same as in release 1.2 but for their header lines.
-- The slice's and the engine's timing views are written again, in func and
-  shift, and differ from release 1.2 only inside the slice (``make
-  handoff-errata``). The
-  engine's sign-off reads +35.863 ps of setup at the slow corner and
-  +9.323 ps of hold at the fast corner, as in release 1.2, and its worst
-  port figures are in ``tests/cases/hjp_engine_errata_port_slack.tsv``.
-- The engine's constraints for each mode are the same, reference arrivals
-  included.
-- The chains hold 25,287 flops. Slice chain 1 (engine chains 5, 8, 11 and
-  14) holds 1,641, one more, so a load or an unload takes 1,641 shift
-  cycles.
-- Power (``make errata-check-power``, typical corner, estimate) and drop
-  are those of release 1.2 to the digits given there: 115.5 mW at full
-  load, idle cells 6.5%, one slice 29.7%, the top's cells 27.370 mW. The
-  engine's drop reads 1.9409% and the slice's 0.3144%, 2.255% together.
-
-Crosstalk
-~~~~~~~~~
-
-Sign-off times by the cells' tables with no crosstalk term, so the only
-margin that covers crosstalk is the clock uncertainty of 30 ps for setup and
-10 ps for hold. We bounded crosstalk once, on the final layouts, with every
-coupling capacitance doubled for setup at the slow corner and removed for
-hold at the fast corner (record ``runs/crosstalk_1_3.rst``). Under that
-bound the slices lose up to about 58 ps of setup on paths of the probe queue
-and the reset fan-out, and the top's input ports lose up to about 18 ps of
-hold on the R data and ring inputs, whose wires from pin to input buffer run
-67 to 100 um beside the next bit. The uncertainty does not cover the bound
-there. The bound leaves out timing windows (it takes every neighbour as
-switching at the worst moment), the effect of coupling on edge rates,
-glitches, the shift and MBIST modes, the typical corner, and coupling
-between the top's M7 wires and the slices' wires below them, which neither
-level's extraction holds. The die's own analysis, if it has one with timing
-windows, should take the R data inputs first.
-
 Engine abstract
 ~~~~~~~~~~~~~~~
 
@@ -263,6 +150,179 @@ which a view cannot. The check also holds the abstract to the DEF in pins,
 layers, edges and obstructions. On engine run 13 it passed with 26 items.
 The comparison on engine run 10 is recorded in the views read-back record
 in ``runs/``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``ENTRY_WAITS`` at address 0x0F of each slice node and
+sets the slice's revision to 1 in ``ID`` (0x484A0102). The interface
+specification gives the exact condition (Register ring, Entry waits).
+Software can read it to see whether its tables are limited by the memory
+latency: at full rate it stays at 0 up to 125 cycles of latency and counts
+67 of every 131 cycles in each slice at 128. The top node and every other
+register are unchanged.
+
+The change is an ECO on the routed slice of release 1.0. The slice keeps
+its outline, pins, pin order and every placed cell, and 206 cells were
+added. The engine's own database is that of release 1.0, extracted and
+merged again with the new slice. For the die level:
+
+- The slice's and the engine's abstracts are the same as in release 1.0.
+- The slice's and the engine's timing views are written again, in func and
+  shift, and differ from release 1.0 only inside the slice.
+- The engine's constraints for each mode are the same, reference arrivals
+  included.
+- Slice chain 1 (engine chains 5, 8, 11 and 14) holds 1,640 flops, 33 more,
+  so a load or an unload takes 1,640 shift cycles. The chains hold 25,283
+  flops.
+
+
+Release 1.2
+-----------
+
+Release 1.2 lays out the engine's top again, from the RTL of release 1.1
+and on the slice of release 1.1, with far fewer repeaters on the top's
+buses (33,713 placed cells against 39,085). Nothing that the die sees at
+the engine's edge changes but its timing and power:
+
+- The abstract (``views/recovery/hjp_engine/hjp_engine.lef``) equals release
+  1.1's but for its header line: the same outline, pins, layers, pin order
+  and supply straps. The die's floorplan needs no change.
+- The timing views are written again from the new layout, in func and
+  shift, one session a corner, and come with ``make handoff-recovery``. The
+  engine's sign-off reads +35.9, +9.3 ps of setup at the slow corner and
+  hold at the fast corner. The worst port figures through the views are in
+  ``tests/cases/hjp_engine_recovery_port_slack.tsv``.
+- The constraints for each mode (``views/recovery/hjp_engine/``) are those
+  of release 1.1 but for the reference arrivals, which follow the new clock
+  tree. At the slow corner ``clk_core`` arrives at 410.5 to 477.2 ps (413.0
+  to 476.1 in release 1.1), ``clk_ring`` at 431.6 to 490.9 ps and ``tck`` at
+  174.0 to 199.8 ps.
+- Power (``make recovery-check-power``, typical corner, estimate): 115.5 mW
+  at full load in the workload window (54.1 mW standard cells, 61.44 mW
+  macros; 116.2 mW in release 1.1), of which the top's standard cells draw
+  27.370 mW (28.249 mW in release 1.1); idle 6.591 mW, with the standard
+  cells at 6.5% of full load; one slice active 34.26 mW, 29.7% of full load.
+- The engine's static drop at full load is 1.941%, and the sum with the
+  slice's 2.255%.
+- The scan chains hold the same 25,283 flops. The top's four chains are
+  stitched again by location, so the order of their flops differs from
+  release 1.1; their lengths are 1,466 and 1,467.
+
+Release 1.3
+-----------
+
+Release 1.3 is slice revision 2, which fixes ``BUSY`` and ``ENTRY_WAITS``
+(interface specification, Entry waits). ``ID`` of each slice node reads
+0x484A0202. ``BUSY`` is the count of busy entries two cycles behind and
+never reads above 64. ``ENTRY_WAITS`` counts the cycles in which the slice
+has no entry to give to a new probe: every entry busy at the start of the
+cycle and none released in it by the last bucket of its chain or an error
+response, whatever else holds the read request. At full rate with
+single-bucket probes it counts L + 3 - 64 of every L + 3 cycles for a memory
+latency L of 125 or more. Software that read revision 1's count must take
+the new definition, which also counts the cycles in which a read waits for
+``arready`` or a re-issue goes first.
+
+The change is an ECO on the routed slice of release 1.2 (22 cells added,
+none moved or removed). The top's database is release 1.2's, extracted and
+merged again with the new slice. For the die level:
+
+- Both abstracts are the same as in release 1.2 but for their header lines.
+- The slice's and the engine's timing views are written again, in func and
+  shift, and differ from release 1.2 only inside the slice (``make
+  handoff-errata``). The
+  engine's sign-off reads +35.863 ps of setup at the slow corner and
+  +9.323 ps of hold at the fast corner, as in release 1.2, and its worst
+  port figures are in ``tests/cases/hjp_engine_errata_port_slack.tsv``.
+- The engine's constraints for each mode are the same, reference arrivals
+  included.
+- The chains hold 25,287 flops. Slice chain 1 (engine chains 5, 8, 11 and
+  14) holds 1,641, one more, so a load or an unload takes 1,641 shift
+  cycles.
+- Power (``make errata-check-power``, typical corner, estimate) and drop
+  are those of release 1.2 to the digits given there: 115.5 mW at full
+  load, idle cells 6.5%, one slice 29.7%, the top's cells 27.370 mW. The
+  engine's drop reads 1.9409% and the slice's 0.3144%, 2.255% together.
+
+Release 1.4
+-----------
+
+Release 1.4 lays out both levels again from release 1.3's RTL, so that the
+crosstalk bound below holds. The function, the registers and the interface
+are release 1.3's. The outline, the pins and their order are release
+1.3's, and each level's sign-off compares them with release 1.3's layout
+(``[frozen]`` in ``signoff/hjp_slice_relayout.toml`` and
+``signoff/hjp_engine_relayout.toml``), so the die's floorplan and its pin
+placement stand. Inside, clock nets run at twice the spacing on M4 to M6 in
+the slice and M4 to M7 at the top, the merge's output registers stand
+within 31 um of the result pins, and both levels were repaired against the
+bound after routing (``doc/plan.rst``, Layouts of release 1.4). For the
+die level:
+
+- The engine's abstract is the same as release 1.3's but for its header.
+- The timing views of both levels are written again, in func and shift
+  (``make handoff-relayout``, committed LEF and constraints in
+  ``views/relayout/``). The engine's sign-off reads +31.028 ps of setup
+  at the slow corner and +10.309 ps of hold at the fast corner (release
+  1.3: +35.863 and +9.323 ps), and its port figures are in
+  ``tests/cases/hjp_engine_relayout_port_slack.tsv``. The views' read-back
+  still fails on one output: the views give ``m_axi_mem1_rready`` 426 ps
+  less setup than sign-off, and four probe inputs up to 18 ps more hold.
+  Until new views mend this, the die should take those ports from the
+  engine's sign-off figures.
+- The engine's constraints by mode are the same but for the reference
+  arrivals: ``clk_core`` at 409.80 to 473.54 ps at the slow corner, 292.61
+  to 337.14 ps at the typical and 225.79 to 260.09 ps at the fast.
+- The chains hold the same 25,287 flops in new orders. Slice chains are
+  1,618, 1,618 and 1,619 flops long, so a load or an unload takes 1,619
+  shift cycles.
+- Power (``make relayout-check-power``, typical corner, estimate): 115.5
+  mW at full load in the workload window (54.06 mW standard cells, 61.44
+  mW macros), of which the top's standard cells draw 27.627 mW (27.370 mW
+  in release 1.3; sign-off reads 26.843 mW); idle 6.42 mW, with the
+  standard cells at 6.2% of full load; one slice active 34.11 mW, 29.5%
+  of full load.
+- The engine's static drop at full load is 1.938% and the slice's
+  0.3146%, 2.253% together (2.816% at 1.25 times full load).
+- Flat timing across both levels (``make relayout-check-flat-timing``)
+  reads +27.64 ps of setup and +8.43 ps of hold (release 1.3: +34.45 and
+  +9.37 ps). The setup path is ``m_axi_mem1_rvalid`` into the R data
+  registers, which now carry hold buffers for the bound; the hold path is
+  a scan link inside the slice.
+- The clock nets' wire capacitance is 1.859 pF at the top (1.811 pF in
+  release 1.3) and 1.699 pF in each slice (1.793 pF), on sign-off's
+  extractions. At 0.7 V and 1 GHz the top's difference is 0.02 mW, so the
+  spacing rule's share of the power is within the figures' rounding.
+
+Crosstalk
+~~~~~~~~~
+
+Sign-off times by the cells' tables with no crosstalk term, so the only
+margin that covers crosstalk in its figures is the clock uncertainty of
+30 ps for setup and 10 ps for hold. Release 1.4 is laid out to a bound
+instead: setup at SS with every coupling capacitance doubled and hold at FF
+with none, both at least 0 ps, in func, shift and MBIST, at each level
+and flat, on sign-off's extractions (``make relayout-crosstalk``; record
+``runs/relayout_1_4.rst``). Under the bound the top alone keeps
++1.83 ps of setup and +0.69 ps of hold in every mode, and flat timing
++1.12 ps of setup and +1.28 ps of hold (+1.82 ps outside shift). The slice alone misses setup by up to 10.17 ps on 56 paths
+from its ports, timed against its port budgets, which count from its own
+mean clock arrival. Flat timing times the same paths from the top's own
+registers and passes them. At the top and flat, hold under the bound has
+under 2 ps left at the R data, probe and ring inputs, so the 10 ps of hold
+uncertainty is the margin for anything that the bound leaves out.
+
+The bound takes every neighbour as switching at the worst moment, so it is
+pessimistic where timing windows would part the aggressors from the
+victim. It leaves out the effect of coupling on edge rates beyond the
+doubled load, glitches on quiet nets, the typical corner, and coupling
+between the top's M7 wires and the slices' wires below them, which neither
+level's extraction holds; the one flat extraction of the merged layout
+(release 1.3, ``runs/flat_extraction_1_3.rst``) found none above the
+extractor's 0.1 fF threshold. The die's own analysis, if it has one with
+timing windows, should take the R data and ring inputs first, whose wires
+cross the slices on M7.
 
 Outline and pins
 ----------------

@@ -1106,27 +1106,25 @@ less of each wire's load in coupling than sign-off's open extractor (28%
 against 53% on one slice), so the rounds write the routed design as a DEF
 and read the open extractor's parasitics (``flow/common/extract_open.tcl``).
 The slice repairs to 5 ps of setup and 4 ps of hold under the bound, the top
-to 10 and 6 ps.
+to 10 and 3 ps.
 
-Port buffers beside their pins. Every input and output port of the top gets
-a buffer at placement (release 1.2 buffered the inputs only, and the
-outputs after global routing). Each buffer goes to the legal point nearest
-its pin (``flow/hjp_engine/port_cells.tcl``). A pin over a slice gets its
-buffer in the spine straight across the slice, so its wire runs straight
-down on M7 and needs no jog where there are no horizontal tracks. The buffer
-stands 10 um from the slice's edge, because the first rows under a north
-slice carry the buses into the slice's pins, and buffers there left 32
-gcell edges over capacity (top run 3). The bound follows from the
-floorplan: a west pin's buffer within 5 um of its pin, and a north or south
-pin's within 73 um (67.2 um across the slice, its channel and the 10 um,
-and up to 5.4 um along the row where a group of pins at 128 nm needs more
-than one row of buffers). Release 1.3 measured 59.4 to 94.2 um on the R
-data pins (``scripts/port_distances.py``). The pins' wires on M7 also get
-twice the spacing (``flow/hjp_engine/port_spacing.tcl``): the pins stand
-two tracks apart, so each wire can keep a free track on either side. The
-timing repairs after the tree replace many port buffers with their own,
-which they put in the spine's first row. On top run 6 the R data pins'
-first cells then stood 60.0 to 65.1 um from their pins, within the bound.
+Port buffers beside their pins. We planned a buffer at placement for every
+input and output port of the top, put at the legal point nearest its pin
+(``flow/hjp_engine/port_cells.tcl``): a west pin's within 5 um, and a north
+or south pin's in the spine straight across the slice, within 73 um (67.2
+um across the slice, its channel and 10 um, and up to 5.4 um along the row
+where a group of pins at 128 nm needs more than one row of buffers), with
+the pins' M7 wires at twice the spacing (``flow/hjp_engine/port_spacing.tcl``).
+Release 1.3 measured 59.4 to 94.2 um on the R data pins
+(``scripts/port_distances.py``). Every top laid out with them missed setup
+under the bound by 22 to 34 ps or the cell bound by 2,500 to 9,800 cells
+(top runs 6, v4 and v5 of the run record), because the repairs after the
+tree replace the placed buffers with their own anyway, and the buffers
+and their spacing crowd the spine's first rows. Release 1.4 therefore
+keeps release 1.2's ports: inputs buffered at placement, outputs after
+global routing, and the distances of release 1.3. The R data wires still
+cross the north and south slices on M7 (the slice is 56.16 um tall), and
+the bound's hold at their registers is met with hold buffers.
 
 Result merge beside the result pins. The merge's output registers
 (``u_merge.tdata_q``, ``tuser_q``, ``tvalid_q`` and their clock gate) drive
@@ -1137,17 +1135,37 @@ included. They are now placed in a region of the west spine that spans the
 result pins' height (95.9 to 124.4 um) and is 12 um wide, 2 um from the
 core's edge so that the port buffers stand between it and the pins
 (``flow/hjp_engine/merge_region.tcl``). The 260 cells take 95 um2 of its
-343 um2. Held alone, the output stage drew the skid registers west with it
-and lengthened the slices' result buses by 29%, so the skid registers get a
-region of their own where release 1.3's placer put them (x 95 to 135 um),
-20 um clear of the slices. A register is then at most
-15.1 um east of its pin and 28.6 um along the edge, so we bound the
-distance at 44 um, and the output path needs no repeater but the port's
-buffer. The wire moves onto the path from the skid buffers into the output
-registers, which has the whole cycle. The script measures the distance on
-every layout (``make relayout-check-distances``). The figures of release
-1.2's plan (Next changes at the top), which came from a script that the
-project does not keep, are replaced by this script's.
+343 um2. A register is then at most 15.1 um east of its pin and 28.6 um
+along the edge, so we bound the distance at 44 um, and the output path
+needs no repeater but the port's buffer. The wire moves onto the path from
+the skid buffers into the output registers, which has the whole cycle. The
+script measures the distance on every layout
+(``make relayout-check-distances``). The figures of release 1.2's plan
+(Next changes at the top), which came from a script that the project does
+not keep, are replaced by this script's.
+
+Held alone, the output stage draws the skid registers west with it, which
+lengthens the slices' result buses. We planned a second region for the
+skid registers where release 1.3's placer put them (x 95 to 135 um), but
+every bus from them to the output stage crosses that region's west edge,
+and global routing stopped there on 29 and 102 edges over capacity (top
+runs v11 and v12). Release 1.4 leaves the skid registers free: the slices'
+result buses take about 1,140 more repeaters and the output stage about
+470 fewer, and the input ports needed about 615 fewer hold buffers (top
+runs v13 and v8b).
+
+Slice outputs under the top's load. The new slice drives ``ar_id[3]`` to
+``ar_id[5]`` from buffers up to 130 um inside it, and with the top's wire
+behind the pin their edges reach 409 ps at SS against the 320 ps limit.
+After the bound rounds, every slice output whose edge exceeds 280 ps at SS
+gets a buffer beside its pin that drives all of its loads
+(``flow/hjp_engine/slice_pin_slew.tcl``).
+
+Hold left under the bound. The repair can leave a register input whose
+setup under the bound is too close to the rounds' setup margin for it to
+buffer (``u_mem_port0.r_data_q[217]``: hold -5.3 ps, setup +28.0 ps). Such
+an input gets one LVT BUFx2 in front of it where its setup slack exceeds 22
+ps (``flow/hjp_engine/bound_hold_cells.tcl``).
 
 Global routing without overflow. The top's die-edge overflow came from port
 nets that met their pin over a slice through a gcell without horizontal
@@ -1159,14 +1177,14 @@ strip at its pin edge between x 80 and 120 um, where 1,128 pins meet the
 logic below the result FIFO's macros. The run record lists what was tried
 on each level and what is left.
 
-The first runs are in ``runs/relayout_1_4.rst``. The slice meets the bound
-on its internal paths and in hold, and misses it by 10.17 ps on paths from
-its ports, against their budgets. Every top so far misses setup under the
-bound or its cell bounds, and the merge's regions moved the clock's mean
-arrival, from which the port budgets count, 22 ps later. A top with release
-1.2's ports and no regions, with the clock rule and the repair against the
-bound, came within one hold endpoint (-5.2 ps) of the bound and 601 cells
-of the cell bound, so the next layouts start from it.
+The runs are in ``runs/relayout_1_4.rst``. The slice meets the bound on
+its internal paths and in hold, and misses it by 10.17 ps on paths from
+its ports against their budgets, which the top's own arrivals at the slice
+pins do not bear out in either direction (the run record gives them); flat
+timing under the bound is the judge of those paths. The top of release 1.4
+is run v14: the clock rule, the merge's output stage beside the result
+pins, the repair against the bound, the buffers at the slice outputs and
+release 1.2's ports.
 
 Targets
 ~~~~~~~

@@ -1,7 +1,7 @@
 Releases
 ========
 
-Kiln-HJP has had four releases of one design. Release 1.0 built both
+Kiln-HJP has had four releases of one design, and a fifth is laid out. Release 1.0 built both
 levels from the RTL. Release 1.1 is an ECO of the slice that adds the
 entry-wait counter, and it left the top's database as it was. Release 1.2
 lays out the top again on the slice of release 1.1. Release 1.3 is an ECO
@@ -35,6 +35,54 @@ a make target that rebuilds it from a clean checkout and signs it off:
 
 Every figure below comes from the release run, commit or run named with it.
 The run records are in ``runs/``.
+
+Release 1.4 (laid out, not released)
+------------------------------------
+
+Release 1.4 lays out both levels again from release 1.3's RTL, inside
+release 1.3's outlines and pins, so that the crosstalk bound holds (plan
+in ``doc/plan.rst``, Layouts of release 1.4; record
+``runs/relayout_1_4.rst``). Its configurations are
+``signoff/hjp_slice_relayout.toml`` and ``signoff/hjp_engine_relayout.toml``,
+and ``make signoff-1.4`` builds it. It has no release run yet, so the
+figures below come from the working checkout.
+
+- Clock nets at twice the spacing on M4 to M6 in the slice and M4 to M7 at
+  the top.
+- A repair against the bound after routing at both levels, on the open
+  extractor's parasitics, with a buffer in front of any register input
+  that it leaves short of hold.
+- The merge's output registers in a region beside the result pins (31.0
+  um from them at most, against 151.5 um).
+- A buffer beside each slice output whose edge at SS exceeds 280 ps, and a
+  delay cell on every ring input.
+- Release 1.2's port buffers. Buffers held at their pins cost the input
+  paths more than the bound leaves (top runs 6, v4 and v5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Result
+   * - slice, ``hjp_slice_relayout``
+     - SIGNOFF PASS, 31 checks, setup +14.644 ps and hold +8.044 ps
+       (release 1.3: +13.235 and +7.863), drop 0.315%, at commit f832640
+   * - top, ``hjp_engine_relayout``
+     - SIGNOFF FAIL at commit 075fb72: 30 checks passed, setup +31.028 ps
+       and hold +10.309 ps (release 1.3: +35.863 and +9.323), standard
+       cells 26.843 mW, drop 1.938%; goals open (throughput, 34,833 placed
+       cells); three planted faults not judged, because the repeater bound
+       and the views' read-back fail on the design
+   * - crosstalk bound
+     - top +1.83 and +0.69 ps in every mode; flat +1.12 and +1.28 ps; slice +4.30 and
+       +3.61 ps inside, -10.17 ps on 56 paths from its ports against their
+       budgets
+
+Open: the throughput goal, as in every release; the slice's port paths
+under the bound at its own level; global routing ending with edges over
+capacity (slice 191, top 8); the top's bounds of 34,000 placed cells and
+9,600 repeaters; the port-buffer distances; the top's timing views at
+``m_axi_mem1_rready``; and the release run.
 
 Release 1.3
 -----------

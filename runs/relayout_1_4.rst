@@ -1,13 +1,11 @@
-Release 1.4: both levels laid out again (first session)
-=======================================================
+Release 1.4: both levels laid out again
+=======================================
 
 Release 1.4 lays out the slice and the top again from release 1.3's RTL
 (the patched copy) so that the crosstalk bound holds (plan, Layouts of
-release 1.4). This record covers the runs of the first session: eight
-slices and ten tops, each from the floorplan in a folder of its own, at
-four threads. The slice of run 7 is the release candidate and has passed
-sign-off. No top has met the bound yet, and none is under the top's cell
-bounds, so the top of release 1.4 is open.
+release 1.4). This record covers eight slices and twenty-three tops, each
+from the floorplan in a folder of its own, at four threads. The slice of
+run 7 and the top of run v16 are the layouts of release 1.4.
 
 Figures named "flow" come from the layout flow's own reports, those named
 "sign-off" from ``signoff run signoff/hjp_slice_relayout.toml``, and the
@@ -236,11 +234,318 @@ What the runs show:
   buffers at placement and the hold buffers of the bound each add to
   release 1.3's 33,713.
 
+Top, second session
+-------------------
+
+Every run below reads the slice views of slice run 7. Setup and hold at
+factor 1 are the flow's after routing, before the bound rounds; the bound
+figures are the flow's last reading on the open extractor's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - v8
+     - v7 with a buffer in front of each register input that the bound
+       rounds leave short of hold (``flow/hjp_engine/bound_hold_cells.tcl``),
+       a BUFx2 in RVT
+     - the endpoint of v7 to +6.6 ps of hold, but its setup to -1.0 ps:
+       the buffer took 33 ps at SS with the doubled coupling and added 6 ps
+       to the AO32 before it
+   * - v8b
+     - the same buffer in LVT, chosen by timing five cells in place on
+       v8's database (setup +7.0 and hold +4.7 ps on that endpoint)
+     - +31.8, +8.5 ps; bound +4.0 and +3.1 ps; 34,515 placed, 9,179
+       repeaters, 2,262 hold buffers; 4 edges over. Sign-off (stopped
+       after its first twelve checks) failed ``electrical``: 26 pins over
+       the 320 ps slew limit at SS, worst ``u_slice1/ar_id[4]`` at 409 ps
+   * - v9
+     - v8 with the hold margin of the repairs before routing at 10 ps in
+       place of 15
+     - 34,383 placed (132 fewer); bound setup +1.9 ps, and -6.7 ps after
+       two RVT hold buffers
+   * - v10
+     - v8b with the merge's output stage in a region 30 um wide beside the
+       result pins, the skid registers free
+     - +32.7, +8.2 ps; bound +2.9 and +3.0 ps; 36,063 placed, 11,181
+       repeaters, 1,853 hold buffers; 1 edge over. The skid registers
+       followed the output stage to x 1 to 35 um, and the slices' result
+       buses took 1,724 repeaters against 586. 36 result pins had their
+       register over 44 um away (at most 48.2 um)
+   * - v11
+     - region 22 um wide, and the skid registers in a region at x 95 to
+       135 um
+     - stopped: 29 gcell edges over capacity after global routing, all but
+       four at the skid region's west edge (x 95 um, y 96 to 134 um), which
+       every bus from the skid registers to the output stage crosses
+   * - v12
+     - as v11 with the output region 12 um wide, as the plan has it
+     - stopped: 102 edges over capacity
+   * - v13
+     - v10 with the output region 12 um wide
+     - +31.8, +8.5 ps; bound +11.0 and +1.6 ps; 34,816 placed, 10,115
+       repeaters, 1,647 hold buffers; 8 edges over; result registers 18.4
+       um from their pins at the median and 31.0 um at most
+   * - v14
+     - v13 with a buffer beside each slice output pin whose edge at SS
+       exceeds 280 ps on the open extractor's parasitics
+       (``flow/hjp_engine/slice_pin_slew.tcl``); 13 ``ar_id`` pins
+     - bound +10.98 and +1.57 ps; 34,829 placed, 10,128 repeaters; 8
+       edges over
+   * - v15
+     - v14 with a delay cell on every ring input under 20 ps of hold at
+       factor 1 (14 before)
+     - 20 ring inputs given a delay cell, but not ``ring_in_data[22]``;
+       34,829 placed, 10,146 repeaters, 1,629 hold buffers; 8 edges over
+   * - v16
+     - v15 with a delay cell on every ring input
+     - 44 ring inputs given a delay cell; bound +11.0 and +1.8 ps in the
+       flow; 34,833 placed, 10,170 repeaters, 1,609 hold buffers; 8 edges
+       over. The top of release 1.4
+
+Sign-off of run v14 (``signoff run signoff/hjp_engine_relayout.toml``,
+02:36 to 03:20, stopped in its mutants and faults when run v15 began)
+passed every check that it reached, ``electrical`` with 19 of 19 items and ``frozen`` with pins,
+pin order and outline equal to release 1.3's, and failed the goal of
+34,000 placed cells (34,829). ``make relayout-crosstalk`` on its extraction
+read the top alone at +31.01 ps of setup and +10.16 ps of hold at factor 1,
+and under the bound +1.82 ps of setup and -1.04 ps of hold on one endpoint
+in func and MBIST, ``ring_in_data[22]`` into
+``u_regs.ring_delay_packet[0][22]``, where the flow's extraction had read
+more than 5 ps. That input's register is clocked 32 ps after the budget's
+reference register, and its wire loses 11 ps from factor 1 to 0. The ring
+inputs' delay cells, which the flow gives every ring input under a hold
+target at factor 1, came at 20 ps in place of 14 in run v15. Its sign-off
+(03:48 to 04:13, stopped before ``drc`` when run v16 began) passed every
+check that it reached, 24 of them. ``ring_in_data[22]`` got no delay
+cell, so the flow read at least 20 ps there at factor 1, and the estimate
+read the same -1.04 ps. The flow and sign-off count the ring
+inputs' budgets from different registers of the clock's mean arrival, and
+the registers behind the ring's clock gate are clocked up to 32 ps apart.
+Run v16 gives every ring input its delay cell.
+
+What these runs show:
+
+- The slice of release 1.4 drives ``ar_id[3]`` to ``ar_id[5]`` from
+  buffers up to 130 um inside it (release 1.3: 42 um), so its timing view
+  gives slow edges at those pins under the top's load. The top's repairs
+  before routing left those nets as they were, so the top buffers them
+  after routing.
+- The output stage beside the result pins pulls the merge's skid registers
+  after it, and holding the skid registers in the spine closes global
+  routing at the edge of their region. With the skid registers free the
+  slices' result buses carry about 1,140 more repeaters and the output
+  stage about 470 fewer. The input ports needed 615 fewer hold buffers and
+  setup under the bound read +11.0 against +4.0 ps (v13 against v8b),
+  with the reference arrivals of the views within 2 ps of each other; we
+  have not traced where the hold buffers were saved. Run v14 keeps this
+  stage and misses the repeater bound by 528 and the cell bound by 829.
+- A smaller hold margin before routing saves few cells, because the
+  bound's hold at factor 0 needs the buffers anyway (v9).
+
+The slice's ports under the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice misses the bound only on paths from its ports, against the
+budgets of its constraints. On the routed top of run v9, under the bound
+(SS at factor 2, FF at factor 0), the top brings the slices' inputs to
+their pins, counted from the top's mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Budget
+     - Latest at SS
+     - Earliest at FF
+   * - ``ar_ready``
+     - 600 ps
+     - 385.6 ps (``u_slice1``)
+     - 42.2 ps
+   * - probe bus
+     - 600 ps
+     - 646.3 ps (``u_slice3/probe_row[122]``)
+     - 38.0 ps
+   * - R channel
+     - 450 ps
+     - 592.6 ps (``u_slice1/r_data[217]``)
+     - 25.5 ps (``u_slice2/r_data[433]``)
+   * - ``res_ready``
+     - 600 ps
+     - 500.2 ps
+     - 52.0 ps
+
+The budgets therefore hold for none of the classes in both directions.
+``ar_ready`` arrives 214 ps inside its budget, where the slice's paths
+fail, and some probe and R data bits arrive after theirs, where the
+slice's paths from them are short; the earliest R data bit comes 4.5 ps
+before the 30 ps that the slice's hold assumes. A single figure per bus
+cannot hold both, so we did not change the budgets. Flat timing, which
+times each slice under the top's own arrivals, is the judge of these
+paths (below).
+
+Sign-off and the bound of release 1.4
+-------------------------------------
+
+Sign-off of run v16 (``signoff run signoff/hjp_engine_relayout.toml
+--record``, 04:36 to 05:18 at commit 075fb72) ended::
+
+  SIGNOFF FAIL hjp_engine_relayout (not signed off): 30 passed; failed: faults; open: goals; not applicable: antenna, record
+
+The routed top is in ``runs/relayout_engine_route.png`` (written by the
+flow's picture step of ``make relayout-engine``), with the merge's output
+stage at the west edge and the R data wires on M7 across the north slices.
+
+Every check of the layout passed, ``frozen`` (pins, pin order and outline
+of release 1.3), ``electrical``, ``slack`` (63 items), ``ir``, ``drc``
+and ``lvs`` among them. The goals left open are the throughput and the
+34,000 placed cells (34,833). ``faults`` could not judge three of its
+faults, because their commands fail on the clean design: the repeater
+count is over its bound, and the views' read-back finds
+``m_axi_mem1_rready`` 426 ps worse in setup in the timing views than in
+sign-off, because its port net also feeds an internal buffer after
+routing, and four probe inputs 15 to 18 ps better in hold. Those stand in
+``signoff/pending``.
+
+.. list-table:: Top, release 1.3 and release 1.4 (run v16), sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - setup at SS, factor 1
+     - +35.863 ps
+     - +31.028 ps
+   * - hold at FF, factor 1
+     - +9.323 ps
+     - +10.309 ps
+   * - standard-cell power at full load (sign-off)
+     - 27.370 mW (project check)
+     - 26.843 mW, against the goal of 27.448 mW
+   * - static drop at full load
+     - 1.941%
+     - 1.938%
+   * - placed cells
+     - 33,713
+     - 34,833
+
+The setup loss of 4.8 ps is on the worst path, ``m_axi_mem1_rvalid`` into
+``u_mem_port1.r_data_q[131]``: the R data registers now carry the hold
+buffers that the bound's hold at factor 0 needs (an HB2 of 54 ps on this
+one), and the path from ``rvalid`` through the enable's fan-out tree ends
+there.
+
+``make relayout-crosstalk`` (04:39 to 05:38, beside the sign-off) read each level on sign-off's
+extraction, and flat timing with both:
+
+.. list-table:: Worst slack in ps, release 1.4, with the endpoints failing under the bound
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup SS, factor 1
+     - Setup SS, factor 2
+     - Scan links, hold FF, factor 0
+     - Other hold FF, factor 1
+     - Other hold FF, factor 0
+   * - slice
+     - func, mbist
+     - +14.77
+     - -10.17 (56, all from ports)
+     - +3.61
+     - +17.59
+     - +4.22
+   * - slice
+     - shift
+     - +797.46
+     - +747.77
+     - +3.61
+     - +17.59
+     - +4.22
+   * - top
+     - func, mbist
+     - +31.42
+     - +1.83
+     - +6.76
+     - +10.21
+     - +0.69
+   * - top
+     - shift
+     - +387.67
+     - +385.94
+     - +6.76
+     - +10.21
+     - +0.69
+   * - flat
+     - func, mbist
+     - +31.39
+     - +1.12
+     - +7.90
+     - +10.19
+     - +1.82
+   * - flat
+     - shift
+     - +649.21
+     - +583.78
+     - +7.90
+     - +3.23
+     - +1.28
+
+Against release 1.3 (``runs/crosstalk_modes_1_3.rst``), where 19 of 27
+classes failed, only the slice's setup in func and MBIST fails, on paths
+from its ports against its budgets. Flat timing, which times the same
+paths from the top's own registers, passes them.
+
+Project checks of release 1.4
+-----------------------------
+
+The checks of ``make checks-relayout`` ran one by one on the final layouts
+of slice run 7 and top run v16, after its sign-off, ending at 05:48:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - SLVT, clock gating
+     - 0% SLVT at both levels; 96.51% of flops behind a clock gate
+   * - power (typical corner, estimate)
+     - top standard cells 27.627 mW at full load (limit 28.249 mW;
+       release 1.3 27.370 mW); idle cells 6.2%; one slice 29.5%
+   * - sum of the static drops
+     - 2.253% at full load, 2.816% at 1.25 times (engine 1.938%, slice
+       0.3146%)
+   * - flat timing
+     - +27.64 ps setup, +8.43 ps hold (release 1.3: +34.45 and +9.37 ps);
+       setup on ``m_axi_mem1_rvalid`` into ``u_mem_port1.r_data_q[131]``,
+       as in the top's sign-off, with 3.4 ps less from the die's reference
+       arrival; hold on the slice's scan link ``ar_addr_q[13]`` to
+       ``ar_addr_q[18]``, the slice's own worst
+   * - scan flush, X-propagation, BIST and TAP, idle SRAM enables
+     - pass at both levels (16 chains, 25,287 flops)
+   * - crosstalk bound
+     - 25 of 27 classes pass; the slice's setup in func and MBIST fails
+   * - global routing
+     - fails: slice 191 edges, top 8
+   * - port distances
+     - fails: 575 ports have their first cell beyond the port-buffer
+       bounds; every result register within 44 um (31.0 um at most)
+   * - views' read-back
+     - fails: ``m_axi_mem1_rready`` setup 426 ps worse in the views than in
+       sign-off, four probe inputs' hold up to 18 ps better
+   * - repeaters and placed cells
+     - fails: 10,170 repeaters and 34,833 placed cells
+
 Not done
 --------
 
-- No top of release 1.4 has been extracted by sign-off or signed off, and
-  no flat timing or flat bound of the new levels exists.
-- The slice's port paths under the bound (-10.17 ps) and its global
-  routing (191 edges) miss their targets.
-- The views of the top, the hand-off and the release run wait for a top.
+- The release run of release 1.4 from a fresh checkout has not been made.
+- The slice's port paths under the bound (-10.17 ps against its budgets),
+  both levels' global routing (191 and 8 edges over capacity), the top's
+  cell and repeater bounds, the port-buffer distances and the top's timing
+  views (``m_axi_mem1_rready``) miss their targets and stand in
+  ``signoff/pending``.
+- No flat extraction of release 1.4's merged layout was made; release
+  1.3's found no coupling between the top's M7 and the slices.

@@ -98,3 +98,13 @@ relayout_engine_v4,2026-12-24,hjp_engine,routed (no regions; M7 port wires at tw
 relayout_engine_v5,2026-12-24,hjp_engine,routed (output region and port spacing; bound -28.4/+4.8 ps; 43761 placed),-4.1,-58.2,10.8,2,not run,not run,relayout_1_4.rst
 relayout_engine_v6,2026-12-24,hjp_engine,routed (release 1.2's ports and no regions with the clock rule and the bound repair; bound +0.4/-5.2 ps on one endpoint; 34601 placed),27.6,0.0,9.7,4,not run,not run,relayout_1_4.rst
 relayout_engine_v7,2026-12-24,hjp_engine,routed (v6 with a hold margin of 3 ps in the bound rounds; bound +4.0/-5.3 ps on one endpoint; 34514 placed),31.6,0.0,9.7,4,not run,not run,relayout_1_4.rst
+relayout_engine_v8,2026-12-25,hjp_engine,routed (v7 with an RVT buffer at the hold endpoint left by the bound rounds; bound -1.0/+3.1 ps; 34515 placed),31.8,0.0,8.5,4,not run,not run,relayout_1_4.rst
+relayout_engine_v8b,2026-12-25,hjp_engine,routed (v8 with an LVT buffer; bound +4.0/+3.1 ps; 34515 placed; sign-off stopped on 26 slew pins at slice ar_id outputs),31.8,0.0,8.5,4,not run,not run,relayout_1_4.rst
+relayout_engine_v9,2026-12-25,hjp_engine,routed (v8 with a 10 ps hold margin before routing; bound -6.7/+3.1 ps; 34383 placed),31.4,0.0,8.5,2,not run,not run,relayout_1_4.rst
+relayout_engine_v10,2026-12-25,hjp_engine,routed (merge output region 30 um wide; bound +2.9/+3.0 ps; 36063 placed; 36 result registers over 44 um),32.7,0.0,8.2,1,not run,not run,relayout_1_4.rst
+relayout_engine_v11,2026-12-25,hjp_engine,global route stopped (output region 22 um and skid region; 29 edges over),not run,not run,not run,29,not run,not run,relayout_1_4.rst
+relayout_engine_v12,2026-12-25,hjp_engine,global route stopped (output region 12 um and skid region; 102 edges over),not run,not run,not run,102,not run,not run,relayout_1_4.rst
+relayout_engine_v13,2026-12-25,hjp_engine,routed (output region 12 um with free skid registers; bound +11.0/+1.6 ps; 34816 placed),31.8,0.0,8.5,8,not run,not run,relayout_1_4.rst
+relayout_engine_v14,2026-12-25,hjp_engine,routed (v13 with buffers at 13 slice ar_id outputs; bound +10.98/+1.57 ps; 34829 placed),31.8,0.0,8.5,8,not run,not run,relayout_1_4.rst
+relayout_engine_v15,2026-12-25,hjp_engine,routed (ring delay cells under 20 ps; sign-off stopped before drc with 24 checks passed; bound on sign-off's extraction +1.82/-1.04 ps at ring_in_data[22]; 34829 placed),31.8,0.0,8.5,8,not run,not run,relayout_1_4.rst
+relayout_engine_v16,2026-12-25,hjp_engine,signed off (FAIL: faults not judged; goals open); every ring input with a delay cell; bound +1.83/+0.69 ps on sign-off's extraction; 34833 placed,31.0,0.0,10.3,8,0,5260,relayout_1_4.rst
