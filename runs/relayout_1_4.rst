@@ -405,8 +405,9 @@ and ``lvs`` among them. The goals left open are the throughput and the
 faults, because their commands fail on the clean design: the repeater
 count is over its bound, and the views' read-back finds
 ``m_axi_mem1_rready`` 426 ps worse in setup in the timing views than in
-sign-off, because its port net also feeds an internal buffer after
-routing, and four probe inputs 15 to 18 ps better in hold. Those stand in
+sign-off, because the repair at placement drives it from a buffer on
+``m_axi_mem0_rready``'s port net, so the view also gives it an arc through
+that port's wire, and four probe inputs 15 to 18 ps better in hold. Those stand in
 ``signoff/pending``.
 
 .. list-table:: Top, release 1.3 and release 1.4 (run v16), sign-off
@@ -549,3 +550,7 @@ Not done
   ``signoff/pending``.
 - No flat extraction of release 1.4's merged layout was made; release
   1.3's found no coupling between the top's M7 and the slices.
+- The top's views need ``m_axi_mem1_rready`` driven apart from
+  ``m_axi_mem0_rready``'s port net, which takes a new top layout and
+  sign-off; the four probe inputs whose views read more hold than sign-off
+  are not yet traced.
