@@ -1117,7 +1117,7 @@ where a group of pins at 128 nm needs more than one row of buffers), with
 the pins' M7 wires at twice the spacing (``flow/hjp_engine/port_spacing.tcl``).
 Release 1.3 measured 59.4 to 94.2 um on the R data pins
 (``scripts/port_distances.py``). Every top laid out with them missed setup
-under the bound by 22 to 34 ps or the cell bound by 2,500 to 9,800 cells
+under the bound by 22 to 34 ps and the cell bound by 4,400 to 9,800 cells
 (top runs 6, v4 and v5 of the run record), because the repairs after the
 tree replace the placed buffers with their own anyway, and the buffers
 and their spacing crowd the spine's first rows. Release 1.4 therefore

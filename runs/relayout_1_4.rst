@@ -339,7 +339,7 @@ What these runs show:
   slices' result buses carry about 1,140 more repeaters and the output
   stage about 470 fewer. The input ports needed 615 fewer hold buffers and
   setup under the bound read +11.0 against +4.0 ps (v13 against v8b),
-  with the reference arrivals of the views within 2 ps of each other; we
+  with the views' reference arrivals of v8b and v14 within 2 ps; we
   have not traced where the hold buffers were saved. Run v14 keeps this
   stage and misses the repeater bound by 528 and the cell bound by 829.
 - A smaller hold margin before routing saves few cells, because the
