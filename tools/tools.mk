@@ -138,4 +138,10 @@ eq-slice-flow: $(SLICE_NETLIST) $(SLICE_FLOW_NETLIST)
 # ECO SYNTHESIS OF RELEASE 1.3
 $(eval $(call synthesis_rules,hjp_slice,$(ERRATA_SLICE_RTL),$(SLICE_SDC),$(SLICE_MACROS),,$(ERRATA_SYNTH_DIR)))
 $(eval $(call synthesis_rules,slice_errata,$(ERRATA_CELL_RTL),$(ERRATA_CELL_SDC),,,$(ERRATA_SYNTH_DIR)))
+
+# SYNTHESIS OF RELEASE 1.4
+# Both levels from the patched sources under build/relayout/src.
+$(eval $(call synthesis_rules,hjp_slice,$(RELAYOUT_SLICE_RTL),$(SLICE_SDC),$(SLICE_MACROS),,$(RELAYOUT_SYNTH_DIR)))
+$(eval $(call synthesis_rules,hjp_engine,$(RELAYOUT_ENGINE_RTL),$(ENGINE_SDC),$(ENGINE_MACROS),hjp_slice,$(RELAYOUT_SYNTH_DIR)))
+$(RELAYOUT_SYNTH_DIR)/hjp_slice/inputs.sha256 $(RELAYOUT_SYNTH_DIR)/hjp_engine/inputs.sha256: $(RELAYOUT_SOURCES_STAMP)
 $(ERRATA_SYNTH_DIR)/hjp_slice/inputs.sha256: $(ERRATA_SOURCES_STAMP)
