@@ -66,6 +66,16 @@ ERRATA_SLICE_RTL := $(addprefix $(ERRATA_SRC)/,$(SLICE_RTL))
 ERRATA_CELL_RTL := eco/slice_errata.sv
 ERRATA_CELL_SDC := eco/slice_errata.sdc
 
+# RELEASE 1.4
+# The RTL faults of release 1.3 mended. The patches of release 1.4 are
+# applied after those of releases 1.1 and 1.3, under build/relayout/src, and
+# both levels are synthesized again from them.
+RELAYOUT_SRC := $(BUILD)/relayout/src
+RELAYOUT_SOURCES_STAMP := $(BUILD)/relayout/sources.sha256
+RELAYOUT_SYNTH_DIR := $(BUILD)/relayout/synth
+RELAYOUT_SLICE_RTL := $(addprefix $(RELAYOUT_SRC)/,$(SLICE_RTL))
+RELAYOUT_ENGINE_RTL := $(addprefix $(RELAYOUT_SRC)/,$(ENGINE_RTL))
+
 .PHONY: all synth eq early check-lock ci
 all: synth
 
@@ -104,27 +114,17 @@ early: $(SLICE_NETLIST) $(ENGINE_NETLIST)
 # them failed. SIGNOFF_FLAGS=--release applies the release bars. Releases
 # 1.0 to 1.2 keep targets of their own.
 #
-# make signoff-1.4 does the same for release 1.4, which is being laid out:
-# both levels again from release 1.3's patched RTL, then the crosstalk
-# estimate on their extractions. Its frozen checks compare the new layouts
-# with those of release 1.3, so every earlier release is built too.
+# make signoff-1.4 does the same for release 1.4: both levels laid out
+# again from release 1.4's patched RTL, then the crosstalk estimate on their
+# extractions. It builds no earlier release, since its pins are compared
+# with release 1.3's committed abstracts.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 handoff
 signoff: signoff-1.3
 
 signoff-1.4:
-	@date -u '+%H:%M:%S synthesis'
-	$(MAKE) synth
-	@date -u '+%H:%M:%S slice of release 1.0'
-	$(MAKE) slice-final
-	@date -u '+%H:%M:%S top of release 1.1'
-	$(MAKE) engine-final
-	@date -u '+%H:%M:%S slice ECO of release 1.1 and its views'
-	$(MAKE) eco-synth eco-slice eco-slice-views
-	@date -u '+%H:%M:%S top of release 1.2'
-	$(MAKE) recovery-engine
-	@date -u '+%H:%M:%S release 1.3, the start of the frozen checks'
-	$(MAKE) errata-synth errata-slice errata-slice-views errata-engine
+	@date -u '+%H:%M:%S synthesis of release 1.4'
+	$(MAKE) relayout-synth
 	@date -u '+%H:%M:%S slice of release 1.4 and its views'
 	$(MAKE) relayout-slice relayout-slice-handoff
 	@date -u '+%H:%M:%S top of release 1.4 and its views'
@@ -227,7 +227,8 @@ handoff: slice-final engine-final slice-views engine-views
 # CONTINUOUS INTEGRATION
 # The slice of release 1.4 runs through placement. Its netlist, with the chains
 # stitched, is proved equal to the RTL, and its placed DEF carries the
-# slice's early check. The engine is not placed here.
+# slice's early check. The engine of release 1.4 is synthesized and carries
+# its early check, but is not placed here.
 SLICE_PLACED_DEF ?= build/relayout/hjp_slice/place/hjp_slice.def
 SLICE_PLACED_NETLIST ?= build/relayout/hjp_slice/place/hjp_slice.v
 
@@ -239,7 +240,7 @@ ci:
 	ENGINE_FUNCTION_CHECKS=$(ENGINE_FUNCTION_CHECKS) \
 	SLICE_PLACED_DEF=$(SLICE_PLACED_DEF) \
 	SLICE_PLACED_NETLIST=$(SLICE_PLACED_NETLIST) \
-	ENGINE_NETLIST=$(ENGINE_NETLIST) \
+	ENGINE_NETLIST=$(RELAYOUT_SYNTH_DIR)/hjp_engine/hjp_engine.v \
 	bash scripts/ci_steps.sh
 
 # MODELS

@@ -334,12 +334,13 @@ errata-views-expected:
 	$(MAKE) --no-print-directory views-expected $(ERRATA_CHECK_SETTINGS)
 
 # CHECKS OF RELEASE 1.4
-# The same checks on the new layouts of both levels, from release 1.3's
+# The same checks on the new layouts of both levels, from release 1.4's
 # patched sources and bench. The top's standard-cell power must stay below
 # release 1.1's, and the views' read-back keeps the allowance of releases
 # 1.2 and 1.3 for paths through the slices in shift. checks-relayout also
 # counts the top's repeaters, and checks the global routes, the port
-# distances and the crosstalk bound.
+# distances, the crosstalk bound, and the pins and outlines against release
+# 1.3's.
 #
 # Flat timing is held to 0 ps here. The release record compares its worst
 # slacks with those of release 1.3 (+34.45 and +9.37 ps).
@@ -350,9 +351,10 @@ RELAYOUT_FLAT_MIN_HOLD_PS ?= 0
 RELAYOUT_CHECK_SETTINGS = \
   $(call eco_check_setting,CHECK_SLICE_FINAL,$(CHECK_ROOT)/build/relayout/hjp_slice/final) \
   $(call eco_check_setting,CHECK_ENGINE_FINAL,$(CHECK_ROOT)/build/relayout/hjp_engine/final) \
-  $(call eco_check_setting,CHECK_XPROP_SLICE_NETLIST,$(CHECK_ROOT)/build/errata/synth/hjp_slice/hjp_slice.v) \
-  $(call eco_check_setting,CHECK_BENCH_DIR,$(CHECK_ROOT)/build/errata/src/tb) \
-  $(call eco_check_setting,CHECK_DESIGN,designs/hjp_engine_errata.json) \
+  $(call eco_check_setting,CHECK_XPROP_SLICE_NETLIST,$(CHECK_ROOT)/build/relayout/synth/hjp_slice/hjp_slice.v) \
+  $(call eco_check_setting,CHECK_XPROP_ENGINE_NETLIST,$(CHECK_ROOT)/build/relayout/synth/hjp_engine/hjp_engine.v) \
+  $(call eco_check_setting,CHECK_BENCH_DIR,$(CHECK_ROOT)/build/relayout/src/tb) \
+  $(call eco_check_setting,CHECK_DESIGN,designs/hjp_engine_relayout.json) \
   $(call eco_check_setting,CHECK_WORK,$(RELAYOUT_CHECK_WORK)) \
   $(call eco_check_setting,CHECK_SIGNOFF_REPORTS,$(CHECK_ROOT)/build/signoff/hjp_engine_relayout/report.json $(CHECK_ROOT)/build/signoff/hjp_slice_relayout/report.json) \
   $(call eco_check_setting,CHECK_ENGINE_REFERENCE,$(RELAYOUT_CHECK_VIEWS).work) \
@@ -368,7 +370,7 @@ RELAYOUT_CHECK_SETTINGS = \
 .PHONY: checks-relayout $(addprefix relayout-,$(ECO_CHECKS))
 .PHONY: relayout-check-overflow relayout-check-distances relayout-check-crosstalk
 checks-relayout: $(addprefix relayout-,$(ECO_CHECKS)) relayout-check-overflow relayout-check-distances \
-  relayout-check-crosstalk
+  relayout-check-crosstalk relayout-check-pins
 	$(MAKE) --no-print-directory recovery-repeaters RECOVERY_DEF=$(CHECK_ROOT)/build/relayout/hjp_engine/final/hjp_engine.def
 
 $(addprefix relayout-,$(ECO_CHECKS)): relayout-%:

@@ -1,14 +1,33 @@
 # RELEASE 1.4
-# Both levels laid out again from release 1.3's sources (the patched copy
-# under build/errata/src), with release 1.3's outlines, pins, pin order,
+# Both levels laid out again from release 1.4's sources (the patched copy
+# under build/relayout/src), with release 1.3's outlines, pins, pin order,
 # partition and slice positions, so that the die's views stay
 # pin-compatible. The changes are in doc/plan.rst, Layouts of release 1.4.
 RELAYOUT_BUILD := $(BUILD)/relayout
 RELAYOUT_SLICE := $(abspath $(RELAYOUT_BUILD)/hjp_slice)
 RELAYOUT_ENGINE := $(abspath $(RELAYOUT_BUILD)/hjp_engine)
+RELAYOUT_PATCHES := $(ERRATA_PATCHES) eco/rtl_1_4.patch eco/tb_1_4.patch
+
+# PATCHED SOURCES
+.PHONY: relayout-sources relayout-synth
+relayout-sources: $(RELAYOUT_SOURCES_STAMP)
+
+$(RELAYOUT_SOURCES_STAMP): FORCE
+	@mkdir -p $(RELAYOUT_BUILD)
+	@{ cat $(RELAYOUT_PATCHES); sha256sum $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.svh)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@ && [ -d $(RELAYOUT_SRC)/rtl ]; then \
+	  rm $@.new; \
+	else \
+	  rm -rf $(RELAYOUT_SRC).new && mkdir -p $(RELAYOUT_SRC).new && cp -r rtl tb $(RELAYOUT_SRC).new/ && \
+	  for patch in $(RELAYOUT_PATCHES); do patch -s -p1 -d $(RELAYOUT_SRC).new < $$patch || exit 1; done && \
+	  rm -rf $(RELAYOUT_SRC) && mv $(RELAYOUT_SRC).new $(RELAYOUT_SRC) && mv $@.new $@ && \
+	  echo "relayout: patched sources written"; \
+	fi
+
+relayout-synth: $(RELAYOUT_SYNTH_DIR)/hjp_slice/hjp_slice.v $(RELAYOUT_SYNTH_DIR)/hjp_engine/hjp_engine.v
 
 # SLICE
-RELAYOUT_SLICE_NETLIST := $(ERRATA_SYNTH_DIR)/hjp_slice/hjp_slice.v
+RELAYOUT_SLICE_NETLIST := $(RELAYOUT_SYNTH_DIR)/hjp_slice/hjp_slice.v
 RELAYOUT_SLICE_OUTLINE := 162.0 56.16
 RELAYOUT_SLICE_INPUTS := flow/hjp_slice/config.mk flow/hjp_slice/post_route_bound.tcl \
   flow/common/clock_rule.tcl flow/common/bound_repair.tcl flow/common/extract_open.tcl \
@@ -37,28 +56,30 @@ relayout-slice-views: relayout-slice
 
 # CONTINUOUS INTEGRATION
 # The slice of release 1.4 through placement, its floorplan check, and its
-# placed netlist, chains stitched, against release 1.3's patched RTL.
+# placed netlist, chains stitched, against release 1.4's patched RTL.
 .PHONY: relayout-slice-check relayout-eq-slice-flow
 relayout-slice-check: relayout-slice-place
 	$(MAKE) --no-print-directory slice-check $(RELAYOUT_SLICE_ARGS)
 
 relayout-eq-slice-flow: relayout-slice-place
-	$(MAKE) --no-print-directory eq-slice-flow SYNTH_DIR=$(ERRATA_SYNTH_DIR) hjp_slice_RTL='$(ERRATA_SLICE_RTL)' \
+	$(MAKE) --no-print-directory eq-slice-flow SYNTH_DIR=$(RELAYOUT_SYNTH_DIR) hjp_slice_RTL='$(RELAYOUT_SLICE_RTL)' \
 	  SLICE_NETLIST=$(RELAYOUT_SLICE_NETLIST) SLICE_FLOW_NETLIST=$(RELAYOUT_SLICE)/place/hjp_slice.v
 
 # TOP
 # Release 1.2's settings and hooks with those of release 1.4 read after
-# them (flow/hjp_engine/settings_1_4.mk), on the new slice's views. The
-# top's RTL is that of release 1.0, which the patches do not touch.
+# them (flow/hjp_engine/settings_1_4.mk), on the new slice's views, from
+# the top synthesized again from release 1.4's sources.
+RELAYOUT_ENGINE_NETLIST := $(RELAYOUT_SYNTH_DIR)/hjp_engine/hjp_engine.v
 RELAYOUT_ENGINE_SETTINGS := $(abspath flow/hjp_engine/settings_1_4.mk)
 RELAYOUT_ENGINE_INPUTS := $(RECOVERY_SETTINGS) $(RECOVERY_SETTINGS_INPUTS) \
   $(abspath flow/hjp_engine/port_cells.tcl flow/hjp_engine/merge_region.tcl \
   flow/hjp_engine/post_pdn_1_4.tcl flow/hjp_engine/post_resize_1_4.tcl \
   flow/hjp_engine/pre_global_route_1_4.tcl flow/hjp_engine/post_route_1_4.tcl flow/hjp_engine/bound_hold_cells.tcl \
-  flow/hjp_engine/slice_pin_slew.tcl flow/hjp_engine/port_spacing.tcl \
+  flow/hjp_engine/slice_pin_slew.tcl flow/hjp_engine/port_spacing.tcl flow/hjp_engine/post_global_route.tcl \
   flow/common/clock_rule.tcl flow/common/bound_repair.tcl flow/common/extract_open.tcl \
   scripts/scale_coupling.py) $(BOUND_EFFORT_TCL)
 RELAYOUT_ENGINE_ARGS = ENGINE_WORK=$(RELAYOUT_ENGINE) ENGINE_SLICE_VIEWS=$(RELAYOUT_SLICE)/views \
+  ENGINE_NETLIST=$(abspath $(RELAYOUT_ENGINE_NETLIST)) \
   ENGINE_SETTINGS=$(RELAYOUT_ENGINE_SETTINGS) ENGINE_SETTINGS_INPUTS='$(RELAYOUT_ENGINE_INPUTS)' \
   ENGINE_SOURCES=$(abspath signoff/hjp_engine_relayout.sources.toml)
 
@@ -122,6 +143,17 @@ handoff-relayout: relayout-slice-handoff relayout-engine-views
 	  $(RELAYOUT_ENGINE)/final/hjp_engine.v $(RELAYOUT_ENGINE)/final/hjp_engine.spef \
 	  $(RELAYOUT_ENGINE)/final/hjp_engine.gds $(RELAYOUT_ENGINE)/final/hjp_engine.def \
 	  $(HANDOFF)/relayout/hjp_engine/
+
+# PINS AND OUTLINES
+# The die's floorplan places both levels by their outlines and reads their
+# pins, so both keep those of release 1.3. The abstracts just written are
+# compared with release 1.3's committed ones, pin by pin and shape by shape.
+.PHONY: relayout-check-pins
+relayout-check-pins:
+	python3 scripts/compare_lef_pins.py --macro hjp_slice views/errata/hjp_slice/hjp_slice.lef \
+	  $(RELAYOUT_SLICE)/views/hjp_slice.lef
+	python3 scripts/compare_lef_pins.py --macro hjp_engine views/errata/hjp_engine/hjp_engine.lef \
+	  $(RELAYOUT_ENGINE)/views/hjp_engine.lef
 
 # CROSSTALK ESTIMATE OF RELEASE 1.4
 # The bound of flow/crosstalk.mk on both new layouts and both flat, with the

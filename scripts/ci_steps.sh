@@ -29,9 +29,9 @@ step() {
 step model-tests python3 -m pytest -q tests/test_model.py
 
 # SOURCES OF RELEASE 1.4
-# Release 1.4 lays out release 1.3's RTL and bench again, the patches of
-# releases 1.1 and 1.3 in eco/ applied to copies of rtl/ and tb/.
-step errata-sources make errata-sources
+# The patches of releases 1.1, 1.3 and 1.4 in eco/ applied to copies of
+# rtl/ and tb/.
+step relayout-sources make relayout-sources
 
 # SLICE FLOW THROUGH PLACEMENT, ENGINE NETLIST
 # This lane runs beside the function checks, which read only the sources and
@@ -42,7 +42,7 @@ step errata-sources make errata-sources
   step slice-equivalence make relayout-eq-slice-flow
   step slice-early signoff run signoff/hjp_slice_relayout.toml --early "$SLICE_PLACED_DEF" --out build/signoff/ci/hjp_slice_relayout_early
 
-  step engine-synth make synth-engine
+  step engine-synth make relayout-synth
   step engine-early signoff run signoff/hjp_engine_relayout.toml --early "$ENGINE_NETLIST" --out build/signoff/ci/hjp_engine_relayout_early
 ) &
 flow=$!

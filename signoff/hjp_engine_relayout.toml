@@ -1,22 +1,18 @@
 include = ["signoff/hjp_engine.limits.toml", "signoff/hjp_engine_relayout.sources.toml"]
-design = "designs/hjp_engine_errata.json"
+design = "designs/hjp_engine_relayout.json"
 patience = 2
 
-# The top's RTL and its synthesis are those of releases 1.0 to 1.3. Only the
-# layout is new, on the slice of release 1.4.
+# The top is synthesized again from the RTL of release 1.4 and laid out on
+# the slice of release 1.4.
 [files]
-synth = "build/synth/hjp_engine/hjp_engine.v"
+synth = "build/relayout/synth/hjp_engine/hjp_engine.v"
 def = "build/relayout/hjp_engine/final/hjp_engine.def"
 gds = "build/relayout/hjp_engine/final/hjp_engine.gds"
 
-# RELEASE 1.3 AS THE START
-# The die's floorplan places the engine by its outline and reads its pins in
-# their order, so these stay as release 1.3 left them. Everything inside is
-# laid out anew.
-[frozen]
-start = "build/errata/hjp_engine/final/hjp_engine.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "a new layout of the top inside the outline and pins of release 1.3"
+# PINS AND OUTLINE
+# The die's floorplan places the engine by its outline and reads its pins,
+# so these stay as release 1.3 left them (make relayout-check-pins, against
+# release 1.3's committed abstract). Everything inside is laid out anew.
 
 # TARGETS OF RELEASE 1.4
 # The placed cells keep the bound of release 1.2. The top's standard-cell
@@ -101,6 +97,11 @@ reason = "raw resets, released through the top's reset synchronizers and the sli
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 clears the TAP controller and instruction at once, without a tck edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage*"]
+reason = "the core reset, released in clk_core, goes through a second reset synchronizer into clk_ring for the top ring node's side"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -233,12 +234,12 @@ needs = ["build/relayout/hjp_engine/views/hjp_engine_slow.lib", "build/relayout/
 
 # An SRAM enable held high on idle cycles changes nothing at the pins, so
 # only the bench's idle-cycle check and the check on the final netlists see it.
-# The bench of release 1.4 reads release 1.3's patched copies of the
-# sources, so they are made again from the damaged rtl/.
+# The bench of release 1.4 reads the patched copies of the sources, so
+# they are made again from the damaged rtl/.
 [[fault]]
 name = "fifo_read_idle"
 patch = "tests/faults/fifo_read_idle.patch"
-build = "make errata-sources"
+build = "make relayout-sources"
 fails = "bench"
 
 [[fault]]
@@ -316,10 +317,10 @@ needs = ["build/relayout/hjp_slice/final/hjp_slice.v", "build/relayout/hjp_engin
 
 [[fault]]
 name = "merge_valid_without_reset"
-build = "python3 tests/faults/lost_reset.py build/synth/hjp_engine/hjp_engine.v u_merge.tvalid_q"
+build = "python3 tests/faults/lost_reset.py build/relayout/synth/hjp_engine/hjp_engine.v u_merge.tvalid_q"
 command = "make relayout-check-xprop"
 says = "FAIL synthesized: "
-needs = ["build/errata/synth/hjp_slice/hjp_slice.v", "build/synth/hjp_engine/hjp_engine.v"]
+needs = ["build/relayout/synth/hjp_slice/hjp_slice.v", "build/relayout/synth/hjp_engine/hjp_engine.v"]
 
 [[fault]]
 name = "slice_bist_fail_stuck"

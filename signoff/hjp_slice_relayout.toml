@@ -1,21 +1,20 @@
 include = "signoff/hjp_slice.limits.toml"
-design = "designs/hjp_slice_errata.json"
+design = "designs/hjp_slice_relayout.json"
 
-# The RTL of release 1.3, synthesized again, is both the reference for
-# equivalence and the netlist that the new layout starts from.
+# The RTL of release 1.4 (release 1.3's with the patches of release 1.4) is
+# both the reference for equivalence and the netlist that the new layout
+# starts from.
 [files]
-synth = "build/errata/synth/hjp_slice/hjp_slice.v"
+synth = "build/relayout/synth/hjp_slice/hjp_slice.v"
 def = "build/relayout/hjp_slice/final/hjp_slice.def"
 gds = "build/relayout/hjp_slice/final/hjp_slice.gds"
 
-# RELEASE 1.3 AS THE START
-# The top places the four slices by their outline and reads their pins in
-# their order, so these stay as release 1.3 left them. Everything inside is
-# laid out anew.
-[frozen]
-start = "build/errata/hjp_slice/final/hjp_slice.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "a new layout of the slice inside the outline and pins of release 1.3"
+# PINS AND OUTLINE
+# The top places the four slices by their outline and reads their pins, so
+# these stay as release 1.3 left them. make relayout-check-pins compares the
+# new abstract with release 1.3's committed one, so that this release's
+# build needs no layout of an earlier release. Everything inside is laid out
+# anew.
 
 # TARGETS OF RELEASE 1.4
 # Only the limits. Counts of cells and nets against the start mean nothing
@@ -72,6 +71,11 @@ reason = "the chains are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 reason = "raw resets from the top, released through the slice's own reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage*"]
+reason = "the core reset, released in clk_core, goes through a second reset synchronizer into clk_ring for the ring node's side"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -183,3 +187,12 @@ build = "python3 tests/faults/scan_enable_low.py build/relayout/hjp_slice/final/
 command = "make check-scan-slice CHECK_SLICE_FINAL=build/relayout/hjp_slice/final"
 says = "FAIL chain 1, resets released"
 needs = ["build/relayout/hjp_slice/final/hjp_slice.v", "build/relayout/hjp_slice/place/scan_chains.json"]
+
+# A pin moved by one track in the new abstract must fail the comparison
+# with release 1.3's pins.
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/move_pin.py build/relayout/hjp_slice/views/hjp_slice.lef 'probe_valid[0]' 0.144"
+command = "make relayout-check-pins"
+says = "FAIL hjp_slice: pin probe_valid[0] has other shapes"
+needs = ["build/relayout/hjp_slice/views/hjp_slice.lef", "build/relayout/hjp_engine/views/hjp_engine.lef"]

@@ -12,7 +12,11 @@ global_route -start_incremental
 # an output that logic drives gets a BUFx4 beside its pin here, because
 # sign-off wants a buffer between every port and logic. The cell that drives
 # each output is then kept from the repairs that follow, so that none of
-# them takes it out again.
+# them takes it out again. With ENGINE_OUTPUT_PORTS_APART an output whose
+# net has other loads, or whose buffer is fed from another port's net, gets
+# a buffer of its own too. A placement repair can drive one output from a
+# buffer on another output's net (m_axi_mem1_rready from m_axi_mem0_rready),
+# and the timing view then carries an arc through the other port's wire.
 if { [info exists ::env(ENGINE_PORT_BUFFERS_ONLY)] } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -23,7 +27,17 @@ if { [info exists ::env(ENGINE_PORT_BUFFERS_ONLY)] } {
       continue
     }
     set driver [$net getFirstOutput]
-    if { $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set apart 1
+    if { [info exists ::env(ENGINE_OUTPUT_PORTS_APART)] && $driver ne "NULL" } {
+      set apart [expr { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1 }]
+      foreach iterm [[$driver getInst] getITerms] {
+        set input [$iterm getNet]
+        if { [$iterm isInputSignal] && $input ne "NULL" && [llength [$input getBTerms]] > 0 } {
+          set apart 0
+        }
+      }
+    }
+    if { $apart && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
       set_dont_touch [get_cells [string map {[ \\[ ] \\]} [[$driver getInst] getName]]]
       continue
     }

@@ -18,6 +18,14 @@ export ENGINE_MERGE_REGION_GAP_UM = 2
 export ENGINE_MERGE_CELLS = u_merge.tdata_q* u_merge.tuser_q* u_merge.tvalid_q* u_merge.u_out_gate*
 export ENGINE_MERGE_SKID_CELLS =
 
+# OUTPUT PORTS
+# Every output port on a net of its own, driven by a buffer whose input is
+# no port's net (flow/hjp_engine/post_global_route.tcl). In run v16 the
+# placement repair drove m_axi_mem1_rready from a buffer on
+# m_axi_mem0_rready's net, and the top's timing view read that port's
+# setup 426 ps worse than sign-off.
+export ENGINE_OUTPUT_PORTS_APART = 1
+
 # CLOCK NETS
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)pre_global_route_1_4.tcl
 export CLOCK_RULE_SPACING = 2
