@@ -175,7 +175,8 @@ specifies.
      - The request buffer hands a read from an empty buffer to the arbiter
        in the cycle that the slice offers it, and stores it only when it is
        not granted. The slice keeps a registered ``ar_ready``. An entry is
-       held 131 cycles, and the workload measures 1.959.
+       held 131 cycles, so the engine sustains 1.954. The workload reads
+       1.959 over its 1,024-cycle window.
      - ``workload`` run, figures ``probes_per_cycle`` and
        ``full_rate_latency`` (125 cycles); the plan's table of lost slots
    * - The engine placed 134,831 cells against about 121,000. The top had

@@ -621,6 +621,12 @@ Resets may be applied in any order and with any overlap. What each one
 clears alone is given in the interface document, section "Clocks and
 resets".
 
+A ring access should reach its node at least three ``clk_ring`` cycles
+after ``rst_core_n`` rises. An access that reaches it earlier, or that a
+node holds when ``rst_core_n`` is asserted, is answered with ``ack`` set and
+has no effect, because the engine cannot tell it from a node's power-up
+state.
+
 ``rst_core_n`` is also ARESETn of both memory ports and both streams. The
 memory network and the stream partners must be reset with it, because the
 engine drops every read in flight on this reset and no read may be
@@ -697,9 +703,8 @@ The engine's latency tolerance at full rate is 125 ``clk_core`` cycles
 between the AR and R handshakes at its pins. Up to that latency it takes two
 probes a cycle when they spread evenly over the slices and each has one
 bucket. Each cycle beyond it costs about 1/128 of the rate, so at 128 cycles
-it takes 1.954 (1.959 measured). The figure is ``full_rate_latency`` of the
-bench run ``+test=workload``, which holds ``arready`` high and returns reads
-in order.
+it sustains 1.954. The 125 cycles are ``full_rate_latency`` of the bench run
+``+test=workload``, which holds ``arready`` high and returns reads in order.
 
 Test
 ----
@@ -776,7 +781,8 @@ filter macros and one in each slice for its five macros. The sequence is:
 #. Bring the TAP to Test-Logic-Reset.
 #. Load the MBIST instruction (0x8). Its level reaches the controllers
    through a two-stage synchronizer into ``clk_core``. From the start of
-   the run until the next ``rst_core_n`` the probe input accepts nothing.
+   the run until the next ``rst_core_n`` or ``trst_n`` the probe input
+   accepts nothing.
 #. Read the 10-bit data register through Capture-DR and Shift-DR until
    all five done bits are set. The status reaches ``tck`` through a
    synchronizer, so a Capture-DR sees it three to four ``tck`` edges late.
@@ -803,7 +809,10 @@ A run that ends with done set and fail clear leaves every filter block at
 0, so with ``CTRL.bypass`` at 0 no probe passes until keys are inserted. A
 run stopped before done leaves the filter unknown, and it must be cleared.
 A ``rst_core_n`` while MBIST is the instruction clears the status and starts
-a new run when the reset ends.
+a new run when the reset ends. The MBIST decode of the TAP powers up at
+random, so a power-up that releases ``rst_core_n`` before ``trst_n`` can
+start a run that nobody loaded. ``trst_n`` stops it and opens the probe
+input again, and the filter is then unknown, as after any power-up.
 
 TAP
 ~~~
@@ -835,7 +844,7 @@ Known weaknesses
 The design is not signed off. These are the misses and thin margins that
 the die level should know:
 
-- Throughput at 128 cycles of memory latency is 1.959 probes a cycle
+- Throughput at 128 cycles of memory latency is 1.954 probes a cycle
   against 2.0 (Memory latency), because the 64-entry scoreboard holds an
   entry for 131 cycles. It stands in ``signoff/pending``.
 - Hold margins are thin. The engine's sign-off of engine run 13 has +33.2

@@ -51,15 +51,20 @@ What each reset does alone:
   FIFOs, the counters and the configuration registers (to the reset values
   below). It is also ARESETn of both memory ports and both streams: the memory
   network and the stream partners are reset with it, and no read may be
-  outstanding after it. The filter contents are kept. A ring access that is
-  waiting for the core when the reset comes is carried out after the reset
-  ends, on the reset values.
+  outstanding after it. The filter contents are kept, except that a reset
+  during a filter clear or a build beat leaves them unknown. A node answers
+  every packet for itself that it holds or takes while ``rst_core_n`` is
+  low, or within three ``clk_ring`` cycles after it rises: the packet is
+  sent on with ``ack`` set, the access has no effect, and a read returns an
+  unspecified value.
 - ``rst_ring_n`` clears the ring nodes and drops every packet on the ring. It
   never changes a configuration register or a counter. A write that is being
   handed to the core when the reset comes is applied whole or not at all.
 - ``trst_n`` puts the TAP into Test-Logic-Reset with IDCODE in the
   instruction register at once, without a ``tck`` edge. A memory BIST run
-  stops within 4 ``clk_core`` cycles and frees the memories.
+  stops within 4 ``clk_core`` cycles and frees the memories. From the
+  fifth rising edge of ``clk_core`` after ``trst_n`` falls, the run no
+  longer holds ``s_axis_probe_tready`` low.
 
 Probe input
 -----------
@@ -89,8 +94,9 @@ AXI4-Stream slave on ``clk_core``. A beat carries two tuples.
 A beat with no valid lane is accepted and dropped. In a build beat each valid
 lane's key is inserted into the filter, and the row IDs are not used. An insert
 is complete before the next beat is looked up, so every probe accepted after a
-build beat sees its keys. ``tready`` is low while a build beat or a filter
-clear is in progress, and during a memory BIST run.
+build beat sees its keys, and no probe accepted before it does. ``tready`` is
+low while a build beat or a filter clear is in progress, and during a memory
+BIST run.
 
 Result output
 -------------
@@ -161,16 +167,17 @@ A filter clear is started by a write of 1 to ``CMD.clear`` of the top node. It
 zeroes every block. From the cycle after the core takes the command until the
 last block is written, ``s_axis_probe_tready`` is low. Probes accepted up to
 and including the cycle that the core takes the command see the old filter,
-and probes accepted after it see the cleared one. A clear takes 256 ``clk_core`` cycles after the probes ahead of it have
-left the filter. ``CMD.clear`` reads 1 while a clear is in progress.
+and probes accepted after it see the cleared one. A clear takes 256
+``clk_core`` cycles after the probes ahead of it have left the filter.
+``CMD.clear`` reads 1 while a clear is in progress. A write of 1 to
+``CMD.clear`` while a clear is in progress does nothing.
 
 After power-up the filter contents are unknown. ``CTRL.bypass`` resets to 1,
 so an engine that is not configured passes every probe. A memory BIST run that
 ends with done set and fail clear leaves every filter block at 0, as a clear
 does, because March C- ends by reading 0 at every address. Leaving the MBIST
 instruction after done keeps the blocks at 0. With
-``CTRL.bypass`` at 0 no probe then passes until keys are inserted. A run that
-is stopped before done leaves the contents unknown.
+``CTRL.bypass`` at 0 no probe then passes until keys are inserted.
 
 Hash table and buckets
 ----------------------
@@ -208,8 +215,8 @@ several slots.
 A probe reads at most ``CHAIN_LIMIT`` buckets. If the last bucket it may read
 has a non-zero next address, the probe ends after that bucket's results and
 ``CHAIN_ERRORS`` counts one. A bucket whose RRESP is not OKAY gives no result,
-ends its probe and counts in ``RESP_ERRORS``. Results of the probe's earlier
-buckets stand.
+ends its probe and counts in ``RESP_ERRORS`` alone, also on the last bucket
+that ``CHAIN_LIMIT`` allows. Results of the probe's earlier buckets stand.
 
 Memory ports
 ------------
@@ -296,12 +303,21 @@ handshake. This holds whether or not its slice has other probes in flight.
 Replay
 ------
 
-A slice never stalls an R beat. A bucket is taken only when three places can
-be reserved in both the result FIFO and the match queue, counting places
-reserved by buckets still in compare. Otherwise the bucket is dropped,
-``REPLAYS`` counts one and the entry reads the same address again later. A
-replayed bucket gives its results once, when it is taken. A read of the next
-bucket of a chain, or of a replayed bucket, is issued before a new probe.
+A slice never stalls an R beat. A bucket with an OKAY response is taken only
+when three places can be reserved in both the result FIFO and the match
+queue, counting places reserved by buckets still in compare. Otherwise the
+bucket is dropped, ``REPLAYS`` counts one and the entry reads the same
+address again later. A bucket with an error response reserves nothing and
+is always taken. A replayed bucket gives its results once, when it is
+taken.
+
+While a dropped bucket waits for its replay, its slice issues no read for a
+new probe, from the third ``clk_core`` cycle after the bucket was dropped
+until a bucket of its entry is taken. Reads of chain buckets and of replays
+go on. A dropped bucket is therefore taken before every probe whose first
+read its slice issues later, and at most 63 other probes of its slice
+finish ahead of it. A read of the next bucket of a chain, or of a replayed
+bucket, is issued before a new probe.
 
 Register ring
 -------------
@@ -324,7 +340,7 @@ cycles more. The nodes are, in ring order, the top (node 0) and slices 0 to 3
      - 1 write, 0 read
    * - ``ack``
      - 1
-     - set by the node that carried out the access
+     - set by the node that took the packet
    * - ``hops``
      - 3
      - nodes to pass before the target
@@ -344,8 +360,10 @@ for a read, the register's value in ``data``. A packet that reaches
 
 The ring master keeps one packet in flight. A node that holds a packet drops
 every other packet that reaches it until it has sent its own. A write is
-applied in the core before its packet leaves the node, and a read returns the
-value at one ``clk_core`` edge. A write to a read-only or unused address, and
+applied in the core before its packet leaves the node. A read takes the
+node's value at the rising edge of ``clk_core`` that ends the cycle in which
+the access is issued (see ring latency below), so it returns what the
+register held in that cycle. A write to a read-only or unused address, and
 a read of an unused one, are acknowledged and do nothing; such a read returns
 0. Bits of a register that its table does not name are ignored on write and
 read as an unspecified value. Counters are 32 bits, count up from 0 after ``rst_core_n`` and wrap.
@@ -395,9 +413,8 @@ within that window (edges together), the acknowledge can rise at a
 reaches the node at least one ``clk_core`` cycle before the ``clk_ring`` edge
 that samples it and adds nothing. Because the clocks are asynchronous, 9
 cycles in a node (15 at the engine's pins) is the bound for an access and 8
-(14) is its minimum. An access that waits for the core through a
-``rst_core_n`` is carried out after the reset, as stated above, and is not
-bound by these figures.
+(14) is its minimum. A packet that a node answers during a ``rst_core_n``,
+as stated above, is not bound by these figures.
 
 Top node (node 0):
 
@@ -528,6 +545,49 @@ register, and can read 65 in ``BUSY`` for a cycle. Revision 0 reads
 0x484A0002 and has no ``ENTRY_WAITS``, so a read of 0x0F returns 0 there.
 The top node's ``ID`` is the same in all three.
 
+Counter timing
+~~~~~~~~~~~~~~
+
+An event is at the rising edge of ``clk_core`` at which it is sampled, such
+as the edge of a handshake. A read includes an event exactly when its value
+is taken at the edge given below, counted after the event's edge, or at a
+later one. Both lanes of a beat count at the beat's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event
+     - Included from
+   * - ``PROBES_IN``, ``BUILD_IN``
+     - the beat's handshake on ``s_axis_probe``
+     - the second edge
+   * - ``FILTER_PASS``
+     - the handshake of the passing probe's beat on ``s_axis_probe``
+     - the sixth edge while nothing ahead of the beat is held, later
+       otherwise, and at the latest the edge at which the slice takes the
+       probe (Slice ports)
+   * - ``RESULTS_OUT``
+     - the beat's handshake on ``m_axis_result``
+     - the second edge
+   * - ``PROBES``
+     - the slice takes the lane (Slice ports)
+     - the first edge
+   * - ``BUCKETS``, ``REPLAYS``, ``RESP_ERRORS``
+     - the bucket's R handshake on its memory port
+     - the third edge
+   * - ``CHAIN_ERRORS``
+     - the R handshake of the bucket at the chain limit
+     - the fourth edge
+   * - ``RESULTS``
+     - the result is written into the result FIFO
+     - the first edge
+
+A bucket that arrives as in Throughput has its results written into the
+FIFO one a cycle, so ``RESULTS`` includes the first from the fifth edge
+after its R handshake, the second from the sixth and the third from the
+seventh. ``BUSY`` and ``ENTRY_WAITS`` are timed under Entry waits.
+
 Entry waits
 ~~~~~~~~~~~
 
@@ -587,7 +647,8 @@ later.
 A probe accepted at the input is at the head of its slice's probe queue 7
 cycles later while nothing ahead of it is held, and behind other probes of
 its slice it reaches the head in the cycle after the one ahead of it is
-taken. Its entry cannot be taken before it is at the head and an entry is
+taken. Of two probes of one beat for one slice, lane 0's is ahead of lane
+1's. Its entry cannot be taken before it is at the head and an entry is
 free or released for reuse in that cycle.
 
 So each take lies between its earliest cycle by the last paragraph and two
@@ -624,11 +685,12 @@ above. Scan shift loads both registers with chain data.
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
 
-A configuration write takes effect for probes accepted at the input after its
-packet has left the ring. Probes accepted before the packet entered the ring
-use the old value. A change of ``TABLE_BASE``, ``BUCKET_MASK`` or
-``CHAIN_LIMIT`` while probes are in flight is allowed, and each probe then uses
-either value for each of its buckets.
+A write of ``CTRL.bypass`` applies to probes accepted after its packet has
+left the ring, and probes accepted before the packet entered the ring use the
+old value. A write of ``TABLE_BASE``, ``BUCKET_MASK`` or ``CHAIN_LIMIT``
+applies to probes accepted after its packet has left the ring, and a probe
+accepted before then may use either value for each of its buckets. A probe
+accepted while the packet is in the ring may use either value.
 
 TAP
 ---
@@ -637,7 +699,8 @@ IEEE 1149.1 port on ``tck``: ``tms``, ``tdi``, ``tdo`` and ``trst_n``. The
 instruction register is 4 bits, captures 0b0001 in Capture-IR and holds
 IDCODE after Test-Logic-Reset. ``tdo`` changes on the falling edge of ``tck``
 and is driven at all times, with the last bit shifted out while no register
-is shifting.
+is shifting. ``trst_n`` sets ``tdo`` to 0 at once, and it stays 0 until the
+next Shift-IR or Shift-DR.
 
 .. list-table::
    :header-rows: 1
@@ -669,10 +732,11 @@ have captured. Leaving the instruction, or ``trst_n``, stops the controllers
 and clears their status. A ``rst_core_n`` while MBIST is the current
 instruction also clears every controller's status, at the first rising edge
 of ``clk_core`` after ``rst_core_n`` falls, and a new run starts when the
-reset ends. A run takes less than 20,000
-``clk_core`` cycles. From the start of a run until the next ``rst_core_n`` the probe input
-accepts nothing. After a run, ``rst_core_n`` must be applied before traffic,
-and the filter must be cleared if the run was stopped before done.
+reset ends. A run takes less than 20,000 ``clk_core`` cycles. From the start
+of a run until the next ``rst_core_n`` or ``trst_n`` the probe input accepts
+nothing. After a run with probes in flight, ``rst_core_n`` must be applied
+before traffic. A run stopped before done leaves the filter contents
+unknown, so the filter must then be cleared.
 
 Scan
 ----

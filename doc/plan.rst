@@ -333,9 +333,10 @@ window, for the hold of each design.
      -
      - 0
 
-The workload run now measures 1.959 against the 1.954 of a 131-cycle hold.
-The window starts in a fixed phase of the entries' reuse, so it holds about
-five more handshakes than its share.
+The engine now sustains 1.954, the rate of a 131-cycle hold. The workload
+run reads 1.959 over its 1,024-cycle window, because the window starts in a
+fixed phase of the entries' reuse and holds about five more handshakes than
+its share.
 
 The latency that the engine tolerates at full rate is 125 cycles (figure
 ``full_rate_latency`` of the workload run, 124 before the fix). The run steps

@@ -184,7 +184,7 @@ rerouted against 115); every margin of release 1.2.
 
 Open in release 1.3:
 
-- The throughput goal, as in every release (1.959 against 2.0).
+- The throughput goal, as in every release (1.954 against 2.0).
 - The frozen check of the top and its figure goals stay ``tool:`` rows, as
   in release 1.1's engine ECO; ``make errata-engine-same`` stands in.
 - Both registers are known at the pins only between two ends where reads
@@ -304,7 +304,7 @@ timing +34.45 ps and +9.37 ps, the engine's drop 1.941% against 1.943%.
 
 Open in release 1.2:
 
-- The throughput goal, as in releases 1.0 and 1.1 (1.959 against 2.0).
+- The throughput goal, as in releases 1.0 and 1.1 (1.954 against 2.0).
 - The frozen check of release 1.1's engine ECO stays a ``tool:`` row: run
   again with sign-off 1.6d, it still refuses a start equal to the final
   layout.
@@ -396,7 +396,7 @@ passes.
 
 Open in release 1.1:
 
-- The throughput goal, as in release 1.0 (1.959 against 2.0).
+- The throughput goal, as in release 1.0 (1.954 against 2.0).
 - The engine's frozen check and its four figure goals, which sign-off
   refuses because the ECO leaves the engine's database byte for byte as in
   release 1.0 (``tool:`` rows in ``signoff/pending``). ``make
@@ -436,12 +436,13 @@ record is ``runs/release_1_0.rst``.
 Closed: the slice, at every target of its own. The engine passes every
 check of its sign-off but the throughput goal, and every project check.
 
-Open: the throughput goal at 128 cycles of memory latency, 1.959 probes a
-cycle against 2.0 (bench run ``+test=workload``). It is limited by the
-64-entry scoreboard, which the requirements fix: 4 x 64 / 129 = 1.984 is
-the most that any design can reach, and this design's 131-cycle hold gives
-1.954. At the release bars an open item fails, so the engine's release run
-ends SIGNOFF FAIL on that goal alone.
+Open: the throughput goal, 2.0 probes a cycle at 128 cycles of memory
+latency. It is limited by the 64-entry scoreboard, which the requirements
+fix: 4 x 64 / 129 = 1.984 is the most that any design can reach, and this
+design's 131-cycle hold sustains 1.954. The bench run ``+test=workload``
+reads 1.959 over its 1,024-cycle window, which starts in a fixed phase of
+the entries' reuse. At the release bars an open item fails, so the engine's
+release run ends SIGNOFF FAIL on that goal alone.
 
 Every view is rebuilt from the repository alone: ``make handoff`` builds
 both levels from the RTL and writes all views of both into

@@ -118,7 +118,7 @@ Violations by class
    * - throughput
      - 1.939 probes a cycle, an entry held 132 cycles.
      - The memory port's request buffer passes a read through when empty.
-     - engine run 11; the goal stays open at 1.959 against 2.0
+     - engine run 11; the goal stays open at 1.959 (1,024-cycle window) against 2.0
 
 Final figures
 -------------
@@ -155,4 +155,4 @@ them (``release_1_0.rst``):
      - 100%, 95%
    * - probes a cycle at 128 cycles of latency
      -
-     - 1.959 against 2.0, open
+     - 1.959 (1,024-cycle window) against 2.0, open

@@ -59,7 +59,7 @@ check compared 28 figures of each level with
      - 7.1% of the cells', 29.9%
    * - probes a cycle at 128 cycles of latency
      -
-     - 1.959 (goal 2.0, open)
+     - 1.959 (1,024-cycle window) (goal 2.0, open)
 
 What stays open is the engine's throughput goal, for the reason in
 ``signoff/pending``. At the release bars an open item fails, which is why

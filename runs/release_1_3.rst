@@ -34,7 +34,7 @@ Results
        the clone
    * - 17:49 to 19:39, ``hjp_engine_errata --release``
      - SIGNOFF FAIL on the items of ``signoff/pending`` alone: the
-       throughput goal (1.959 against 2.0) and the frozen check with its
+       throughput goal (1.959 (1,024-cycle window) against 2.0) and the frozen check with its
        four figure goals, which sign-off refuses on an unchanged top
        (``frozen.start is the final layout itself``); 30 checks passed,
        faults 15 of 15 with the release faults, record 29 of 29
