@@ -31,7 +31,7 @@ RELAYOUT_SLICE_NETLIST := $(RELAYOUT_SYNTH_DIR)/hjp_slice/hjp_slice.v
 RELAYOUT_SLICE_OUTLINE := 162.0 56.16
 RELAYOUT_SLICE_INPUTS := flow/hjp_slice/config.mk flow/hjp_slice/post_route_bound.tcl \
   flow/common/clock_rule.tcl flow/common/bound_repair.tcl flow/common/extract_open.tcl \
-  scripts/scale_coupling.py $(BOUND_EFFORT_TCL)
+  flow/hjp_slice/output_buffers.tcl scripts/scale_coupling.py $(BOUND_EFFORT_TCL)
 RELAYOUT_SLICE_ARGS = SLICE_BUILD=$(RELAYOUT_SLICE) SLICE_NETLIST=$(RELAYOUT_SLICE_NETLIST) \
   SLICE_CONFIG=$(abspath flow/hjp_slice/config_1_4.mk) \
   SLICE_FLOORPLAN_ARGS='--die $(RELAYOUT_SLICE_OUTLINE)' SLICE_SETTINGS_INPUTS='$(RELAYOUT_SLICE_INPUTS)'

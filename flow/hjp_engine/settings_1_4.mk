@@ -26,6 +26,15 @@ export ENGINE_MERGE_SKID_CELLS =
 # setup 426 ps worse than sign-off.
 export ENGINE_OUTPUT_PORTS_APART = 1
 
+# GLOBAL ROUTING
+# Release 1.4's top ends its first global route with 14 to 21 gcell edges
+# one track over capacity, in the columns at x 123 to 143 um from 3 um to
+# 30 um below u_slice0's pin edge, where the R data buses turn into the
+# slice's pins (runs v17 to v19). The detailed router settles edges one
+# track over, as it did the 8 of run v16 and the 14 of run v18, so up to 24
+# are let through.
+export ENGINE_GRT_EDGES_ALLOWED = 24
+
 # CLOCK NETS
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)pre_global_route_1_4.tcl
 export CLOCK_RULE_SPACING = 2

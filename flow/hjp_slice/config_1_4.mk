@@ -4,6 +4,13 @@ include $(dir $(DESIGN_CONFIG))config.mk
 # The released outline, pins and flow, with every clock net on a spacing
 # rule and a repair against the crosstalk bound after routing.
 
+# OUTPUT PORTS
+# Every output buffer is a BUFx4, kept from later repairs, so that the top's
+# wires from the slice pins need no repeater at the pin
+# (flow/hjp_slice/output_buffers.tcl).
+export POST_RESIZE_TCL = $(SLICE_DIR)/output_buffers.tcl
+export SLICE_OUTPUT_BUFFER = BUFx4_ASAP7_75t_R
+
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/clock_rule.tcl
 export CLOCK_RULE_SPACING = 2

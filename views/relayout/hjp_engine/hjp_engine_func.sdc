@@ -51,9 +51,9 @@ if {![info exists hjp_engine_corner] || $hjp_engine_corner ni {slow typical fast
   error "hjp_engine constraints: set hjp_engine_corner to slow, typical or fast"
 }
 set reference_arrival {
-  slow {clk_core {409.80 473.54} clk_ring {427.23 486.59} tck {179.79 205.20}}
-  typical {clk_core {292.61 337.14} clk_ring {307.71 349.24} tck {128.25 146.18}}
-  fast {clk_core {225.79 260.09} clk_ring {238.50 270.03} tck {99.62 113.33}}
+  slow {clk_core {391.20 454.50} clk_ring {399.75 455.61} tck {149.36 172.50}}
+  typical {clk_core {279.99 322.65} clk_ring {287.71 326.80} tck {107.80 122.99}}
+  fast {clk_core {217.02 249.26} clk_ring {222.86 252.49} tck {83.29 95.17}}
 }
 foreach clock {clk_core clk_ring tck} {
   lassign [dict get $reference_arrival $hjp_engine_corner $clock] early late
