@@ -112,26 +112,26 @@ hjp_engine_relayout,bench_idle_start_ns,171.8
 hjp_engine_relayout,bench_one_slice_probes_per_cycle,0.5
 hjp_engine_relayout,bench_probes_per_cycle,1.959
 hjp_engine_relayout,bench_random_probes_per_cycle,1.086
-hjp_engine_relayout,bench_replays,3055
+hjp_engine_relayout,bench_replays,1271
 hjp_engine_relayout,bench_sram_window_cycles,2000
 hjp_engine_relayout,bench_sram_window_enable_cycles,0
 hjp_engine_relayout,bench_sram_window_idle_cycles,2000
 hjp_engine_relayout,bench_steady_end_ns,2871.8
 hjp_engine_relayout,bench_steady_start_ns,1847.8
-hjp_engine_relayout,cell_area_um2,5259.71
+hjp_engine_relayout,cell_area_um2,5209.99
 hjp_engine_relayout,core_area_um2,31114.9
 hjp_engine_relayout,die_area_um2,70580.6
-hjp_engine_relayout,excepted_endpoints,516
+hjp_engine_relayout,excepted_endpoints,540
 hjp_engine_relayout,exceptions,18
-hjp_engine_relayout,hold_slack_ns,0.010309
+hjp_engine_relayout,hold_slack_ns,0.009916
 hjp_engine_relayout,max_delays_ns,25
 hjp_engine_relayout,period_ns,1
-hjp_engine_relayout,power_mw,160.845
-hjp_engine_relayout,setup_slack_ns,0.031028
-hjp_engine_relayout,synth_cells,22737
-hjp_engine_relayout,timed_endpoints,47921
-hjp_engine_relayout,top_cell_power_mw,26.8434
-hjp_engine_relayout,wire_length_um,687298
+hjp_engine_relayout,power_mw,54.1745
+hjp_engine_relayout,setup_slack_ns,0.00963
+hjp_engine_relayout,synth_cells,22803
+hjp_engine_relayout,timed_endpoints,47957
+hjp_engine_relayout,top_cell_power_mw,27.0562
+hjp_engine_relayout,wire_length_um,700364
 hjp_slice,bench_cycles,9862
 hjp_slice,bench_full_rate_latency,125
 hjp_slice,bench_idle_end_ns,2171.8
@@ -217,22 +217,22 @@ hjp_slice_relayout,bench_idle_start_ns,171.8
 hjp_slice_relayout,bench_one_slice_probes_per_cycle,0.5
 hjp_slice_relayout,bench_probes_per_cycle,1.959
 hjp_slice_relayout,bench_random_probes_per_cycle,1.086
-hjp_slice_relayout,bench_replays,3055
+hjp_slice_relayout,bench_replays,1271
 hjp_slice_relayout,bench_sram_window_cycles,2000
 hjp_slice_relayout,bench_sram_window_enable_cycles,0
 hjp_slice_relayout,bench_sram_window_idle_cycles,2000
 hjp_slice_relayout,bench_steady_end_ns,2871.8
 hjp_slice_relayout,bench_steady_start_ns,1847.8
-hjp_slice_relayout,cell_area_um2,3530.85
+hjp_slice_relayout,cell_area_um2,3552.85
 hjp_slice_relayout,core_area_um2,8608.03
 hjp_slice_relayout,die_area_um2,9097.92
-hjp_slice_relayout,excepted_endpoints,560
+hjp_slice_relayout,excepted_endpoints,568
 hjp_slice_relayout,exceptions,10
-hjp_slice_relayout,hold_slack_ns,0.008044
+hjp_slice_relayout,hold_slack_ns,0.010396
 hjp_slice_relayout,max_delays_ns,5
 hjp_slice_relayout,period_ns,1
-hjp_slice_relayout,power_mw,26.7281
-hjp_slice_relayout,setup_slack_ns,0.014644
-hjp_slice_relayout,synth_cells,19133
-hjp_slice_relayout,timed_endpoints,31157
-hjp_slice_relayout,wire_length_um,202737
+hjp_slice_relayout,power_mw,26.754
+hjp_slice_relayout,setup_slack_ns,0.003919
+hjp_slice_relayout,synth_cells,19368
+hjp_slice_relayout,timed_endpoints,31559
+hjp_slice_relayout,wire_length_um,200314

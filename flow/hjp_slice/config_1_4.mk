@@ -11,6 +11,14 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export POST_RESIZE_TCL = $(SLICE_DIR)/output_buffers.tcl
 export SLICE_OUTPUT_BUFFER = BUFx4_ASAP7_75t_R
 
+# CLOCK GATES WITH AN ENABLE FROM A PORT
+# The request register's gate takes ar_ready, whose path read -9.7 ps in
+# sign-off with the gate clocked 129 ps before the port budget's reference
+# (slice run 9). The gate gets a buffer of its own in front of its clock pin
+# (flow/hjp_slice/post_cts.tcl).
+export SLICE_LATE_GATES = u_issue.u_ar_gate.u_icg
+export LATE_GATE_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/clock_rule.tcl
 export CLOCK_RULE_SPACING = 2

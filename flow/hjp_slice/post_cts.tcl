@@ -38,6 +38,32 @@ dict for {inst_name pins} $by_macro {
     $inst_name [[$driver getMaster] getName] [$net getName] $arrival $target]
 }
 
+# GATES WITH AN ENABLE FROM A PORT
+# The gate of the read request register takes its enable from ar_ready,
+# whose budget counts from the mean arrival at the port registers, while
+# the gate hangs near the root of the tree, some 130 ps earlier. Each gate
+# named in SLICE_LATE_GATES gets a buffer of its own in front of its clock
+# pin, sized so that the gate is clocked nearest that mean. The registers
+# behind it move later by as much, and their outputs keep over 60 ps of
+# their budgets.
+set late_gates [expr {[info exists ::env(SLICE_LATE_GATES)] ? $::env(SLICE_LATE_GATES) : {}}]
+foreach gate_name $late_gates {
+  set inst [$block findInst $gate_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 936 "No clock gate $gate_name."
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set net [$clock_iterm getNet]
+  set point [iterm_center $clock_iterm]
+  set clock_pin [get_pins $gate_name/CLK]
+  set before [get_property $clock_pin arrival_max_rise]
+  set driver [hang_on_tree $net [list $clock_iterm] $point [lindex $::env(LATE_GATE_BUFFERS) 0] \
+    late_gate_[regsub -all {\W} $gate_name _]]
+  set arrival [size_to_arrival $driver $clock_pin $::env(LATE_GATE_BUFFERS) $target 45]
+  utl::info FLW 937 [format "%s clocked by a %s at %.1f ps, from %.1f ps (flops %.1f ps)." \
+    $gate_name [[$driver getMaster] getName] $arrival $before $target]
+}
+
 # RING TREE DELAYED TO THE CORE TREE
 # Scan shift runs both clocks in phase and times hold between them, and the
 # core tree behind the root gate is some 300 ps later than the small ring
