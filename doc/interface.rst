@@ -315,8 +315,9 @@ While a dropped bucket waits for its replay, its slice issues no read for a
 new probe, from the third ``clk_core`` cycle after the bucket was dropped
 until a bucket of its entry is taken. Reads of chain buckets and of replays
 go on. A dropped bucket is therefore taken before every probe whose first
-read its slice issues later, and at most 63 other probes of its slice
-finish ahead of it. A read of the next bucket of a chain, or of a replayed
+read its slice issues from then on, and at most 65 other probes of its
+slice finish ahead of it: those in the other 63 entries and two that the
+slice can take in the two cycles after the drop. A read of the next bucket of a chain, or of a replayed
 bucket, is issued before a new probe.
 
 Register ring

@@ -14,7 +14,8 @@ There are two models in ``model/``:
 - ``slice_pipeline.m`` is one slice, cycle by cycle. It holds the busy
   bitmap, the key and row ID macro, the bucket-address macro, the bucket count
   per entry, the re-issue queue and its address register, the R, key-read and
-  compare stages, the match queue and the result FIFO. A 1R1W macro returns
+  compare stages, the match queue, the result FIFO, and the replay marks with
+  the stall register behind them. A 1R1W macro returns
   an unknown value (a poison word) when a read and a write meet on one address
   in one cycle.
 
@@ -44,7 +45,8 @@ which an R beat is at the slice port.
    * - a+2
      - compare
      - matches into the match queue, unused reservations returned, next
-       address written and the entry queued for re-issue
+       address written, the entry queued for re-issue, replay mark set or
+       cleared
    * - a+3 onwards
      - match queue
      - one result a cycle into the result FIFO
@@ -53,6 +55,13 @@ A new probe picks its entry and issues its AR in one cycle. Its key, row ID
 and first bucket address are written one cycle later. A queued re-issue reads
 its address from the bucket-address macro into a register and issues from
 there in a later cycle.
+
+An entry is marked in the compare cycle of a dropped bucket and unmarked in
+the compare cycle of a taken one, which includes a bucket with an error
+response. The stall register is loaded from the marks one cycle later, and
+no new probe is picked while it is set. A bucket dropped in a+1 therefore
+stops new probes from a+4, and the stall still lets a probe be picked in a+2
+and a+3. Reads of chain buckets and of replays are not stalled.
 
 What is checked
 ---------------
@@ -93,14 +102,29 @@ keeps up, which means until the output has stalled with results waiting or a
 bucket with more than one match has been compared. This is the property that
 the throughput figure depends on.
 
+For the replay rule of release 1.4 the pipeline model checks three
+invariants:
+
+- An entry is marked from the cycle after its bucket is dropped until the
+  cycle after a bucket of it is taken.
+- No new probe is picked from the third cycle after a drop until the bucket
+  is taken.
+- While a dropped bucket waits, at most ``ENTRIES`` probes picked after its
+  own finish.
+
+With three probes every drop came after the last pick, so the stall never
+had a probe to hold back and the last two invariants could not fail. The
+pipeline model therefore has four probes, and two covers show that a probe
+is picked behind a fresh mark and that the bound is reached.
+
 Sizes and results
 -----------------
 
 Both models use the same three-bucket table. Bucket 0 holds (A, 1) and (B, 2)
 and points to bucket 1, bucket 1 holds (A, 3) and (A, 4) and ends the chain,
 and bucket 2 holds (B, 5) and an invalid (B, 6) and points to itself. Each
-slice gets three probes, with keys A, B and A. The probe with key B runs into
-the chain limit.
+slice of the message model gets three probes, with keys A, B and A, and the
+pipeline model a fourth. The probe with key B runs into the chain limit.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +140,7 @@ the chain limit.
      - 2
    * - probes per slice
      - 3
-     - 3
+     - 4
    * - slots per bucket
      - 2
      - 2
@@ -133,8 +157,9 @@ the chain limit.
      - 2
      - 1
 
-These are the figures of one run of ``sh model/run_models.sh build/model``
-with Rumur 2025.02.02 on 15 threads.
+These are the figures of one run of
+``sh model/run_models.sh /var/cache/kiln-hjp/model`` on 2026-12-25, with
+Rumur 2025.02.02 held to four cores.
 
 .. list-table::
    :header-rows: 1
@@ -147,19 +172,54 @@ with Rumur 2025.02.02 on 15 threads.
    * - scoreboard_protocol
      - 1,328,569
      - 7,377,096
-     - 37 s
+     - 84 s
      - no error
    * - slice_pipeline
-     - 10,605
-     - 129,904
-     - 1 s
+     - 101,041
+     - 1,216,784
+     - 9 s
      - no error
+
+The message model has not changed since the previous run (37 s on 15
+threads). The marks, the stall register and the ghost fields that track a
+waiting bucket take the pipeline model at three probes from 10,605 to 17,197
+states, and the fourth probe to 101,041.
 
 Cover statements show that the collisions are reached. In the message model
 both slices have every entry reading at once, and an entry waits to re-issue
 with the FIFO full. In the pipeline model an entry is picked in the cycle of
 its release, a bucket arrives behind a bucket in compare, buckets are
-replayed, and a chain update meets a waiting probe.
+replayed, and a chain update meets a waiting probe. The table below gives
+the checks of the replay rule, with the cover hits at three probes (a run
+before the fourth was added) and at four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Three probes
+     - Four probes
+   * - a mark follows its dropped bucket one cycle late
+     - holds
+     - holds
+   * - no new probe once an entry has been marked for two cycles
+     - holds, cannot fail
+     - holds
+   * - at most ``ENTRIES`` later probes finish while a dropped bucket waits
+     - holds, cannot fail
+     - holds, bound reached
+   * - cover: a marked entry's bucket is taken while the other entry is busy
+     - 446
+     - 5,674
+   * - cover: an error response clears a mark
+     - 390
+     - 2,728
+   * - cover: a new probe is picked behind a fresh mark
+     - not in the model
+     - 239
+   * - cover: two later probes finish while a dropped bucket waits
+     - not in the model
+     - 922
 
 What the models leave out
 -------------------------
@@ -175,6 +235,10 @@ What the models leave out
 - The result FIFO macros. The FIFO is a count, and its results are checked
   when they leave the compare stage.
 - A core reset in the pipeline model, which the message model covers.
+- The replay marks in the message model.
+- Whether the replay rule keeps a bucket from being dropped on every return.
+  The deadlock check asks only that every probe can finish, not that it
+  must, and the bound above counts probes, not drops.
 - Configuration changes in flight, the register ring, the counters, the
   filter, the result merge and clock gating.
 
@@ -182,7 +246,7 @@ What the models found
 ---------------------
 
 Each counterexample below was found with the named constant changed in a
-copy of the model. The first five settings are earlier forms of the design,
+copy of the model. The first six settings are earlier forms of the design,
 and each of them is now a testbench case. The last one shows that the
 deadlock check can fail.
 
@@ -214,6 +278,10 @@ deadlock check can fail.
      - bucket replayed while the output kept up (12 cycles)
      - with two buckets of places, a third single-match bucket in a row
        finds one place still held by a result that leaves in that cycle
+   * - pipeline, new probes not stalled by the marks
+     - new probe picked with an entry marked for two cycles (14 cycles)
+     - the replay rule of release 1.3, under which new buckets can take the
+       places that a dropped bucket waits for
    * - pipeline, FIFO and match queue of one place, replay assertion off
      - a probe can never finish
      - a bucket needs more places than exist and is replayed for ever
@@ -274,6 +342,11 @@ reference model and reads the slice's counters at the end.
   ``m_axis_result_tready`` high, return R beats for slice 0 on consecutive
   cycles, each bucket with exactly one match, for at least three beats and
   then for a long run. ``REPLAYS`` must stay 0.
+- Replay bound. Every probe has a bucket of its own with three matches, and
+  the memory answers in order after a fixed latency, first with slice 0
+  alone and then with all four slices. The case counts, for each probe, the
+  probes of its slice accepted after it that finish ahead of it, and fails
+  above 63.
 
 Differences from the RTL
 ------------------------
@@ -288,3 +361,14 @@ rule, so it rests on the bench runs with chains at full rate. The RTL also
 makes the chain decision one cycle after arrival and writes the chain update
 two cycles after arrival, one cycle later than the model's timing table.
 
+The RTL pushes a dropped bucket into the re-issue queue in a+3, also one
+cycle later than the model, and a queued re-issue holds back a new probe
+only once it has been read from the queue. In the model the replay is
+already queued in a+3, so only a+2 can pick a new probe during the lag. This
+is why the model's bound is ``ENTRIES``, which counts the probes in the
+other entries and one picked after the drop. In the RTL both cycles of the
+lag can pick a probe, and each pick can take an entry released in the same
+cycle. At 64 entries a dropped bucket can then wait for 63 probes that hold
+entries when it is dropped and two picked after, so up to 65 later probes
+finish ahead of it, the bound that the interface specification (Replay)
+and the testbench's replay bound case give.

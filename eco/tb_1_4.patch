@@ -45,7 +45,7 @@ diff -ru a/tb/hjp_tb_tests.svh b/tb/hjp_tb_tests.svh
      tap_check_idcode_after_reset();
      traffic_after_bist();
    endtask
-@@ -2517,10 +2518,393 @@
+@@ -2517,10 +2518,394 @@
      traffic_after_bist();
    endtask
  
@@ -351,9 +351,10 @@ diff -ru a/tb/hjp_tb_tests.svh b/tb/hjp_tb_tests.svh
 +  // REPLAY BOUND
 +  // Each probe has a bucket of its own with three matches, one probe a beat,
 +  // and the memory answers in order after a fixed latency. A slice that
-+  // drops a bucket takes it before any probe whose first read comes later,
-+  // so at most 63 probes accepted after a probe finish ahead of it. A probe
-+  // finishes when its third result is taken.
++  // drops a bucket takes it before any probe whose first read comes from the
++  // third cycle after the drop, so at most 65 probes accepted after a probe
++  // finish ahead of it: the other 63 entries and two picked in the cycles
++  // before the stall. A probe finishes when its third result is taken.
 +  task automatic replay_bound_phase(string label, int latency, int slices, int probes);
 +    logic [63:0] rows[4][$];
 +    int results_seen[logic [63:0]];
@@ -419,8 +420,8 @@ diff -ru a/tb/hjp_tb_tests.svh b/tb/hjp_tb_tests.svh
 +    check_counters();
 +    $display("replay bound, %s: %0d probes, %0d replays, at most %0d later probes finished ahead of one (slice %0d probe %0d)",
 +             label, probes, replays, worst, worst_slice, worst_probe);
-+    if (worst > 63)
-+      tb_error($sformatf("replay bound, %s: slice %0d probe %0d finished after %0d probes of its slice accepted after it, more than 63",
++    if (worst > 65)
++      tb_error($sformatf("replay bound, %s: slice %0d probe %0d finished after %0d probes of its slice accepted after it, more than 65",
 +                         label, worst_slice, worst_probe, worst));
 +  endtask
 +
@@ -440,7 +441,7 @@ diff -ru a/tb/hjp_tb_tests.svh b/tb/hjp_tb_tests.svh
    int watchdog_us = 60;
  
    task automatic run_named(string name);
-@@ -2548,19 +2932,32 @@
+@@ -2548,19 +2933,32 @@
        "entry_chains": run_entry_chains();
        "entry_bist": run_entry_bist();
        "slice_id": run_slice_id();
@@ -475,7 +476,7 @@ diff -ru a/tb/hjp_tb_tests.svh b/tb/hjp_tb_tests.svh
      #(1000.0 * watchdog_us);
      tb_error($sformatf("watchdog: run %s still going after %0d us", test_name, watchdog_us));
      finish_run();
-@@ -2570,9 +2967,9 @@
+@@ -2570,9 +2968,9 @@
      #0.01;
      check_hash();
      run_named(test_name);

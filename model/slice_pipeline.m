@@ -2,7 +2,7 @@
 
 const
   ENTRIES: 2;
-  PROBES: 3;
+  PROBES: 4;
   SLOTS: 2;                      -- slots per bucket, scaled down with the FIFO
   FIFO_PLACES: 6;
   MATCH_PLACES: 4;               -- two buckets' results
@@ -27,7 +27,7 @@ type
   fifo_t: 0..FIFO_PLACES;
   match_t: 0..MATCH_PLACES;
   key_t: enum { KEY_A, KEY_B };
-  bucket_kind_t: enum { TAKEN, REPLAYED };
+  bucket_kind_t: enum { TAKEN, REPLAYED, FAILED };
 
   read_r: record
     outstanding: boolean;
@@ -87,6 +87,8 @@ var
   match_reserved: match_t;
   fifo_count: fifo_t;
   fifo_reserved: fifo_t;
+  marked: array [entry_t] of boolean;
+  stall: boolean;                -- no new probe, one cycle behind the marks
   faults_left: 0..FAULTS;
 
   -- ghost state of every probe
@@ -95,6 +97,9 @@ var
   results_made: 0..16;
   backpressure_seen: boolean;    -- output stalled or a bucket with several matches
   results_out: 0..16;
+  mark_age: array [entry_t] of 0..2;          -- cycles marked, saturating
+  waiting: array [entry_t] of boolean;        -- from the drop to the take of its bucket
+  overtaken: array [entry_t] of 0..PROBES-1;  -- later probes finished while waiting
 
 -- HASH TABLE
 
@@ -132,7 +137,8 @@ end;
 function pipeline_empty(): boolean;
 begin
   return !allocation.valid & queue_fill = 0 & !reissue.valid & !beat.valid & !compare.valid
-       & match_count = 0 & fifo_count = 0
+       & match_count = 0 & fifo_count = 0 & !stall
+       & forall e: entry_t do !marked[e] endforall
        & forall e: entry_t do !busy[e] & !reads[e].outstanding endforall;
 end;
 
@@ -152,6 +158,10 @@ begin
     reads[e].outstanding := false;
     undefine reads[e].address;
     undefine reads[e].owner;
+    marked[e] := false;
+    undefine mark_age[e];
+    waiting[e] := false;
+    undefine overtaken[e];
   end;
   queue_fill := 0;
   undefine allocation;
@@ -166,6 +176,7 @@ begin
   match_reserved := 0;
   fifo_count := 0;
   fifo_reserved := 0;
+  stall := false;
   faults_left := budget;
   undefine expected_address;
   results_made := 0;
@@ -204,6 +215,7 @@ ruleset offered: boolean; ar_ready: boolean; returning: 0..ENTRIES; failed: bool
       mq_free: match_t;
       fifo_free: fifo_t;
       writing: boolean;
+      any_marked: boolean;
   begin
     for e: entry_t do released[e] := false; end;
     chain_write := false;
@@ -214,6 +226,7 @@ ruleset offered: boolean; ar_ready: boolean; returning: 0..ENTRIES; failed: bool
     pick := false;
     undefine next_compare;
     next_compare.valid := false;
+    any_marked := exists e: entry_t do marked[e] endexists;
 
     -- the bucket in compare still holds its reservation in this cycle
     mq_free := MATCH_PLACES - match_count - match_reserved;
@@ -248,16 +261,34 @@ ruleset offered: boolean; ar_ready: boolean; returning: 0..ENTRIES; failed: bool
       end;
     end;
 
+    -- MARKS
+    for e: entry_t do
+      if marked[e] & mark_age[e] < 2 then mark_age[e] := mark_age[e] + 1; end;
+    end;
+    if compare.valid then
+      if compare.kind != REPLAYED then
+        marked[compare.entry] := false;
+        undefine mark_age[compare.entry];
+      elsif !marked[compare.entry] then
+        marked[compare.entry] := true;
+        mark_age[compare.entry] := 0;
+      end;
+    end;
+
     -- KEY READ STAGE
     if beat.valid then
       key_read := true;
       next_compare.entry := beat.entry;
-      next_compare.address := beat.address;
-      next_compare.owner := beat.owner;
 
+      -- an error response still goes to compare, where it clears the mark
       if beat.failed then
         released[beat.entry] := true;
+        next_compare.valid := true;
+        next_compare.kind := FAILED;
+        next_compare.chained := false;
       elsif take then
+        next_compare.address := beat.address;
+        next_compare.owner := beat.owner;
         match_reserved := match_reserved + SLOTS;
         fifo_reserved := fifo_reserved + SLOTS;
         buckets[beat.entry] := buckets[beat.entry] + 1;
@@ -270,9 +301,25 @@ ruleset offered: boolean; ar_ready: boolean; returning: 0..ENTRIES; failed: bool
         if REPLAY_ONLY_UNDER_LOAD then
           assert backpressure_seen "bucket replayed while the output kept up";
         end;
+        next_compare.address := beat.address;
+        next_compare.owner := beat.owner;
         next_compare.valid := true;
         next_compare.kind := REPLAYED;
         next_compare.chained := false;
+      end;
+
+      -- ghost wait of a dropped bucket
+      if released[beat.entry] then
+        for e: entry_t do
+          if waiting[e] & owner[e] < beat.owner then overtaken[e] := overtaken[e] + 1; end;
+        end;
+      end;
+      if beat.failed | take then
+        waiting[beat.entry] := false;
+        undefine overtaken[beat.entry];
+      elsif !waiting[beat.entry] then
+        waiting[beat.entry] := true;
+        overtaken[beat.entry] := 0;
       end;
     end;
 
@@ -292,7 +339,7 @@ ruleset offered: boolean; ar_ready: boolean; returning: 0..ENTRIES; failed: bool
       reissue.valid := false;
       undefine reissue.entry;
       undefine reissue.address_word;
-    elsif ar_ready & offered & next_probe < PROBES & queue_fill = 0
+    elsif ar_ready & offered & next_probe < PROBES & queue_fill = 0 & !stall
           & !(CHAIN_STALLS_PICK & ALLOCATION_WRITE_DELAY = 1 & next_compare.valid & next_compare.chained)
           & !(CHAIN_STALLS_PICK & ALLOCATION_WRITE_DELAY = 0 & compare.valid & compare.chained)
           & exists e: entry_t do !busy[e] | released[e] endexists then
@@ -399,10 +446,11 @@ ruleset offered: boolean; ar_ready: boolean; returning: 0..ENTRIES; failed: bool
       allocation.valid := false;
     end;
 
-    if key_read & next_compare.valid then
+    if key_read & next_compare.kind != FAILED then
       next_compare.key_word := key_word;
     end;
     compare := next_compare;
+    stall := any_marked;
 
     undefine beat;
     beat.valid := false;
@@ -444,6 +492,23 @@ invariant "no result lost or given twice"
 invariant "reservations cover the queued results"
   match_reserved + match_count <= MATCH_PLACES & fifo_reserved + fifo_count <= FIFO_PLACES;
 
+-- REPLAY ORDER
+
+invariant "a mark follows its dropped bucket one cycle late"
+  forall e: entry_t do
+    (marked[e] -> waiting[e] | (compare.valid & compare.entry = e & compare.kind != REPLAYED))
+    & (waiting[e] -> marked[e] | (compare.valid & compare.entry = e & compare.kind = REPLAYED))
+  endforall;
+
+-- A probe can still be picked in the two cycles after a drop, while the mark is
+-- written and while the stall register follows it.
+invariant "no new probe once an entry has been marked for two cycles"
+  allocation.valid -> forall e: entry_t do marked[e] -> mark_age[e] < 2 endforall;
+
+-- Three probes never reach this bound, because every drop then comes after the last pick.
+invariant "at most ENTRIES later probes finish while a dropped bucket waits"
+  forall e: entry_t do waiting[e] -> overtaken[e] <= ENTRIES endforall;
+
 -- DEADLOCK
 
 liveness "every probe can finish"
@@ -462,3 +527,16 @@ cover "bucket replayed"
 
 cover "chain update with a probe waiting"
   compare.valid & compare.chained & next_probe < PROBES;
+
+cover "marked entry's bucket taken while another entry is busy"
+  compare.valid & compare.kind = TAKEN & marked[compare.entry]
+  & exists e: entry_t do e != compare.entry & busy[e] endexists;
+
+cover "marked entry released by an error response"
+  compare.valid & compare.kind = FAILED & marked[compare.entry];
+
+cover "new probe picked behind a fresh mark"
+  allocation.valid & exists e: entry_t do marked[e] endexists;
+
+cover "two later probes finish while a dropped bucket waits"
+  exists e: entry_t do waiting[e] & overtaken[e] = ENTRIES endexists;
