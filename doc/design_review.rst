@@ -550,3 +550,82 @@ lengths and repeaters on the DEFs, and reported five faults.
        to 5.4 um along the row), and 44 um from a result pin to its
        register.
      - ``make relayout-check-distances``, seen failing on release 1.3
+
+RTL of release 1.4
+------------------
+
+The rules that change with release 1.4's mends (interface, Clocks and
+resets, Configuration writes, Replay and TAP) were read by a reader with no
+part in them, against the requirements, the plan and the interface. The
+reader worked the reset orders, the replay hold and the bypass rule through
+simulations of the mended RTL built apart from the project, and reported
+six faults. The pipeline model of the replay rule found the third as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A power-up packet in the top's input delay line, a write of
+       0x0084A3A1 to ``BUCKET_MASK`` of slice 3, with ``rst_core_n`` low
+       from 0 to 16 ns and the first ``clk_ring`` edge at 5.95 ns. The
+       packet needs six ring edges to reach slice 3, the node's answer
+       window has closed by then, and the core writes the register. With
+       ``clk_ring`` starting only after ``rst_core_n``, 3 of 3,000 random
+       power-ups left a register off its reset value; with it running from
+       power-up, none did.
+     - serious
+     - The interface requires ``clk_ring`` to run for at least 8 cycles
+       within ``rst_core_n`` at power-up. A counter that holds each node's
+       answer window open for 8 ring edges after the reset would remove
+       the condition; it is not in release 1.4.
+     - bench run ``reset_order``, with the clocks running from power-up;
+       no run starts ``clk_ring`` late (listed in the integration notes,
+       Known weaknesses)
+   * - A write taken 2.02 to 2.27 ``clk_ring`` cycles after ``rst_core_n``
+       rises has no effect, one taken 2.40 to 2.90 cycles after is carried
+       out, and both come back with ``ack`` set. The interface said that
+       every packet taken within three cycles has no effect.
+     - moderate
+     - The interface gives the three windows: answered before the second
+       ring edge, either at the second or third, carried out from the
+       fourth, and the integration notes tell the master to wait. An answer
+       with ``ack`` clear, which the master could see, is left for a later
+       release.
+     - bench run ``reset_order`` (the answered window)
+   * - With every entry busy, a drop in cycle A and two entries released
+       in cycles A+1 and A+2 take two new probes before the hold begins in
+       A+3, and with the memory returning the replay last, 65 other probes
+       finish ahead of the dropped bucket against the stated 63.
+     - moderate
+     - The interface and the bench give 65, the other 63 entries and the
+       two probes of the two cycles after the drop. Holding new probes
+       from the cycle after the drop would bring it to 63.
+     - bench run ``replay_bound``; pipeline model, invariant on the later
+       probes that finish while a dropped bucket waits
+   * - With ``res_ready`` low, 30 results wait in a slice and no entry is
+       busy. A full memory BIST run then overwrites the result FIFO, and
+       29 results leave as zeros, though the interface asked for
+       ``rst_core_n`` only after a run with probes in flight.
+     - minor
+     - ``rst_core_n`` is required after any run that starts while the
+       engine is not idle (interface, TAP).
+     - none; the interface leaves such results unspecified
+   * - The Entry waits section says the two ends of ``BUSY`` meet when no
+       re-issue waits, but a dropped bucket's hold keeps a probe with a
+       free entry from being taken for about 240 cycles.
+     - minor
+     - The hold is named among what holds a probe back and in the
+       condition for the ends to meet.
+     - bench runs ``entry_busy``, ``entry_stall`` and ``entry_chains``
+   * - ``CMD.clear`` carried out before ``rst_core_n``, whose packet the
+       node still holds: the packet is answered with ``ack`` set, but the
+       clear has already zeroed blocks 0 to 10.
+     - minor
+     - The interface says that an access the core had already carried out
+       stands, that the reset sets the registers anyway, and that a clear
+       so started leaves the filter unknown.
+     - none

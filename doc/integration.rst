@@ -621,11 +621,15 @@ Resets may be applied in any order and with any overlap. What each one
 clears alone is given in the interface document, section "Clocks and
 resets".
 
-A ring access should reach its node at least three ``clk_ring`` cycles
+A ring access should reach its node from the fourth ``clk_ring`` edge
 after ``rst_core_n`` rises. An access that reaches it earlier, or that a
-node holds when ``rst_core_n`` is asserted, is answered with ``ack`` set and
-has no effect, because the engine cannot tell it from a node's power-up
-state.
+node holds when ``rst_core_n`` is asserted, may be answered with ``ack``
+set and no effect, because the engine cannot tell it from a node's
+power-up state, and the master cannot tell the two answers apart. At
+power-up ``clk_ring`` must run for at least 8 cycles while ``rst_core_n``
+is low, and ``trst_n`` must be pulsed: a TAP reset by TMS alone leaves a
+BIST run that its power-up state started, and the probe input closed, until
+the next ``rst_core_n``.
 
 ``rst_core_n`` is also ARESETn of both memory ports and both streams. The
 memory network and the stream partners must be reset with it, because the

@@ -38,7 +38,11 @@ The three clocks are asynchronous to each other. Each reset is active low,
 asserted asynchronously and released synchronously inside the engine. The
 minimum lengths cover the reset synchronizer, the opening of every clock gate
 and the four-phase handshakes between the clocks. Resets may be applied in any
-order and any overlap.
+order and any overlap. After power-up, ``clk_ring`` must have run for at
+least 8 cycles while ``rst_core_n`` is low before ``rst_core_n`` first
+ends, so that every ring node has answered or passed on the packets of its
+power-up state, and ``trst_n`` must be applied, because only it clears a
+BIST run that the TAP's power-up state starts when ``rst_core_n`` ends.
 
 While ``rst_core_n`` is low, ``s_axis_probe_tready``, ``m_axis_result_tvalid``,
 ``m_axi_mem*_arvalid`` and ``m_axi_mem*_rready`` are low from the moment the
@@ -52,10 +56,15 @@ What each reset does alone:
   below). It is also ARESETn of both memory ports and both streams: the memory
   network and the stream partners are reset with it, and no read may be
   outstanding after it. The filter contents are kept, except that a reset
-  during a filter clear or a build beat leaves them unknown. A node answers
-  every packet for itself that it holds or takes while ``rst_core_n`` is
-  low, or within three ``clk_ring`` cycles after it rises: the packet is
-  sent on with ``ack`` set, the access has no effect, and a read returns an
+  during a filter clear or a build beat leaves them unknown. A packet for a
+  node that the node holds when the reset comes, or takes before the second
+  rising edge of ``clk_ring`` after the reset ends, is sent on with ``ack``
+  set and its own data, and the core does not carry it out. The reset sets
+  the registers to their reset values in any case, so only a clear that the
+  core had already started before the reset acts, and it leaves the filter
+  unknown. A packet taken at the second or third edge is either carried out
+  or answered so, and ``ack`` does not tell which. From the fourth edge on,
+  accesses are carried out. A read that is not carried out returns an
   unspecified value.
 - ``rst_ring_n`` clears the ring nodes and drops every packet on the ring. It
   never changes a configuration register or a counter. A write that is being
@@ -596,8 +605,8 @@ Entry waits
 scoreboard entries are all taken. ``ENTRY_WAITS`` counts the cycles in which
 the slice has no entry to give to a new probe, whether or not a probe is
 waiting. Both follow the entries alone. What else holds a probe back, such as
-a read that the port has not taken, a re-issue or a chain update, does not
-enter them.
+a read that the port has not taken, a re-issue, a chain update or a dropped
+bucket's hold on new probes (Replay), does not enter them.
 
 An entry is busy from the end of the cycle in which the slice takes it for a
 new probe to the end of the cycle in which it is released. The slice takes
@@ -656,8 +665,9 @@ So each take lies between its earliest cycle by the last paragraph and two
 cycles before its read is first shown on ``arvalid``. ``BUSY`` and
 ``ENTRY_WAITS`` lie between the values that they have with every take at its
 latest and with every take at its earliest cycle. The two ends meet while
-``arready`` is high, the port serves one slice at a time and no re-issue
-waits, since a read then waits nowhere. They move apart by the cycles that a
+``arready`` is high, the port serves one slice at a time, no re-issue
+waits and no dropped bucket holds new probes back (Replay), since a read
+then waits nowhere. They move apart by the cycles that a
 read may wait, which a read of the other slice taken first makes one, and
 ``arready`` held low makes up to its length. While ``arready`` is held low
 the slice takes no entry once its request register and the port's places
@@ -735,8 +745,9 @@ instruction also clears every controller's status, at the first rising edge
 of ``clk_core`` after ``rst_core_n`` falls, and a new run starts when the
 reset ends. A run takes less than 20,000 ``clk_core`` cycles. From the start
 of a run until the next ``rst_core_n`` or ``trst_n`` the probe input accepts
-nothing. After a run with probes in flight, ``rst_core_n`` must be applied
-before traffic. A run stopped before done leaves the filter contents
+nothing. A run that starts while the engine is not idle (Idle cycles)
+leaves the probes in flight and the results waiting in the slices
+unspecified, so ``rst_core_n`` must then be applied before traffic. A run stopped before done leaves the filter contents
 unknown, so the filter must then be cleared.
 
 Scan
