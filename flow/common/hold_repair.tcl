@@ -4,13 +4,13 @@
 # because a shift path joins two neighbouring flops, its hold at sign-off
 # reads within a few ps of the flow, and the functional margin would put a
 # buffer into most links of every chain.
-proc repair_timing_by_class { } {
+proc repair_timing_by_class { args } {
   set scan_inputs [get_pins -hierarchical */SI]
   if { [llength $scan_inputs] == 0 } {
     utl::error FLW 941 "No scan inputs found before hold repair."
   }
   set_false_path -hold -to $scan_inputs
-  repair_timing_helper
+  repair_timing_helper {*}$args
   unset_path_exceptions -hold -to $scan_inputs
 
   set margin $::env(SCAN_HOLD_SLACK_MARGIN)

@@ -53,7 +53,7 @@ if { [info exists ::env(ENGINE_PORT_BUFFERS_ONLY)] } {
   utl::info FLW 66 "$added output ports driven by logic given a buffer"
   detailed_placement
 }
-engine_repair_timing
+engine_repair_timing [info exists ::env(ENGINE_GRT_SIZING_ONLY)]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing

@@ -35,6 +35,14 @@ export ENGINE_OUTPUT_PORTS_APART = 1
 # are let through.
 export ENGINE_GRT_EDGES_ALLOWED = 24
 
+# The setup repair on the global routes sizes cells and buffers none. Its
+# buffering pass works to 30 ps in hand on every end, and where an input
+# port's path stays short of that whatever is done, top run v22 kept 7,711
+# of its buffers for 3 ps and ended with 40,077 placed cells (run v20 took
+# back 9,422). The repair after routing buffers what is left
+# (flow/hjp_engine/repair.tcl).
+export ENGINE_GRT_SIZING_ONLY = 1
+
 # CLOCK NETS
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)pre_global_route_1_4.tcl
 export CLOCK_RULE_SPACING = 2
@@ -63,9 +71,11 @@ export BOUND_HOLD_SETUP_ROOM = 22
 
 # SLICE OUTPUTS
 # 40 ps under the slew limit, for the difference between the two
-# extractions.
+# extractions. The buffer beside the pin drives the whole net alone, up to
+# 120 um of wire, so it is a BUFx12f: a BUFx4 there leaves the far end's
+# edge where the slice's own BUFx4 left it.
 export ENGINE_SLICE_PIN_SLEW_PS = 280
-export ENGINE_SLICE_PIN_BUFFER = BUFx4_ASAP7_75t_R
+export ENGINE_SLICE_PIN_BUFFER = BUFx12f_ASAP7_75t_R
 
 # RING INPUTS
 # Without coupling the ring input wires lose up to 11 ps of hold at FF, and

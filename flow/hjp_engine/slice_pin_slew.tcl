@@ -3,9 +3,12 @@
 # it (ar_id[4] from 130 um), and with the top's wire behind the pin those
 # edges reached 409 ps at SS in sign-off, over the 320 ps limit. The slice's
 # timing view gives the edge at the pin from the load that it sees, so every
-# slice output whose slew at the slow corner exceeds ENGINE_SLICE_PIN_SLEW_PS
-# on the open extractor's parasitics gets a buffer beside its pin that takes
-# over all of its loads. A load that the flow holds (the long nets' wire
+# slice output whose slew at the slow corner, at its pin or at any load of
+# its net, exceeds ENGINE_SLICE_PIN_SLEW_PS on the open extractor's
+# parasitics gets a buffer beside its pin that takes over all of its loads.
+# The edge at the far end of a long net counts too: in run v20 a slice
+# output that read 272 ps at its pin reached 304 ps at a load 120 um away
+# (341 ps in sign-off). A load that the flow holds (the long nets' wire
 # buffers) is released for the insertion and held again. Only the new cells
 # move, and the nets that they split are routed again.
 set block [ord::get_db_block]
@@ -23,8 +26,11 @@ foreach inst [$block getInsts] {
     if { ![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] } {
       continue
     }
-    set pin [get_pins [string map {[ \\[ ] \\]} [$iterm getName]]]
-    set slew [get_property $pin slew_max]
+    set slew 0
+    foreach member [$net getITerms] {
+      set pin [get_pins [string map {[ \\[ ] \\]} [$member getName]]]
+      set slew [expr { max($slew, [get_property $pin slew_max]) }]
+    }
     if { $slew > $::env(ENGINE_SLICE_PIN_SLEW_PS) } {
       lappend targets [list $iterm $slew]
     }

@@ -51,9 +51,9 @@ if {![info exists hjp_engine_corner] || $hjp_engine_corner ni {slow typical fast
   error "hjp_engine constraints: set hjp_engine_corner to slow, typical or fast"
 }
 set reference_arrival {
-  slow {clk_core {391.20 454.50} clk_ring {399.75 455.61} tck {149.36 172.50}}
-  typical {clk_core {279.99 322.65} clk_ring {287.71 326.80} tck {107.80 122.99}}
-  fast {clk_core {217.02 249.26} clk_ring {222.86 252.49} tck {83.29 95.17}}
+  slow {clk_core {409.57 475.74} clk_ring {404.10 460.83} tck {149.73 171.35}}
+  typical {clk_core {292.35 336.58} clk_ring {290.68 330.27} tck {107.35 122.54}}
+  fast {clk_core {225.91 259.22} clk_ring {224.98 254.98} tck {83.55 95.39}}
 }
 foreach clock {clk_core clk_ring tck} {
   lassign [dict get $reference_arrival $hjp_engine_corner $clock] early late
