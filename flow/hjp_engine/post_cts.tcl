@@ -206,6 +206,31 @@ utl::info FLW 31 [format "filter macros: registers %.1f ps after the macros, %.1
   $before [filter_gap] $count]
 detailed_placement
 
+# GATES WITH AN ENABLE FROM A PORT
+# The AR pin registers' gates take their enable from m_axi_mem*_arready and
+# hang on a short branch, so the registers behind them are clocked about 60
+# ps before the mean arrival that the port budget counts from. Each gate in
+# ENGINE_LATE_GATES gets one buffer of ENGINE_LATE_GATE_BUFFER in front of
+# its clock pin. One buffer stays within the hold that the same ports leave
+# at the fast corner.
+if { [info exists ::env(ENGINE_LATE_GATES)] } {
+  foreach gate_name $::env(ENGINE_LATE_GATES) {
+    set inst [$block findInst $gate_name]
+    if { $inst eq "NULL" } {
+      utl::error FLW 938 "No clock gate $gate_name."
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set clock_pin [get_pins $gate_name/CLK]
+    set before [get_property $clock_pin arrival_max_rise]
+    add_driver late_gate_[regsub -all {\W} $gate_name _] $::env(ENGINE_LATE_GATE_BUFFER) [$clock_iterm getNet] \
+      [list $clock_iterm] [pin_point $clock_iterm]
+    estimate_parasitics -placement
+    utl::info FLW 939 [format "%s clocked at %.1f ps, from %.1f ps (registers %.1f ps)." \
+      $gate_name [get_property $clock_pin arrival_max_rise] $before [mean_clock_arrival clk_core slow]]
+  }
+  detailed_placement
+}
+
 # CONSTRAINTS AGAINST THE FINISHED TREE
 source $::env(ENGINE_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -43,6 +43,17 @@ export ENGINE_GRT_EDGES_ALLOWED = 24
 # (flow/hjp_engine/repair.tcl).
 export ENGINE_GRT_SIZING_ONLY = 1
 
+# AR PIN REGISTERS
+# Their gates take the enable from m_axi_mem*_arready and hang on a short
+# branch, so the registers were clocked about 60 ps before the mean arrival
+# that the port budget counts from, and top run v24 read +1.5 ps of setup in
+# sign-off and -44.4 ps under the crosstalk bound on those paths. One RVT
+# BUFx2 in front of each gate's clock pin moves them 27 ps later, which the
+# ports' hold at the fast corner allows (flow/hjp_engine/post_cts.tcl). Top
+# run v25 read +9.0 ps under the bound in the flow, against -28.3 ps.
+export ENGINE_LATE_GATES = u_mem_port0.u_ar_gate.u_icg u_mem_port1.u_ar_gate.u_icg
+export ENGINE_LATE_GATE_BUFFER = BUFx2_ASAP7_75t_R
+
 # CLOCK NETS
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)pre_global_route_1_4.tcl
 export CLOCK_RULE_SPACING = 2
