@@ -108,3 +108,15 @@ relayout_engine_v13,2026-12-25,hjp_engine,routed (output region 12 um with free 
 relayout_engine_v14,2026-12-25,hjp_engine,routed (v13 with buffers at 13 slice ar_id outputs; bound +10.98/+1.57 ps; 34829 placed),31.8,0.0,8.5,8,not run,not run,relayout_1_4.rst
 relayout_engine_v15,2026-12-25,hjp_engine,routed (ring delay cells under 20 ps; sign-off stopped before drc with 24 checks passed; bound on sign-off's extraction +1.82/-1.04 ps at ring_in_data[22]; 34829 placed),31.8,0.0,8.5,8,not run,not run,relayout_1_4.rst
 relayout_engine_v16,2026-12-25,hjp_engine,signed off (FAIL: faults not judged; goals open); every ring input with a delay cell; bound +1.83/+0.69 ps on sign-off's extraction; 34833 placed,31.0,0.0,10.3,8,0,5260,relayout_1_4.rst
+relayout_slice_8,2026-12-25,hjp_slice,signed off (mended RTL; FAIL on the pin fault's missing top abstract and the record only),9.9,0.0,5.6,not recorded,0,3602,relayout_1_4.rst
+relayout_engine_v17,2026-12-25,hjp_engine,global route stopped (mended RTL; 14 edges over against 8 allowed),not run,not run,not run,14,not run,not run,relayout_1_4.rst
+relayout_engine_v18,2026-12-25,hjp_engine,routed (16 edges allowed; 40225 placed and 15400 repeaters behind the slice's HB1xp67 output buffers),21.0,0.0,8.8,14,0,not run,relayout_1_4.rst
+relayout_slice_9,2026-12-25,hjp_slice,signed off (output buffers held at BUFx4; FAIL setup on ar_ready into u_issue.u_ar_gate),-9.7,-51.8,9.6,not recorded,0,3543,relayout_1_4.rst
+relayout_engine_v19,2026-12-25,hjp_engine,global route stopped (21 edges over against 16 allowed),not run,not run,not run,21,not run,not run,relayout_1_4.rst
+relayout_engine_v20,2026-12-25,hjp_engine,signed off (FAIL: slew 341 ps at a slice output's far load; levels; goals and faults open); 34019 placed,9.6,0.0,9.9,21,0,5210,relayout_1_4.rst
+relayout_engine_v21,2026-12-25,hjp_engine,routed (slice outputs' edge check over the whole net; one BUFx12f); not signed off,not run,not run,not run,21,0,not run,relayout_1_4.rst
+relayout_slice_10,2026-12-25,hjp_slice,signed off (PASS; request register's gate clocked near the mean),3.9,0.0,10.4,222,0,3553,relayout_1_4.rst
+relayout_engine_v22,2026-12-25,hjp_engine,routed (40077 placed: 7711 buffers kept by the setup repair on global routes),14.0,0.0,8.4,2,0,not run,relayout_1_4.rst
+relayout_engine_v23,2026-12-25,hjp_engine,stopped (buffer cap on the global routes' repair did not hold),not run,not run,not run,2,not run,not run,relayout_1_4.rst
+relayout_engine_v24,2026-12-25,hjp_engine,signed off (FAIL: levels; faults not judged; flat -1.65 ps; bound -44.38 ps); 33100 placed,1.5,0.0,10.2,5,0,5084,relayout_1_4.rst
+relayout_engine_v25,2026-12-25,hjp_engine,signed off (FAIL on faults: four stale pending rows; 13 of 13 faults caught; goals open on throughput); AR gates clocked 27 ps later; 33880 placed,28.0,0.0,7.9,19,0,5144,relayout_1_4.rst

@@ -118,20 +118,20 @@ hjp_engine_relayout,bench_sram_window_enable_cycles,0
 hjp_engine_relayout,bench_sram_window_idle_cycles,2000
 hjp_engine_relayout,bench_steady_end_ns,2871.8
 hjp_engine_relayout,bench_steady_start_ns,1847.8
-hjp_engine_relayout,cell_area_um2,5209.99
+hjp_engine_relayout,cell_area_um2,5143.53
 hjp_engine_relayout,core_area_um2,31114.9
 hjp_engine_relayout,die_area_um2,70580.6
 hjp_engine_relayout,excepted_endpoints,540
 hjp_engine_relayout,exceptions,18
-hjp_engine_relayout,hold_slack_ns,0.009916
+hjp_engine_relayout,hold_slack_ns,0.007893
 hjp_engine_relayout,max_delays_ns,25
 hjp_engine_relayout,period_ns,1
-hjp_engine_relayout,power_mw,54.1745
-hjp_engine_relayout,setup_slack_ns,0.00963
+hjp_engine_relayout,power_mw,160.449
+hjp_engine_relayout,setup_slack_ns,0.027953
 hjp_engine_relayout,synth_cells,22803
 hjp_engine_relayout,timed_endpoints,47957
-hjp_engine_relayout,top_cell_power_mw,27.0562
-hjp_engine_relayout,wire_length_um,700364
+hjp_engine_relayout,top_cell_power_mw,26.315
+hjp_engine_relayout,wire_length_um,697222
 hjp_slice,bench_cycles,9862
 hjp_slice,bench_full_rate_latency,125
 hjp_slice,bench_idle_end_ns,2171.8

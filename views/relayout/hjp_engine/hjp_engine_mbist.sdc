@@ -51,9 +51,9 @@ if {![info exists hjp_engine_corner] || $hjp_engine_corner ni {slow typical fast
   error "hjp_engine constraints: set hjp_engine_corner to slow, typical or fast"
 }
 set reference_arrival {
-  slow {clk_core {409.57 475.74} clk_ring {404.10 460.83} tck {149.73 171.35}}
-  typical {clk_core {292.35 336.58} clk_ring {290.68 330.27} tck {107.35 122.54}}
-  fast {clk_core {225.91 259.22} clk_ring {224.98 254.98} tck {83.55 95.39}}
+  slow {clk_core {410.06 476.31} clk_ring {405.56 462.45} tck {150.09 171.76}}
+  typical {clk_core {291.80 338.10} clk_ring {291.65 331.35} tck {107.58 122.80}}
+  fast {clk_core {225.53 260.62} clk_ring {225.70 255.79} tck {83.73 95.57}}
 }
 foreach clock {clk_core clk_ring tck} {
   lassign [dict get $reference_arrival $hjp_engine_corner $clock] early late
