@@ -106,21 +106,21 @@ early: $(SLICE_NETLIST) $(ENGINE_NETLIST)
 	signoff run signoff/hjp_engine.toml --early $(ENGINE_NETLIST) --out $(BUILD)/signoff/early/hjp_engine
 
 # SIGN-OFF
-# make signoff builds the current release, release 1.3, from RTL to GDS and
-# runs the sign-off command on its two configurations and the project's own
-# checks on its netlists. Release 1.3 is an ECO on release 1.2's slice and
-# top, which rest on release 1.1's slice and the top of release 1.0, so all
-# of these are built too. Every step runs, and the target fails if any of
-# them failed. SIGNOFF_FLAGS=--release applies the release bars. Releases
-# 1.0 to 1.2 keep targets of their own.
+# make signoff builds release 1.4 from RTL to GDS: both levels laid out again
+# from release 1.4's patched RTL. It runs the sign-off command on its two
+# configurations, then the crosstalk estimate on their extractions and the
+# project's own checks on their netlists. It builds no earlier release,
+# since its pins are compared with release 1.3's committed abstracts. Every
+# step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--release applies the release bars.
 #
-# make signoff-1.4 does the same for release 1.4: both levels laid out
-# again from release 1.4's patched RTL, then the crosstalk estimate on their
-# extractions. It builds no earlier release, since its pins are compared
-# with release 1.3's committed abstracts.
+# Releases 1.0 to 1.3 keep targets of their own. Release 1.3 is an ECO on
+# release 1.2's slice and top, which rest on release 1.1's slice and the
+# top of release 1.0, so make signoff-1.3 builds all of these; the ECO
+# scripts of releases 1.1 and 1.3 run only there.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 handoff
-signoff: signoff-1.3
+signoff: signoff-1.4
 
 signoff-1.4:
 	@date -u '+%H:%M:%S synthesis of release 1.4'

@@ -248,52 +248,39 @@ merged again with the new slice. For the die level:
 Release 1.4
 -----------
 
-Release 1.4 lays out both levels again from release 1.3's RTL, so that the
-crosstalk bound below holds. The function, the registers and the interface
-are release 1.3's. The outline, the pins and their order are release
-1.3's, and each level's sign-off compares them with release 1.3's layout
-(``[frozen]`` in ``signoff/hjp_slice_relayout.toml`` and
-``signoff/hjp_engine_relayout.toml``), so the die's floorplan and its pin
-placement stand. Inside, clock nets run at twice the spacing on M4 to M6 in
-the slice and M4 to M7 at the top, the merge's output registers stand
-within 31 um of the result pins, and both levels were repaired against the
-bound after routing (``doc/plan.rst``, Layouts of release 1.4). For the
-die level:
+Release 1.4 mends four faults of release 1.3's RTL (interface, the rules of
+Clocks and resets, Configuration writes, Replay and TAP) and lays out both
+levels again inside release 1.3's outline and pins. ``make
+relayout-check-pins`` compares both new abstracts with release 1.3's pin by
+pin, so the die's floorplan and its pin placement stand. Inside, clock nets
+run at twice the spacing on M4 to M6 in the slice and M4 to M7 at the top,
+the merge's output registers stand within 31 um of the result pins, the
+slice's output buffers are BUFx4, and both levels were repaired against the
+crosstalk bound after routing (``doc/plan.rst``, Layouts of release 1.4).
+For the die level:
 
+- The register map, ``ID`` values and throughput are release 1.3's. The
+  reset rules of the ring nodes and the BIST input lock, the bypass rule
+  and the replay hold are new; the die's ring master and its power-up
+  sequence must follow them (Resets, below).
 - The engine's abstract is the same as release 1.3's but for its header.
 - The timing views of both levels are written again, in func and shift
   (``make handoff-relayout``, committed LEF and constraints in
-  ``views/relayout/``). The engine's sign-off reads +31.028 ps of setup
-  at the slow corner and +10.309 ps of hold at the fast corner (release
+  ``views/relayout/``). The engine's sign-off reads +27.953 ps of setup
+  at the slow corner and +7.893 ps of hold at the fast corner (release
   1.3: +35.863 and +9.323 ps), and its port figures are in
-  ``tests/cases/hjp_engine_relayout_port_slack.tsv``. The views' read-back
-  still fails on one output: the views give ``m_axi_mem1_rready`` 426 ps
-  less setup than sign-off, and four probe inputs up to 18 ps more hold.
-  Until new views mend this, the die should take those ports from the
-  engine's sign-off figures.
-- The engine's constraints by mode are the same but for the reference
-  arrivals: ``clk_core`` at 409.80 to 473.54 ps at the slow corner, 292.61
-  to 337.14 ps at the typical and 225.79 to 260.09 ps at the fast.
-- The chains hold the same 25,287 flops in new orders. Slice chains are
-  1,618, 1,618 and 1,619 flops long, so a load or an unload takes 1,619
-  shift cycles.
-- Power (``make relayout-check-power``, typical corner, estimate): 115.5
-  mW at full load in the workload window (54.06 mW standard cells, 61.44
-  mW macros), of which the top's standard cells draw 27.627 mW (27.370 mW
-  in release 1.3; sign-off reads 26.843 mW); idle 6.42 mW, with the
-  standard cells at 6.2% of full load; one slice active 34.11 mW, 29.5%
-  of full load.
-- The engine's static drop at full load is 1.938% and the slice's
-  0.3146%, 2.253% together (2.816% at 1.25 times full load).
+  ``tests/cases/hjp_engine_relayout_port_slack.tsv``. The views read back
+  within the allowance in every mode and corner.
+- Power (``make relayout-check-power``, typical corner, estimate): 115.6
+  mW at full load in the workload window (54.13 mW standard cells, 61.44
+  mW macros), of which the top's standard cells draw 27.074 mW (sign-off
+  reads 26.315 mW); idle 6.72 mW, with the standard cells at 6.7% of full
+  load; one slice active 34.38 mW, 29.8% of full load.
+- The engine's static drop at full load is 1.934% and the slice's
+  0.314%, 2.248% together (2.81% at 1.25 times full load).
 - Flat timing across both levels (``make relayout-check-flat-timing``)
-  reads +27.64 ps of setup and +8.43 ps of hold (release 1.3: +34.45 and
-  +9.37 ps). The setup path is ``m_axi_mem1_rvalid`` into the R data
-  registers, which now carry hold buffers for the bound; the hold path is
-  a scan link inside the slice.
-- The clock nets' wire capacitance is 1.859 pF at the top (1.811 pF in
-  release 1.3) and 1.699 pF in each slice (1.793 pF), on sign-off's
-  extractions. At 0.7 V and 1 GHz the top's difference is 0.02 mW, so the
-  spacing rule's share of the power is within the figures' rounding.
+  reads +24.77 ps of setup and +9.48 ps of hold.
+- The chains hold 25,550 flops, and 120 flops are on no chain.
 
 Crosstalk
 ~~~~~~~~~
@@ -304,14 +291,13 @@ margin that covers crosstalk in its figures is the clock uncertainty of
 instead: setup at SS with every coupling capacitance doubled and hold at FF
 with none, both at least 0 ps, in func, shift and MBIST, at each level
 and flat, on sign-off's extractions (``make relayout-crosstalk``; record
-``runs/relayout_1_4.rst``). Under the bound the top alone keeps
-+1.83 ps of setup and +0.69 ps of hold in every mode, and flat timing
-+1.12 ps of setup and +1.28 ps of hold (+1.82 ps outside shift). The slice alone misses setup by up to 10.17 ps on 56 paths
-from its ports, timed against its port budgets, which count from its own
-mean clock arrival. Flat timing times the same paths from the top's own
-registers and passes them. At the top and flat, hold under the bound has
-under 2 ps left at the R data, probe and ring inputs, so the 10 ps of hold
-uncertainty is the margin for anything that the bound leaves out.
+``runs/relayout_1_4.rst``). Hold under the bound passes at every level,
+with +4.05 ps in the slice, +3.57 ps at the top and +3.11 ps flat, so the
+10 ps of hold uncertainty is the margin for anything that the bound leaves
+out. Setup under the bound fails by 0.95 ps at the top and 2.85 ps flat,
+on ``m_axi_mem0_arready`` into the AR pin registers, and by up to 23.72 ps
+in the slice on paths from its ports against its own budgets, which flat
+timing times from the top's registers instead.
 
 The bound takes every neighbour as switching at the worst moment, so it is
 pessimistic where timing windows would part the aggressors from the
@@ -321,8 +307,8 @@ between the top's M7 wires and the slices' wires below them, which neither
 level's extraction holds; the one flat extraction of the merged layout
 (release 1.3, ``runs/flat_extraction_1_3.rst``) found none above the
 extractor's 0.1 fF threshold. The die's own analysis, if it has one with
-timing windows, should take the R data and ring inputs first, whose wires
-cross the slices on M7.
+timing windows, should take ``m_axi_mem*_arready`` and the slices' ports
+first.
 
 Outline and pins
 ----------------
@@ -851,18 +837,20 @@ the die level should know:
 - Throughput at 128 cycles of memory latency is 1.954 probes a cycle
   against 2.0 (Memory latency), because the 64-entry scoreboard holds an
   entry for 131 cycles. It stands in ``signoff/pending``.
-- Hold margins are thin. The engine's sign-off of engine run 13 has +33.2
-  ps of setup at the slow corner and +6.9 ps of hold at the fast corner.
-  Read through its views, the worst input setup is +31.3 ps at the slow
-  corner (``m_axi_mem0_arready``) and the worst input hold +7.5 ps at the
-  fast corner (``m_axi_mem1_rdata[404]``). A die whose tree misses the
-  reference arrival, or whose inputs change before the edge, loses these
-  first. Slice run 16 has +15.5 ps of setup and +7.9 ps of hold.
-- Flat timing across the levels (engine run 13 with slice run 16, port
-  budgets from the engine's reference registers) has +31.7 ps of setup at
-  the slow corner and +7.3 ps of hold at the fast corner.
-- The engine's full-load drop of 1.94% leaves 0.06 points of its 2.0%
-  share, and the sum with the slice's is 2.25% against 2.4%.
+- Margins are thin. Release 1.4's engine sign-off has +27.953 ps of setup
+  at the slow corner and +7.893 ps of hold at the fast corner, and its
+  slice +3.919 ps of setup, on ``ar_ready`` into the read gate of the
+  bucket register file, and +10.396 ps of hold. A die whose tree misses
+  the reference arrival, or whose inputs change before the edge, loses
+  these first.
+- Flat timing across the levels of release 1.4 has +24.77 ps of setup at
+  the slow corner and +9.48 ps of hold at the fast corner.
+- The engine's full-load drop of 1.934% leaves 0.07 points of its 2.0%
+  share, and the sum with the slice's is 2.248% against 2.4%.
+- A ring access that reaches its node in the second or third ``clk_ring``
+  cycle after ``rst_core_n`` ends may be answered with no effect, and its
+  ``ack`` does not say so. At power-up ``clk_ring`` must run for 8 cycles
+  within ``rst_core_n`` and ``trst_n`` must be applied (Resets).
 - The engine's shift read-back is compared with the routed engine's own
   shift timing, not with sign-off, until ``make views-expected`` writes
   sign-off's shift figures. Those own figures give outputs no credit for

@@ -572,6 +572,13 @@ a core reset in mid-run showed fail without done, so the TAP now captures
 each fail bit only with its done bit. The change is in the top alone, so the
 slice's layout and sign-off stand.
 
+Release 1.4 mends four faults of release 1.3's RTL, each shown at the pins
+by a failing test (``eco/rtl_1_4.patch``, record ``runs/faults_1_4.rst``):
+the BIST input lock ends with ``trst_n`` too, the ring nodes answer packets
+during ``rst_core_n`` without an access, ``CTRL.bypass`` travels with each
+beat, and a slice holds new probes while a dropped bucket waits. Both
+levels change, so both are laid out again.
+
 The outlines follow from 56% slice utilization on the routed design. The
 floorplan script sizes the slice core from the synthesized cells, their
 scan twins and a growth of 9.2% for the clock tree, repair and hold
@@ -1041,8 +1048,9 @@ integration notes). With every coupling capacitance taken twice for setup
 at SS and not at all for hold at FF, the slice loses setup on 92 endpoints
 (worst -46.87 ps), the top's input ports lose hold on 379 (worst -9.84 ps),
 and flat timing reads -46.87 and -8.79 ps. Release 1.4 lays out both levels
-again so that the bound holds in every mode. The RTL is release 1.3's (the
-patched copy), and the outline, pins, pin order, partition, slice positions
+again so that the bound holds in every mode. The RTL is release 1.3's with
+the mends of release 1.4 (the patched copy, RTL freeze below), and the
+outline, pins, pin order, partition, slice positions
 and the slice's utilization at freeze stay as they are, so the die's views
 stay pin-compatible. The build is ``flow/relayout.mk``, with the slice's
 settings in ``flow/hjp_slice/config_1_4.mk`` and the top's in

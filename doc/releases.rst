@@ -6,8 +6,10 @@ levels from the RTL. Release 1.1 is an ECO of the slice that adds the
 entry-wait counter, and it left the top's database as it was. Release 1.2
 lays out the top again on the slice of release 1.1. Release 1.3 is an ECO
 of release 1.2's slice that fixes its status registers, and it leaves the
-top's database as it was. Each release keeps its sign-off configurations and
-a make target that rebuilds it from a clean checkout and signs it off:
+top's database as it was. Release 1.4 mends four faults of release 1.3's
+RTL and lays out both levels again. Each release keeps its sign-off
+configurations and a make target that rebuilds it from a clean checkout and
+signs it off:
 
 .. list-table::
    :header-rows: 1
@@ -16,10 +18,14 @@ a make target that rebuilds it from a clean checkout and signs it off:
      - Commit
      - Configurations
      - Make target
+   * - 1.4
+     - no release run yet
+     - ``signoff/hjp_slice_relayout.toml``, ``signoff/hjp_engine_relayout.toml``
+     - ``make signoff``
    * - 1.3
      - 1a344f0
      - ``signoff/hjp_slice_errata.toml``, ``signoff/hjp_engine_errata.toml``
-     - ``make signoff``
+     - ``make signoff-1.3``
    * - 1.2
      - e706588
      - ``signoff/hjp_slice_eco.toml``, ``signoff/hjp_engine_recovery.toml``
@@ -39,25 +45,41 @@ The run records are in ``runs/``.
 Release 1.4 (laid out, not released)
 ------------------------------------
 
-Release 1.4 lays out both levels again from release 1.3's RTL, inside
-release 1.3's outlines and pins, so that the crosstalk bound holds (plan
-in ``doc/plan.rst``, Layouts of release 1.4; record
-``runs/relayout_1_4.rst``). Its configurations are
-``signoff/hjp_slice_relayout.toml`` and ``signoff/hjp_engine_relayout.toml``,
-and ``make signoff-1.4`` builds it. It has no release run yet, so the
-figures below come from the working checkout.
+Release 1.4 mends four faults of release 1.3's RTL and lays out both levels
+again inside release 1.3's outlines and pins. The mends are in
+``eco/rtl_1_4.patch`` and their tests in ``eco/tb_1_4.patch``, applied
+after the patches of releases 1.1 and 1.3 (record ``runs/faults_1_4.rst``).
+The layouts follow the plan for the crosstalk bound (``doc/plan.rst``,
+Layouts of release 1.4; record ``runs/relayout_1_4.rst``). Its
+configurations are ``signoff/hjp_slice_relayout.toml`` and
+``signoff/hjp_engine_relayout.toml``, and ``make signoff`` builds it. It has
+no release run yet, so the figures below come from the working checkout.
+
+Function:
+
+- ``trst_n`` ends the probe input's lock after a BIST run, which a TAP that
+  powers up holding MBIST starts when ``rst_core_n`` ends.
+- A ring node answers a packet that it holds or takes during ``rst_core_n``
+  with ``ack`` set and no access, and the core never carries out a request
+  that is high when its reset ends, so the ring side's power-up state
+  cannot write a register.
+- ``CTRL.bypass`` is taken with each beat at acceptance.
+- A slice issues no new probe while a dropped bucket waits for its replay,
+  so at most 65 other probes of the slice finish ahead of it.
+- ``ID`` and every register keep release 1.3's values, and the rates
+  stand: 2.0 probes a cycle up to 125 cycles of memory latency and 1.954
+  sustained at 128 (the bench's window reads 1.959).
+
+Layout:
 
 - Clock nets at twice the spacing on M4 to M6 in the slice and M4 to M7 at
-  the top.
-- A repair against the bound after routing at both levels, on the open
-  extractor's parasitics, with a buffer in front of any register input
-  that it leaves short of hold.
-- The merge's output registers in a region beside the result pins (31.0
-  um from them at most, against 151.5 um).
-- A buffer beside each slice output whose edge at SS exceeds 280 ps, and a
-  delay cell on every ring input.
-- Release 1.2's port buffers. Buffers held at their pins cost the input
-  paths more than the bound leaves (top runs 6, v4 and v5).
+  the top, and a repair against the bound after routing at both levels.
+- The merge's output registers in a region beside the result pins (30.1
+  um from them at most).
+- The slice's output buffers held at BUFx4, and the request register's
+  clock gate clocked by a buffer of its own near the flops' mean.
+- Every output port of the top on a net of its own, a delay cell on every
+  ring input, and the setup repair on the global routes by sizing alone.
 
 .. list-table::
    :header-rows: 1
@@ -65,24 +87,28 @@ figures below come from the working checkout.
    * - Level
      - Result
    * - slice, ``hjp_slice_relayout``
-     - SIGNOFF PASS, 31 checks, setup +14.644 ps and hold +8.044 ps
-       (release 1.3: +13.235 and +7.863), drop 0.315%, at commit f832640
+     - SIGNOFF PASS, setup +3.919 ps and hold +10.396 ps (release 1.3:
+       +13.235 and +7.863), drop 0.314%, slice run 10
    * - top, ``hjp_engine_relayout``
-     - SIGNOFF FAIL at commit 075fb72: 30 checks passed, setup +31.028 ps
-       and hold +10.309 ps (release 1.3: +35.863 and +9.323), standard
-       cells 26.843 mW, drop 1.938%; goals open (throughput, 34,833 placed
-       cells); three planted faults not judged, because the repeater bound
-       and the views' read-back fail on the design
+     - SIGNOFF FAIL on ``faults`` alone, top run v25: every check of the
+       layout passes, setup +27.953 ps and hold +7.893 ps (release 1.3:
+       +35.863 and +9.323), standard cells 26.315 mW, drop 1.934%, 33,880
+       placed cells and 8,549 repeaters; all 13 planted faults caught, and
+       four pending rows that named faults earlier layouts could not judge
+       are removed; goals open on the throughput alone
+   * - flat timing and project checks
+     - flat +24.77 ps setup and +9.48 ps hold; power, IR sum, scan, BIST,
+       X-propagation, idle SRAM enables, views' read-back and pins pass
    * - crosstalk bound
-     - top +1.83 and +0.69 ps in every mode; flat +1.12 and +1.28 ps; slice +4.30 and
-       +3.61 ps inside, -10.17 ps on 56 paths from its ports against their
-       budgets
+     - hold passes at every level (slice +4.05, top +3.57, flat +3.11 ps
+       at FF with no coupling); setup at SS with every coupling doubled
+       misses by 23.72 ps in the slice on paths from its ports, by 0.95 ps
+       at the top and by 2.85 ps flat, on ``m_axi_mem0_arready``
 
-Open: the throughput goal, as in every release; the slice's port paths
-under the bound at its own level; global routing ending with edges over
-capacity (slice 191, top 8); the top's bounds of 34,000 placed cells and
-9,600 repeaters; the port-buffer distances; the top's timing views at
-``m_axi_mem1_rready``; and the release run.
+Open: the throughput goal, as in every release; the crosstalk bound's
+setup at both levels and flat; global routing ending with edges over
+capacity (slice 222, top 19); the port-buffer distances; and the release
+run. The figures come from the working checkout after commit ff7a0b3.
 
 Release 1.3
 -----------
