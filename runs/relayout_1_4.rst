@@ -539,18 +539,215 @@ of slice run 7 and top run v16, after its sign-off, ending at 05:48:
    * - repeaters and placed cells
      - fails: 10,170 repeaters and 34,833 placed cells
 
+Layouts of the mended RTL
+-------------------------
+
+Release 1.4's RTL mends four faults of release 1.3 (``runs/faults_1_4.rst``),
+in the top and in every slice, so both levels were laid out again from the
+same settings at commit d044e9d and later. The first slice of the mended
+RTL (slice run 8) read setup +9.876 ps and hold +5.639 ps in sign-off. The
+tops on it are runs v17 and v18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - v17
+     - release 1.4's settings on the mended top and slice run 8, every
+       output port given a buffer of its own (``ENGINE_OUTPUT_PORTS_APART``)
+     - stopped: 14 gcell edges one track over capacity after global
+       routing, 13 of them in a column at x 142 um, 3 to 26 um below
+       ``u_slice0``'s pin edge
+   * - v18
+     - v17 with up to 16 edges let through
+     - routed with no violation; 40,225 placed cells and 15,400 repeaters
+       (v16: 34,833 and 10,170), 1,490 of them on ``res_payload``; bound
+       -9.4 ps setup at factor 2
+   * - slice 9
+     - the buffers of the slice's outputs set to BUFx4 after the placement
+       resize and kept from later repairs
+     - the placement repair had sized 80 of them down to HB1xp67 delay
+       cells (23 fF at most) against the slice's own 4 fF port load, which
+       left the top's long wires to its repeaters; sign-off setup -9.747 ps
+       on ``ar_ready`` into the request register's clock gate, clocked 129
+       ps before the port budget's reference
+   * - v19
+     - v18 on slice 9
+     - stopped: 21 edges over capacity, in the columns at x 123 to 143 um
+       under ``u_slice0``'s R data pins (512 pins in x 137 to 158 um) and
+       probe pins
+   * - v20
+     - v19 with up to 24 edges let through
+     - 34,019 placed cells, 8,087 repeaters, 2,838 hold buffers; sign-off
+       setup +9.63 ps and hold +9.916 ps, but a slew of 341 ps at SS at the
+       far end of ``u_slice2/res_payload[56]``, 120 um of wire behind a
+       pin that read 272 ps in the flow (its check looked at the pin alone)
+   * - v21
+     - v20 with the slice outputs' check on the worst edge of the whole net
+       and a BUFx12f beside the pin
+     - ``res_payload[56]`` (304 ps in the flow) buffered; not signed off,
+       since slice 10 followed
+   * - slice 10
+     - slice 9 with the request register's gate clocked by a buffer of its
+       own in front of its clock pin (``SLICE_LATE_GATES``), nearest the
+       mean arrival
+     - gate clocked at 250.3 ps from 217.4 ps (flops 285.5 ps); sign-off
+       setup +3.9 ps on ``ar_ready`` into the bucket register file's read
+       gate, hold +10.4 ps
+   * - v22
+     - v21 on slice 10
+     - 40,077 placed cells, 15,618 repeaters: the setup repair on the
+       global routes kept 7,711 buffers of one pass that worked to 30 ps in
+       hand on 532 ends and gained 3 ps on the worst,
+       ``m_axi_mem0_arready`` into the AR pin registers; v20 had taken the
+       same kind of pass back (9,422 buffers)
+   * - v23
+     - v22 with that pass held to 2% of the instances
+     - the cap did not hold within the pass (7,711 again); stopped
+   * - v24
+     - v22 with the repair on the global routes sizing only, the repair
+       after routing buffering what is left
+     - 33,100 placed cells, 7,986 repeaters, 5 edges over; sign-off setup
+       +1.497 ps on ``m_axi_mem0_arready`` into ``u_mem_port0.arid_q[3]``,
+       hold +10.157 ps, top cells 25.981 mW; flat timing -1.65 ps; bound
+       -44.38 ps setup at factor 2 on 466 endpoints, +3.42 ps hold. The AR
+       pin registers are clocked 61 ps before the port budget's reference,
+       behind gates that hang on a short branch of the tree.
+   * - v25
+     - v24 with one RVT BUFx2 in front of each AR gate's clock pin
+       (``ENGINE_LATE_GATES``), which moves those registers 27 ps later
+     - 33,880 placed cells, 8,549 repeaters, 2,265 hold buffers, 19 edges
+       over; flow bound +9.0 ps setup at factor 2 and +3.1 ps hold at
+       factor 0 (v24: -28.3 and +3.1); signed off below
+
+Global routing of the mended top ends over capacity where v16 ended with
+eight edges: the slice's 512 R data pins stand in 21 um of its edge, and
+the wires from both memory ports' R registers turn into them. Every edge is
+one track over, and the detailed router settled them with no violation in
+each run that went on. The project's check of global routing (zero edges)
+fails on them.
+
+Sign-off of the layouts of the mended RTL
+-----------------------------------------
+
+Slice run 10 and top run v25 are the layouts of release 1.4. Each was
+signed off in the working checkout with ``--record``: the slice at 16:30 to
+16:41 (its GDS written again by an unchanged rebuild, DEF equal byte for
+byte), the top at 17:13 to 17:49 in the working checkout of commit ff7a0b3,
+with the views and port figures of that layout::
+
+  SIGNOFF PASS hjp_slice_relayout: 30 passed; not applicable: frozen, antenna, levels, record
+  SIGNOFF FAIL hjp_engine_relayout (not signed off): 29 passed; failed: faults; open: goals; not applicable: frozen, antenna, record
+
+The top's ``faults`` check passed all 13 of its planted faults. It failed
+only on four rows of ``signoff/pending`` that named faults which could not
+be judged on earlier layouts (the views' read-back and flat timing now pass
+on the clean design); those rows are removed, and ``signoff run
+signoff/hjp_engine_relayout.toml --only goals,faults`` ran the faults again
+without them. The goals left open are the throughput alone.
+
+.. list-table:: Sign-off, release 1.3 and release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - slice setup at SS, hold at FF
+     - +13.235 ps, +7.863 ps
+     - +3.919 ps, +10.396 ps
+   * - top setup at SS, hold at FF
+     - +35.863 ps, +9.323 ps
+     - +27.953 ps, +7.893 ps
+   * - top standard-cell power at full load (sign-off)
+     - 27.370 mW (project check)
+     - 26.315 mW, goal 27.448 mW
+   * - static drop at full load
+     - slice 0.314%, top 1.941%
+     - slice 0.314%, top 1.934%
+   * - placed cells of the top, repeaters
+     - 33,713, 9,241
+     - 33,880, 8,549
+   * - mutants, slice and top
+     - 93.3% and 100%, 100% and 95%
+     - 93.3% and 100%, 100% and 95%
+
+``make relayout-crosstalk`` (17:20 to 18:04) read both levels and
+flat timing on sign-off's extractions:
+
+.. list-table:: Worst slack in ps under the bound, func and MBIST (shift passes by over 400 ps in setup)
+   :header-rows: 1
+
+   * - Level
+     - Setup SS, factor 1
+     - Setup SS, factor 2
+     - Hold FF, factor 1
+     - Hold FF, factor 0
+   * - slice
+     - +3.76
+     - -23.72 (136, all from ports)
+     - +10.40
+     - +4.05
+   * - top
+     - +27.95
+     - -0.95 (4)
+     - +10.82
+     - +3.57
+   * - flat
+     - +25.06
+     - -2.85 (23)
+     - +8.66
+     - +3.11
+
+The top's and flat misses are the same paths, ``m_axi_mem0_arready`` into
+the AR pin registers, which the flow's own extraction read at +9.0 ps. The
+slice's 136 start at its ports, ``ar_ready`` into the read gate of the
+bucket register file and the request register, against budgets that count
+from the slice's own mean clock arrival. Top run v16 of the unmended RTL
+had kept +1.83 ps at the top and +1.12 ps flat; the slice of the mended RTL
+lost 13.6 ps against it on the same paths.
+
+The project's checks (``make checks-relayout``, one by one, 17:12 to 17:44,
+and the light ones after the sign-off) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - SLVT, clock gating
+     - 0% SLVT; 96.50% of flops behind a clock gate (24,772 of 25,670)
+   * - power (typical corner, estimate)
+     - 115.6 mW at full load; top standard cells 27.074 mW (limit 28.249);
+       idle cells 6.7%; one slice 29.8%
+   * - flat timing
+     - +24.77 ps setup, +9.48 ps hold
+   * - scan flush, X-propagation, BIST and TAP, idle SRAM enables
+     - pass (16 chains, 25,550 flops)
+   * - views' read-back
+     - pass in every mode and corner
+   * - pins and outlines against release 1.3
+     - pass at both levels
+   * - sum of the static drops
+     - 2.248% at full load, 2.810% at 1.25 times
+   * - crosstalk bound
+     - 21 of 27 classes pass; setup under the bound fails in func and
+       MBIST at every level (six classes)
+   * - global routing
+     - fails: slice 222 edges, top 19
+   * - port distances
+     - fails: 548 ports beyond the port-buffer bounds; every result
+       register within 30.1 um of its pin
+
 Not done
 --------
 
 - The release run of release 1.4 from a fresh checkout has not been made.
-- The slice's port paths under the bound (-10.17 ps against its budgets),
-  both levels' global routing (191 and 8 edges over capacity), the top's
-  cell and repeater bounds, the port-buffer distances and the top's timing
-  views (``m_axi_mem1_rready``) miss their targets and stand in
+- The crosstalk bound's setup at both levels and flat, both levels' global
+  routing, and the port-buffer distances miss their targets and stand in
   ``signoff/pending``.
-- No flat extraction of release 1.4's merged layout was made; release
-  1.3's found no coupling between the top's M7 and the slices.
-- The top's views need ``m_axi_mem1_rready`` driven apart from
-  ``m_axi_mem0_rready``'s port net, which takes a new top layout and
-  sign-off; the four probe inputs whose views read more hold than sign-off
-  are not yet traced.
+- Holding the slice's bucket read gate like its request gate, or moving the
+  answer window of the ring nodes to a counter (Design review, RTL of
+  release 1.4), is left for a later layout.
+- No flat extraction of release 1.4's merged layout was made.
